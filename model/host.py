@@ -1,0 +1,147 @@
+# Host transfer plan
+
+import math
+
+import chip
+
+# SPI at 25 MHz against the 40.92 MHz sample clock
+BIT_LINES = 40.0 / 24.437
+WRITE_LEAD_BITS = 24
+READ_LEAD_BITS = 40
+GAP_BITS = 4
+SLACK_LINES = 16
+NO_LIMIT = 0xFFFFFFFF
+
+# Margins around a slot's context load, in sample lines
+BEFORE_LOAD = 16
+AFTER_LOAD = 40
+
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WAIT_IRQ = 0x03
+OP_SYNC = 0x04
+OP_END = 0x05
+OP_NAMES = {OP_WRITE: "write", OP_READ: "read", OP_WAIT_IRQ: "wait irq",
+            OP_SYNC: "sync", OP_END: "end"}
+
+
+class PlanError(Exception):
+    pass
+
+
+class Op:
+    __slots__ = ("kind", "address", "data", "mask", "low", "high", "continues",
+                 "comment", "line", "page_epoch", "order")
+
+    def __init__(self, kind, address=0, data=0, mask=0, low=0, high=NO_LIMIT,
+                 continues=False, comment=""):
+        self.kind = kind
+        self.address = address
+        self.data = data
+        self.mask = mask
+        self.low = low
+        self.high = high
+        self.continues = continues
+        self.comment = comment
+        self.line = None
+        self.page_epoch = None
+        self.order = None
+
+    def token(self):
+        head = self.kind << 24 | (1 if self.continues else 0) << 16 | (self.address & 0xFFFF)
+        return "%08x%08x%08x%08x%08x" % (head, self.data & 0xFFFFFFFF, self.mask & 0xFFFFFFFF,
+                                         self.low & 0xFFFFFFFF, self.high & 0xFFFFFFFF)
+
+
+def slot_window(frame, slot):
+    # Lines in which a write reaches the slot's load in `frame` and not earlier
+    low = chip.slot_boundary(frame - 1, slot) + AFTER_LOAD
+    high = chip.slot_boundary(frame, slot) - BEFORE_LOAD
+    return low, high
+
+
+def tracking_window(frame):
+    # Lines in which TRK_EN makes `frame` + 1 the first tracked frame
+    return chip.FRAME * frame + 32, chip.FRAME * frame + chip.FRAME - 32
+
+
+class Planner:
+    def __init__(self):
+        self.ops = []
+        self.cursor = None
+
+    def setup_write(self, address, words, comment=""):
+        for j, word in enumerate(words):
+            self.ops.append(Op(OP_WRITE, address + j, word, continues=j > 0,
+                               comment=comment if j == 0 else ""))
+
+    def sync(self):
+        self.ops.append(Op(OP_SYNC, comment="line 0 is the epoch sample of epoch 0"))
+        self.cursor = 0.0
+
+    def end(self):
+        self.ops.append(Op(OP_END, low=int(math.ceil(self.cursor)), comment="end of scenario"))
+
+    def wait_irq(self, timeout, comment=""):
+        self.ops.append(Op(OP_WAIT_IRQ, high=int(timeout), comment=comment))
+
+    def transfer(self, kind, address, payload, lows, highs, comment="", not_before=None):
+        # Place one transfer as early as its word windows and the bus allow
+        if self.cursor is None:
+            raise PlanError("timed transfer before sync")
+        lead = WRITE_LEAD_BITS if kind == OP_WRITE else READ_LEAD_BITS
+        offsets = [(lead + 32 * (j + 1) + 1) * BIT_LINES for j in range(len(payload))]
+        start = self.cursor
+        if not_before is not None:
+            start = max(start, not_before)
+        for low, offset in zip(lows, offsets):
+            start = max(start, low - offset)
+        lines = [start + offset for offset in offsets]
+        for line, high in zip(lines, highs):
+            if line > high - SLACK_LINES:
+                raise PlanError("%s at line %.0f misses its window ending at %.0f"
+                                % (comment or OP_NAMES[kind], line, high))
+        ops = []
+        for j, (item, low, high, line) in enumerate(zip(payload, lows, highs, lines)):
+            op = Op(kind, address + j, item if kind == OP_WRITE else 0,
+                    0 if kind == OP_WRITE else 0xFFFFFFFF,
+                    int(math.ceil(low)), int(math.floor(high)), j > 0,
+                    comment if j == 0 else "")
+            op.line = line
+            ops.append(op)
+        self.ops.extend(ops)
+        end = start + (lead + 32 * len(payload) + 2) * BIT_LINES
+        self.cursor = end + GAP_BITS * BIT_LINES
+        return ops
+
+    def write(self, address, words, window, comment="", not_before=None):
+        low, high = window
+        return self.transfer(OP_WRITE, address, words, [low] * len(words), [high] * len(words),
+                             comment, not_before)
+
+    def read(self, address, count, window, comment="", not_before=None):
+        low, high = window
+        return self.transfer(OP_READ, address, [0] * count, [low] * count, [high] * count,
+                             comment, not_before)
+
+    def read_page(self, epoch, first_word, count, address_window, finish_by, comment=""):
+        # Read page words whose address phase falls in `address_window`
+        data_offsets = [(16 + 32 * (j + 1)) * BIT_LINES for j in range(count)]
+        lows = [address_window[0] + offset for offset in data_offsets]
+        highs = [min(address_window[1] + offset, finish_by) for offset in data_offsets]
+        ops = self.transfer(OP_READ, chip.PAGE_BASE + first_word, [0] * count, lows, highs, comment)
+        for op in ops:
+            op.page_epoch = epoch
+        return ops
+
+    def events(self):
+        # List the chip-model events of every timed write and register read
+        events = []
+        for order, op in enumerate(self.ops):
+            op.order = order
+            if op.kind == OP_WRITE:
+                line = -1 if op.line is None else op.line
+                events.append((line, order, "write", op.address, op.data))
+            elif op.kind == OP_READ and op.page_epoch is None:
+                events.append((op.line, order, "read", op.address, 0))
+        return events
