@@ -1,7 +1,7 @@
 Gouda-TRK specification
 =======================
 
-Gouda-TRK tracks the L2 P(Y) signal of up to 15 GPS satellites by semi-codeless
+Gouda-TRK tracks the L2 P(Y) signal of GPS satellites by semi-codeless
 processing. The RF front end delivers 2-bit I/Q samples of L1 and L2 at
 40.92 MS/s on a forwarded sample clock. The chip buffers them, correlates them
 against locally generated P code in time-shared lanes, estimates the
@@ -11,9 +11,11 @@ host writes over SPI. Measurements go to two ping-pong pages that the host
 reads over SPI.
 
 The chip is one level, ``gouda_trk``, implemented flat with its pad ring around
-the core ``trk_core``. The parameter ``LANES`` (2 to 4, default 3) sets the
-size. Each lane serves five channels, so the chip has ``5*LANES`` channels,
-numbered ``ch = 5*lane + slot``.
+the core ``trk_core``. The parameter ``LANES`` (2 to 4) sets the size. Each lane
+serves five channels, so the chip has ``5*LANES`` channels, numbered
+``ch = 5*lane + slot``. The default is 2 lanes, 10 channels, because that
+comes nearest the planned 32,000 logic cells at trial synthesis (44,293 cells,
+against 61,462 with three lanes).
 
 What you see at the ports and registers is specified in the *Gouda-TRK
 interface* document. This document gives the operation behind it, the
