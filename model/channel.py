@@ -27,10 +27,6 @@ PENDING_BIT = 619
 PRN_LSB = 620
 HISTORY_LSB = (626, 630)
 STARTED_BIT = 634
-
-# The L2 counter can wrap in the last pair of a frame, so the close that
-# follows in the first pair of the next slot needs a context bit. The model
-# keeps it in the first spare bit.
 CLOSE_DUE_BIT = 635
 
 
@@ -206,7 +202,7 @@ def weight(prompt, mode, thresholds):
 
 class SlotResult:
     __slots__ = ("records", "ran", "held", "missed", "due", "started_now",
-                 "latches", "dumps", "closes", "saturations", "pending_out")
+                 "latches", "dumps", "closes", "saturations", "limits", "pending_out")
 
     def __init__(self):
         self.records = []
@@ -219,6 +215,7 @@ class SlotResult:
         self.dumps = 0
         self.closes = 0
         self.saturations = [0, 0]
+        self.limits = [0, 0]
         self.pending_out = 0
 
 
@@ -364,10 +361,12 @@ def run_slot(state, rates, frame, tag, control, thresholds, slot):
                     value = INTEGRATOR_MAX
                     state.overflow[k // 6] = 1
                     result.saturations[k // 6] += 1
+                    result.limits[0] += 1
                 elif value < INTEGRATOR_MIN:
                     value = INTEGRATOR_MIN
                     state.overflow[k // 6] = 1
                     result.saturations[k // 6] += 1
+                    result.limits[1] += 1
                 integrators[k] = value
                 sums[k] = 0
 

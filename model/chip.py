@@ -1,9 +1,11 @@
 # Chip-level model
 
+import math
+
 import channel as ch
 import loop
 
-LANES = 3
+LANES = 2
 EPOCH_MIN = 1024
 FRAME = ch.FRAME_SAMPLES
 SLOT_CYCLES = 292
@@ -12,6 +14,11 @@ CORE_CYCLES_PER_LINE = 3
 # Slot timing in sample lines, measured from the end of the frame's capture
 SLOT_LINES = SLOT_CYCLES / CORE_CYCLES_PER_LINE
 FRAME_START_LATENCY = 4
+
+# Margins around a channel's slot, in sample lines
+BEFORE_LOAD = 16
+AFTER_LOAD = 40
+AFTER_STORE = 16
 
 # Register addresses
 ID = 0x00
@@ -41,6 +48,16 @@ def context_address(channel, word, half):
 def slot_boundary(frame, slot):
     # Line at which slot `slot` of frame `frame` loads its context
     return FRAME * (frame + 1) + FRAME_START_LATENCY + slot * SLOT_LINES
+
+
+def slot_end(frame, slot):
+    # Line at which the slot's store ends
+    return slot_boundary(frame, slot) + SLOT_LINES
+
+
+def last_load_frame(slot, line):
+    # Frame of the latest load of `slot` at or before `line`
+    return int(math.floor((line - FRAME - FRAME_START_LATENCY - slot * SLOT_LINES) / FRAME))
 
 
 def pack_words(samples):
@@ -91,9 +108,10 @@ class Chip:
     def __init__(self, lanes=LANES):
         self.lanes = lanes
         self.channels = 5 * lanes
-        if 16 + 12 * self.channels > loop.PAGE_WORDS:
+        if loop.HEADER_WORDS + loop.RECORD_WORDS * self.channels > loop.PAGE_WORDS:
             raise ModelError("records do not fit in a page")
         self.epoch_len = 40920
+        self.epoch_period = None
         self.l1_if_rate = 0
         self.l2_if_rate = 0
         self.loop_gain = 0
@@ -104,6 +122,9 @@ class Chip:
         self.control = [ch.Control() for _ in range(self.channels)]
         self.arm_missed = [False] * self.channels
         self.contexts = [[None] * 12 for _ in range(self.channels)]
+        self.dump_pending = [False] * self.channels
+        self.last_slot = [None] * self.channels
+        self.last_dump_frame = [None] * self.channels
         self.first_frame = None
         self.frame_starts = []
         self.pages = [[None] * loop.PAGE_WORDS for _ in range(2)]
@@ -119,6 +140,11 @@ class Chip:
     # Epoch geometry
 
     def effective_epoch_len(self):
+        # The counter reloads EPOCH_LEN at each epoch sample, and the register
+        # is frozen while capture runs, so every epoch has the length loaded at
+        # the first captured sample.
+        if self.epoch_period is not None:
+            return self.epoch_period
         return max(self.epoch_len, EPOCH_MIN)
 
     def tag(self, frame):
@@ -134,18 +160,73 @@ class Chip:
     def epoch_frame(self, epoch):
         return (epoch * self.effective_epoch_len()) // FRAME
 
+    # Slot timing checks
+
+    def loads(self, slot, low, high):
+        # List the loads of `slot` in tracked frames between two lines
+        if self.first_frame is None:
+            return []
+        first = max(self.first_frame, last_load_frame(slot, low))
+        frames = range(first, last_load_frame(slot, high) + 1)
+        return [slot_boundary(frame, slot) for frame in frames if low < slot_boundary(frame, slot) < high]
+
+    def check_between_loads(self, index, low, high, what):
+        # A write must land 16 lines ahead of the load it reaches and 40 lines after the one it misses
+        if low is None:
+            return
+        if self.loads(index % ch.SLOTS, low - AFTER_LOAD, high + BEFORE_LOAD):
+            raise ModelError("%s of channel %d in lines %.0f-%.0f meets one of its loads"
+                             % (what, index, low, high))
+
+    def check_clear_of_slots(self, index, low, high, what):
+        # Status may change anywhere from a load to the end of the store
+        if low is None:
+            return
+        if self.loads(index % ch.SLOTS, low - SLOT_LINES - AFTER_STORE, high + BEFORE_LOAD):
+            raise ModelError("%s of channel %d in lines %.0f-%.0f meets one of its slots"
+                             % (what, index, low, high))
+
+    def idle(self, index, low, high, what):
+        # Decide IDLE for a window of lines, which must not straddle a change
+        if self.control[index].enable:
+            return False
+        if low is None:
+            return not self.dump_pending[index]
+        slot = index % ch.SLOTS
+        last = self.last_slot[index]
+        if self.dump_pending[index]:
+
+            # The next slot dumps and stores, and the channel is busy until then
+            if high < slot_end(last[0] + 1, slot) - AFTER_STORE:
+                return False
+            raise ModelError("%s of channel %d in lines %.0f-%.0f meets its pending dump"
+                             % (what, index, low, high))
+        if last is None:
+            return True
+        end = slot_end(last[0], slot)
+        if low >= end + AFTER_STORE:
+            return True
+        if high <= end - AFTER_STORE and last[1] != "held":
+            return False
+        raise ModelError("%s of channel %d in lines %.0f-%.0f meets the store of frame %d"
+                         % (what, index, low, high, last[0]))
+
     # Host writes
 
     def thresholds(self):
         return (self.w_thresh & 0xFF, (self.w_thresh >> 8) & 0xFF, (self.w_thresh >> 16) & 0xFF)
 
-    def write(self, address, data, line):
+    def write(self, address, data, line, low=None, high=None):
         data &= 0xFFFFFFFF
         if address == CTRL:
             if data & 0xC:
                 raise ModelError("SMP_RESET and TRK_RESET are not modelled")
             capture = data & 1
             tracking = (data >> 1) & 1
+            if (self.capture_en and not capture) or (self.trk_en and not tracking):
+                raise ModelError("stopping capture or tracking is not modelled")
+            if capture and not self.capture_en:
+                self.epoch_period = max(self.epoch_len, EPOCH_MIN)
             if tracking and not self.trk_en:
                 if line is None or not capture:
                     raise ModelError("tracking must start after capture")
@@ -167,18 +248,23 @@ class Chip:
             self.w_thresh = data & 0xFFFFFF
         elif CH_CTRL <= address < CH_CTRL + self.channels:
             index = address - CH_CTRL
+            self.check_between_loads(index, low, high, "CH_CTRL write")
             self.control[index] = ch.Control(bool(data & 1), bool(data & 2), data >> 16)
             self.arm_missed[index] = False
         elif CONTEXT_BASE <= address < CONTEXT_BASE + 32 * self.channels:
-            offset = address - CONTEXT_BASE
-            index, rest = divmod(offset, 32)
+            index, rest = divmod(address - CONTEXT_BASE, 32)
             word, half = divmod(rest, 2)
             if word >= 12:
                 return
-            if word < 10 and self.control[index].enable:
-                self.status |= CTX_REJECTED
-                self.stats.add("context writes rejected")
-                return
+            if word < 10:
+                if not self.idle(index, low, high, "lane-owned write"):
+                    self.status |= CTX_REJECTED
+                    self.stats.add("context writes rejected")
+                    return
+            elif not self.idle(index, low, high, "word %d write" % word):
+                if word == 11 and low is not None:
+                    raise ModelError("word 11 of channel %d written while it runs" % index)
+                self.check_between_loads(index, low, high, "word %d write" % word)
             old = self.contexts[index][word]
             old = 0 if old is None else old
             if half:
@@ -187,7 +273,9 @@ class Chip:
                 new = (old & ~0xFFFFFFFF) | data
             self.contexts[index][word] = new
 
-    def read(self, address, line):
+    def read(self, address, line, low=None, high=None):
+        if low is None:
+            low, high = line, line
         if address == ID:
             return 0x47540100 | self.lanes
         if address == CTRL:
@@ -197,13 +285,7 @@ class Chip:
         if address == EPOCH_LEN:
             return self.epoch_len
         if address in (EPOCH_NOW, EPOCH_INFO):
-            started = [frame for frame, start in self.frame_starts if start <= line]
-            if not started:
-                return 0
-            tag = self.tag(max(started))
-            if address == EPOCH_NOW:
-                return tag.number
-            return (tag.number * self.effective_epoch_len()) % FRAME
+            return self.read_epoch(address, line, low, high)
         if address == L1_IF_RATE:
             return self.l1_if_rate
         if address == L2_IF_RATE:
@@ -217,9 +299,40 @@ class Chip:
             return int(control.enable) | int(control.arm) << 1 | (control.start_epoch & 0xFFFF) << 16
         if CH_STATUS <= address < CH_STATUS + self.channels:
             index = address - CH_STATUS
-            idle = 0 if self.control[index].enable else 1
-            return idle | int(self.arm_missed[index]) << 1
+            self.check_clear_of_slots(index, low, high, "CH_STATUS read")
+            idle = self.idle(index, low, high, "CH_STATUS read")
+            return int(idle) | int(self.arm_missed[index]) << 1
+        if CONTEXT_BASE <= address < CONTEXT_BASE + 32 * self.channels:
+            return self.read_context(address, low, high)
         raise ModelError("read of 0x%04x is not modelled" % address)
+
+    def read_epoch(self, address, line, low, high):
+        # The registers change when the scheduler starts a frame
+        if line is not None and self.loads(0, low - BEFORE_LOAD, high + BEFORE_LOAD):
+            raise ModelError("epoch register read in lines %.0f-%.0f meets a frame start" % (low, high))
+        started = [frame for frame, start in self.frame_starts if line is not None and start <= line]
+        if not started:
+            return 0
+        tag = self.tag(max(started))
+        if address == EPOCH_NOW:
+            return tag.number
+        return (tag.number * self.effective_epoch_len()) % FRAME
+
+    def read_context(self, address, low, high):
+        # Read an idle channel's context after the last loop update has landed
+        index, rest = divmod(address - CONTEXT_BASE, 32)
+        word, half = divmod(rest, 2)
+        if word >= 12:
+            return 0
+        if not self.idle(index, low, high, "context read"):
+            raise ModelError("context read of channel %d while it runs" % index)
+        dumped = self.last_dump_frame[index]
+        if dumped is not None and low < slot_boundary(dumped + 1, index % ch.SLOTS):
+            raise ModelError("context read of channel %d before its last loop update has landed" % index)
+        value = self.contexts[index][word]
+        if value is None:
+            raise ModelError("context word %d of channel %d was never written" % (word, index))
+        return (value >> (32 * half)) & 0xFFFFFFFF
 
     # Tracking engine
 
@@ -233,11 +346,12 @@ class Chip:
         def apply_until(limit):
             nonlocal position
             while position < len(events) and events[position][0] < limit:
-                line, order, kind, address, data = events[position]
+                line, order, kind, address, data, low, high = events[position]
+                timed = None if line < 0 else line
                 if kind == "write":
-                    self.write(address, data, line)
+                    self.write(address, data, timed, low, high)
                 else:
-                    results[order] = self.read(address, line)
+                    results[order] = self.read(address, timed, low, high)
                 position += 1
 
         # Apply events until tracking starts
@@ -288,8 +402,17 @@ class Chip:
         stats.add("window closes", result.closes)
         stats.add("L1 saturations", result.saturations[0])
         stats.add("L2 saturations", result.saturations[1])
+        stats.add("saturations at the upper limit", result.limits[0])
+        stats.add("saturations at the lower limit", result.limits[1])
         if result.pending_out:
             stats.add("dumps left pending")
+
+        # Keep what decides IDLE
+        if result.ran or result.records:
+            self.last_slot[index] = (frame, "ran")
+        elif result.held:
+            self.last_slot[index] = (frame, "held")
+        self.dump_pending[index] = bool(result.pending_out)
 
         # Write back the lane-owned words
         if result.ran or result.records:
@@ -306,12 +429,14 @@ class Chip:
                 self.latches[index] = (header, record_words)
                 stats.add("latches")
                 continue
+            self.last_dump_frame[index] = frame
             self.finish_dump(index, header, record_words, epoch_low, frame)
 
     def finish_dump(self, index, header, dump_words, epoch_low, frame):
         stats = self.stats
         stats.add("dumps")
-        if (header >> 30) & 1:
+        disabled = (header >> 30) & 1
+        if disabled:
             stats.add("disabled dumps")
         epoch = None
         for number, info in self.epoch_frames.items():
@@ -321,14 +446,15 @@ class Chip:
             raise ModelError("dump of channel %d without a due latch" % index)
         latch_header, latch_words = self.latches.pop(index)
 
-        # Close the loops and write word 11
+        # Close the loops, and write word 11 for a valid dump only
         carrier_gain = self.loop_gain & 0x1F
         code_gain = (self.loop_gain >> 8) & 0x1F
         result = loop.loop_update(dump_words, self.l1_if_rate, self.l2_if_rate, carrier_gain, code_gain)
         if result.clamped:
             stats.add("code rates clamped")
-        spare = self.contexts[index][11] & (1 << 63)
-        self.contexts[index][11] = spare | result.code_rate << 32 | result.carrier_rate
+        if not disabled:
+            spare = self.contexts[index][11] & (1 << 63)
+            self.contexts[index][11] = spare | result.code_rate << 32 | result.carrier_rate
 
         # Write the page record
         words = loop.page_record(latch_header, latch_words, header, dump_words, result)
@@ -357,7 +483,7 @@ class Chip:
             flip.epoch = number
             flip.frame = frame
             flip.slot = slot
-            flip.line = slot_boundary(frame, slot) + SLOT_LINES
+            flip.line = slot_end(frame, slot)
             flip.image = list(page)
             flip.due_mask = mask
             flip.offset = info["offset"]

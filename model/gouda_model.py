@@ -30,7 +30,7 @@ def read_hex(path):
 def command_selftest(args):
     import selftest
     skip = ("P-code X1 and X2 epochs",) if args.quick else ()
-    return 0 if selftest.run(skip) else 1
+    return 0 if selftest.run(skip, args.lanes) else 1
 
 
 def command_vectors(args):
@@ -42,8 +42,9 @@ def command_vectors(args):
         if args.only and make.__name__ not in args.only:
             continue
         started = time.time()
-        scenario = make()
-        print("vectors: %s, EPOCH_LEN %d ..." % (scenario.name, scenario.epoch_register), flush=True)
+        scenario = make(args.lanes)
+        print("vectors: %s, LANES %d, EPOCH_LEN %d ..." % (scenario.name, args.lanes, scenario.epoch_register),
+              flush=True)
         try:
             scenario.run()
         except (scenarios.ScenarioError, chip.ModelError) as error:
@@ -57,6 +58,8 @@ def command_vectors(args):
                  " ".join(str(flip.epoch) for flip in scenario.chip.flips), time.time() - started))
         counts = scenario.chip.stats.counts
         print("vectors:   " + ", ".join("%s %d" % (name, counts[name]) for name in sorted(counts)))
+        for note in scenario.notes:
+            print("vectors:   " + note)
         for path in paths:
             print("vectors:   wrote %s" % os.path.relpath(path, REPOSITORY))
     return 1 if failures else 0
@@ -129,10 +132,14 @@ def main():
 
     selftest = commands.add_parser("selftest", help="check the model against its own rules and IS-GPS-200")
     selftest.add_argument("--quick", action="store_true", help="skip the full-epoch P-code runs")
+    selftest.add_argument("--lanes", type=int, default=chip.LANES, choices=(2, 3, 4),
+                          help="lane count of the scenarios (default %d)" % chip.LANES)
 
     vectors = commands.add_parser("vectors", help="write the chip-level test vectors")
     vectors.add_argument("--out", default=CASES, help="output directory (default tests/cases)")
     vectors.add_argument("--only", nargs="*", help="scenario names to write")
+    vectors.add_argument("--lanes", type=int, default=chip.LANES, choices=(2, 3, 4),
+                         help="lane count of the chip (default %d)" % chip.LANES)
 
     channel = commands.add_parser("channel", help="run one channel over frames of samples")
     channel.add_argument("--context", required=True, help="12 context words, 64-bit hex, word 0 first")

@@ -6,15 +6,16 @@ import chip
 
 # SPI at 25 MHz against the 40.92 MHz sample clock
 BIT_LINES = 40.0 / 24.437
-WRITE_LEAD_BITS = 24
-READ_LEAD_BITS = 40
+HEADER_BITS = 24
+WRITE_LEAD_BITS = HEADER_BITS
+READ_LEAD_BITS = HEADER_BITS + 16
 GAP_BITS = 4
 SLACK_LINES = 16
 NO_LIMIT = 0xFFFFFFFF
 
 # Margins around a slot's context load, in sample lines
-BEFORE_LOAD = 16
-AFTER_LOAD = 40
+BEFORE_LOAD = chip.BEFORE_LOAD
+AFTER_LOAD = chip.AFTER_LOAD
 
 OP_WRITE = 0x01
 OP_READ = 0x02
@@ -31,7 +32,7 @@ class PlanError(Exception):
 
 class Op:
     __slots__ = ("kind", "address", "data", "mask", "low", "high", "continues",
-                 "comment", "line", "page_epoch", "order")
+                 "comment", "line", "fetch_delay", "page_epoch", "order")
 
     def __init__(self, kind, address=0, data=0, mask=0, low=0, high=NO_LIMIT,
                  continues=False, comment=""):
@@ -44,6 +45,7 @@ class Op:
         self.continues = continues
         self.comment = comment
         self.line = None
+        self.fetch_delay = 0.0
         self.page_epoch = None
         self.order = None
 
@@ -51,6 +53,19 @@ class Op:
         head = self.kind << 24 | (1 if self.continues else 0) << 16 | (self.address & 0xFFFF)
         return "%08x%08x%08x%08x%08x" % (head, self.data & 0xFFFFFFFF, self.mask & 0xFFFFFFFF,
                                          self.low & 0xFFFFFFFF, self.high & 0xFFFFFFFF)
+
+
+def fetch_offset(word):
+    # Lines from the start of a read to the fetch of its word `word`
+    if word == 0:
+        return HEADER_BITS * BIT_LINES
+    return (READ_LEAD_BITS + 32 * (word - 1)) * BIT_LINES
+
+
+def read_window(fetch_low, fetch_high):
+    # Completion window of a one-word read whose fetch must fall between two lines
+    delay = (READ_LEAD_BITS + 32 + 1) * BIT_LINES - fetch_offset(0)
+    return fetch_low + delay, fetch_high + delay
 
 
 def slot_window(frame, slot):
@@ -91,6 +106,9 @@ class Planner:
             raise PlanError("timed transfer before sync")
         lead = WRITE_LEAD_BITS if kind == OP_WRITE else READ_LEAD_BITS
         offsets = [(lead + 32 * (j + 1) + 1) * BIT_LINES for j in range(len(payload))]
+        delays = [0.0] * len(payload)
+        if kind == OP_READ:
+            delays = [offset - fetch_offset(j) for j, offset in enumerate(offsets)]
         start = self.cursor
         if not_before is not None:
             start = max(start, not_before)
@@ -108,6 +126,7 @@ class Planner:
                     int(math.ceil(low)), int(math.floor(high)), j > 0,
                     comment if j == 0 else "")
             op.line = line
+            op.fetch_delay = delays[j]
             ops.append(op)
         self.ops.extend(ops)
         end = start + (lead + 32 * len(payload) + 2) * BIT_LINES
@@ -135,13 +154,18 @@ class Planner:
         return ops
 
     def events(self):
-        # List the chip-model events of every timed write and register read
+        # List the chip-model events of every write and register read, with
+        # the lines over which the bench may place them
         events = []
         for order, op in enumerate(self.ops):
             op.order = order
+            if op.line is None:
+                timing = (-1, None, None)
+            else:
+                delay = op.fetch_delay
+                timing = (op.line - delay, op.low - delay, op.high - delay)
             if op.kind == OP_WRITE:
-                line = -1 if op.line is None else op.line
-                events.append((line, order, "write", op.address, op.data))
+                events.append((timing[0], order, "write", op.address, op.data, timing[1], timing[2]))
             elif op.kind == OP_READ and op.page_epoch is None:
-                events.append((op.line, order, "read", op.address, 0))
+                events.append((timing[0], order, "read", op.address, 0, timing[1], timing[2]))
         return events

@@ -8,6 +8,7 @@ import numpy as np
 
 import channel as ch
 import chip
+import host
 import loop
 import pcode
 import scenarios
@@ -111,6 +112,15 @@ def test_epochs():
     check(x2_steps == 15_345_037, "X2 epoch is %d chips" % x2_steps)
     check(x2a_held == 37, "X2A held for %d chips" % x2a_held)
     check(x2b_held == 380, "X2B held for %d chips" % x2b_held)
+
+
+def test_table_states():
+    # Compare the initial and last states with the specification's table
+    table = {"X1A": (0x248, 0x124), "X1B": (0x554, 0x2AA), "X2A": (0x925, 0xC92), "X2B": (0x554, 0x2AA)}
+    for register in (pcode.X1A, pcode.X1B, pcode.X2A, pcode.X2B):
+        states = (register.init, register.last)
+        check(states == table[register.name], "%s states %03x and %03x against the table's %03x and %03x"
+              % ((register.name,) + states + table[register.name]))
 
 
 def test_table_chips():
@@ -377,6 +387,49 @@ def test_arming():
     check(not result.records, "disabled dump repeated")
 
 
+def test_idle_rule():
+    # Keep a disabled channel busy through its pending dump and the store of its last slot
+    model = chip.Chip()
+    model.first_frame = 1
+    index = 7
+    slot = index % ch.SLOTS
+    store_end = chip.slot_end(4, slot)
+    model.last_slot[index] = (4, "ran")
+    model.dump_pending[index] = True
+    check(not model.idle(index, store_end + 20, store_end + 200, "test"), "idle with a dump pending")
+    try:
+        model.idle(index, store_end + 20, chip.slot_end(5, slot), "test")
+        check(False, "a window across the pending dump's store was accepted")
+    except chip.ModelError:
+        pass
+    model.dump_pending[index] = False
+    check(not model.idle(index, store_end - 60, store_end - 16, "test"), "idle before the store")
+    check(model.idle(index, store_end + 16, store_end + 3000, "test"), "busy after the store")
+    try:
+        model.idle(index, store_end - 10, store_end + 10, "test")
+        check(False, "a window across the store was accepted")
+    except chip.ModelError:
+        pass
+    model.control[index] = ch.Control(True)
+    check(not model.idle(index, store_end + 100, store_end + 200, "test"), "idle while enabled")
+
+    # Reject lane-owned writes, and keep word 11 through a disabled dump
+    model.control[index] = ch.Control(False)
+    model.dump_pending[index] = True
+    model.contexts[index] = [0] * 12
+    model.write(chip.context_address(index, 3, 0), 0x1234, store_end + 20, store_end + 20, store_end + 40)
+    check(model.contexts[index][3] == 0 and model.status & chip.CTX_REJECTED, "lane-owned write accepted")
+    header = ch.record_header(1, 1, (0, 0), 0, slot, 9, 2)
+    model.latches[index] = (ch.record_header(0, 0, (0, 0), 0, slot, 9, 2), [0] * 6)
+    model.epoch_frames[2] = {"frame": 4, "offset": 500, "due": {index}, "remaining": {index}, "written": set()}
+    model.l2_if_rate = 0x12345678
+    model.contexts[index][11] = 0x0000000500000006
+    model.finish_dump(index, header, [0, 1 << 30] + [0] * 12, 2, 5)
+    check(model.contexts[index][11] == 0x0000000500000006, "a disabled dump wrote word 11")
+    word0 = model.pages[model.active_page][loop.record_base(index)]
+    check(word0 >> 30 == 1, "disabled record word 0 is %08x" % word0)
+
+
 # Loop filter
 
 def test_loop_filter():
@@ -446,6 +499,14 @@ def test_epoch_geometry():
     check(model.tag(5).number == 1 and not model.tag(5).has_epoch, "tag number between epochs")
     check(chip.tag_bits(model.tag(13)) == 1 << 41 | 247 << 32 | 3, "tag encoding")
 
+    # Keep the length loaded at the first captured sample
+    model = chip.Chip()
+    model.write(chip.EPOCH_LEN, 2301, None)
+    model.write(chip.CTRL, 1, None)
+    model.write(chip.EPOCH_LEN, 5000, None)
+    check(model.read(chip.EPOCH_LEN, None) == 2301 and model.tag(4).offset == 253,
+          "EPOCH_LEN changed while capture runs")
+
     # Pack samples into buffer words
     samples = bytes(k << 4 | (15 - k) for k in range(16))
     l1_words, l2_words = chip.pack_words(samples)
@@ -453,14 +514,14 @@ def test_epoch_geometry():
     check(chip.unpack_words(l2_words) == ch.frame_from_bytes(samples)[1], "buffer word unpacking")
 
 
-def test_scenarios():
+def test_scenarios(lanes):
     # Build every scenario, which runs its checks, and one of them twice
     for make in scenarios.SCENARIOS:
-        first = make()
+        first = make(lanes)
         first.run()
         print("selftest:   scenario %s, %d lines, %d ops" % (first.name, first.lines, len(first.plan.ops)))
-        if make is scenarios.enable_disable:
-            second = make()
+        if make is scenarios.reload:
+            second = make(lanes)
             second.run()
             check(first.samples == second.samples, "samples are not reproducible")
             check([op.token() for op in first.plan.ops] == [op.token() for op in second.plan.ops],
@@ -471,17 +532,19 @@ TESTS = [
     ("P-code register cycles", test_register_cycles),
     ("P-code jump against step", test_jump_against_step),
     ("P-code X1 and X2 epochs", test_epochs),
+    ("P-code initial and last states", test_table_states),
     ("P-code first chips, IS-GPS-200 Table 3-Ia", test_table_chips),
     ("context layout", test_context_layout),
     ("channel stream against a vectorized model", test_channel_stream),
     ("arming and disabled dumps", test_arming),
+    ("IDLE and disabled records", test_idle_rule),
     ("loop filter", test_loop_filter),
     ("epoch geometry", test_epoch_geometry),
     ("scenarios", test_scenarios),
 ]
 
 
-def run(skip=()):
+def run(skip=(), lanes=chip.LANES):
     failures = 0
     for name, test in TESTS:
         if name in skip:
@@ -490,8 +553,11 @@ def run(skip=()):
         started = time.time()
         print("selftest: %s ..." % name, flush=True)
         try:
-            test()
-        except Failure as error:
+            if test is test_scenarios:
+                test(lanes)
+            else:
+                test()
+        except (Failure, chip.ModelError, host.PlanError, scenarios.ScenarioError) as error:
             failures += 1
             print("selftest: %s FAILED: %s" % (name, error), flush=True)
             continue
