@@ -25,7 +25,7 @@ finding eased a requirement.
      - high
      - The sample domain holds the only epoch counter and tags each frame with
        the epoch sample's offset. The scheduler reads the tag with the frame.
-     - bench run ``test=capture_first``
+     - bench run ``+scenario=late_tracking``
    * - R2
      - ``SMP_RESET`` cleared the Gray write pointer. Six bits change at once, so
        the core can read a pointer that shows more words than the buffer holds,
@@ -33,7 +33,7 @@ finding eased a requirement.
      - high
      - ``SMP_RESET`` resets only the packer and the capture enable. Pointer and
        epoch counter keep counting, and ``DISCONT`` reports the lost samples.
-     - bench run ``test=resets``
+     - bench run ``+test=smp_reset``
    * - R3
      - A reset synchronizer on ``spi_sck`` released on the second clock edge,
        inside the first command, so the first write after power-up landed two
@@ -42,28 +42,28 @@ finding eased a requirement.
      - No synchronizer on ``spi_sck``. ``spi_cs_n`` high clears the shift
        register and bit counter asynchronously, and ``rst_n`` resets the
        handshake under a listed crossing.
-     - bench run ``test=resets``
+     - bench run ``+test=spi_reset``
    * - R4
      - ``TRK_RESET`` in the middle of a swap left a context half written, kept
        the enables, and let a lane restart mid-burst over a context.
      - high
      - ``TRK_RESET`` applies at a slot boundary with no context load or store
        in progress, clears the scheduler and every channel enable.
-     - bench run ``test=resets``
+     - bench run ``+test=trk_reset``
    * - R5
      - With the lane clock gated for skipped slots, a control write waited about
        7 us, longer than one SPI word, so the next aiding word was lost.
      - high
      - The context engine and its control port run on the free-running clock.
        Only the datapath is gated.
-     - bench run ``test=aiding_burst``
+     - bench run ``+test=control_port``
    * - R6
      - At four lanes, 20 records of 16 words needed 320 words of a 256-word
        page.
      - high
      - A record has 12 words and the header 16. Elaboration fails when the page
        cannot hold them.
-     - elaboration at ``LANES`` = 2, 3 and 4 in CI, and ``test=workload``
+     - elaboration at ``LANES`` = 2, 3 and 4 in CI (``make lint``), and ``+scenario=workload`` reading a whole page
    * - R7
      - The page flip waited for every enabled channel. A channel enabled after
        its slot passed the epoch sample never recorded, and the epoch was lost
@@ -71,7 +71,7 @@ finding eased a requirement.
      - medium
      - The due set is fixed at the epoch sample. Later channels join at the
        next epoch, and a channel disabled after its latch records, marked.
-     - bench run ``test=due_set``
+     - bench run ``+scenario=enable_disable``
    * - R8
      - ``spi_mosi`` constrained from the rising edge showed 22.8 ns of budget
        where the real budget is 4 ns plus the clock insertion delay.
@@ -85,14 +85,14 @@ finding eased a requirement.
      - medium
      - Reads have 16 dummy bits (640 ns) against a worst-case fetch of 367 ns.
        A late fetch returns a marker and sets ``SPI_LATE``.
-     - bench run ``test=context_read``
+     - bench run ``+test=control_port``
    * - R10
      - With 3-bit weights an 18-bit integrator wrapped after about 171 windows
        of a saturated L1 prompt.
      - medium
      - Integrators saturate and set a sticky overflow flag that the record
        reports.
-     - bench run ``test=interferer``
+     - bench run ``+scenario=saturation``
    * - R11
      - The window close as first drawn (compare, decode, select, negate, add)
        took 7.9 ns of 7.9 ns at the slow corner.
@@ -107,7 +107,7 @@ finding eased a requirement.
      - high
      - ``CH_CTRL`` has ``ARM`` and ``START_EPOCH``. An armed channel holds its
        loaded state until that epoch's sample. ``EPOCH_NOW`` is readable.
-     - bench run ``test=arm``
+     - bench run ``+scenario=arming``
    * - R13
      - The old state of a disabled channel was written back about 3 us after
        its swap-in, over a new state that the host had just loaded.
@@ -115,18 +115,18 @@ finding eased a requirement.
      - Each channel is stored at the end of its own slot. ``IDLE`` shows when a
        disabled channel has been stored, and lane-owned writes are accepted only
        then.
-     - bench run ``test=reload``
+     - bench run ``+scenario=reload +test=ctx_race``
    * - R14
      - ``TRK_RESET`` waited for a slot boundary that never came while no frames
        arrived, and was lost or applied late.
      - medium
      - An idle scheduler counts as a slot boundary. The request is latched
        until applied, and ``TRK_RESET_DONE`` shows completion.
-     - bench run ``test=resets``
+     - bench run ``+test=trk_reset``
    * - R15
      - A page flip during a slow host read mixed two epochs in one measurement
        set.
      - medium
      - A read transfer holds its page. The header carries the epoch number,
        and ``PAGE_OVERWRITTEN`` reports an overwrite of the held page.
-     - bench run ``test=page_hold``
+     - bench run ``+scenario=epoch_minimum +test=page_hold``

@@ -139,15 +139,18 @@ Resets
 
 ``SMP_RESET`` and ``TRK_RESET`` are request bits in ``CTRL``. ``SMP_RESET`` is
 applied in the sample domain within three ``smp_clk`` cycles and reads 1 until
-it has been applied. If ``smp_clk`` is stopped it stays pending. It sets
-``DISCONT``, because the partial word is lost and the epoch counter keeps
-counting.
+it has been applied. If ``smp_clk`` is stopped it stays pending. Requesting it
+also clears ``CAPTURE_EN``, so set ``CAPTURE_EN`` again once ``SMP_RESET`` reads
+0. It sets ``DISCONT``, because the partial word is lost and the epoch counter
+keeps counting.
 
 ``TRK_RESET`` is latched and applied at the next slot boundary, or at once when
 no frame is in progress, which includes while capture is stopped and while BIST
 runs. No context load or store is then in progress, so every context is whole.
-It reads 1 until applied, and ``TRK_RESET_DONE`` is then set. Context and page
-accesses during a pending ``TRK_RESET`` wait for it to finish. After it the
+It reads 1 until applied, and ``TRK_RESET_DONE`` is then set. Wait for
+``TRK_RESET_DONE`` before a context or page access. An access made while the
+reset is pending waits for it, which can take up to one slot, so a read can
+then return ``0xDEADDA7A`` with ``SPI_LATE`` set. After it the
 scheduler restarts at the next complete frame.
 
 The SPI domain has no reset synchronizer, because ``spi_sck`` runs only during
