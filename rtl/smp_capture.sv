@@ -170,13 +170,20 @@ module smp_capture (
   assign frame_offset = {word_addr[5:0], sample_index};
   assign frame_begin = take && frame_offset == '0;
 
+  // Decode the slot and write each at a constant position. Yosys turns a
+  // variable part-select on the left into a select at a negative offset, and
+  // a Verilator simulation of that netlist reads another bit range.
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       tags <= '0;
-    end else if (epoch_sample) begin
-      tags[42*frame_slot +: 42] <= {1'b1, frame_offset, epoch_number_next};
-    end else if (frame_begin) begin
-      tags[42*frame_slot +: 42] <= {1'b0, 9'd0, epoch_number};
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (frame_slot == 2'(s) && epoch_sample) begin
+          tags[42*s +: 42] <= {1'b1, frame_offset, epoch_number_next};
+        end else if (frame_slot == 2'(s) && frame_begin) begin
+          tags[42*s +: 42] <= {1'b0, 9'd0, epoch_number};
+        end
+      end
     end
   end
 
