@@ -6,6 +6,7 @@ import channel as ch
 import chip
 import host
 import loop
+import pcode
 import synth
 
 FRAME = chip.FRAME
@@ -242,6 +243,18 @@ def idle_channel(scenario, index, weight_mode=0, doppler=None):
                                                   rng.getrandbits(30))
 
 
+def epoch_end_channel(scenario, index, x1_chip, x2_chip):
+    # Give a noise-tracking channel generators at chosen chips of their X1 and X2 epochs
+    idle_channel(scenario, index)
+    words = scenario.contexts[index]
+    state = ch.words_to_state(words[:10])
+    for band in (0, 1):
+        x1a, x1b, a, lag1 = pcode.x1_at(x1_chip + band)
+        x2a, x2b, c, lag2, h = pcode.x2_at(x2_chip + band)
+        state.generator[band] = (x1a, x1b, x2a, x2b, a, lag1, c, lag2, h)
+    scenario.contexts[index] = ch.state_to_words(state) + words[10:]
+
+
 def new_signal(scenario, prn, doppler, amplitude=0.7, **options):
     rng = scenario.rng
     signal = synth.Signal(prn, doppler, random_chip(rng), amplitude, seed=rng.getrandbits(30),
@@ -337,6 +350,11 @@ def arming(lanes=chip.LANES):
     missed = 9
     controls = {0: enable_word(True, True, 2), 7: enable_word(True, True, 3), 2: enable_word(),
                 5: enable_word(True, True, 1), missed: enable_word(True, True, 0)}
+
+    # Arm channels for far epochs that differ from the run's epochs in one high bit
+    far = {1: 0x0081, 6: 0x0082, 4: 0x4003, 8: 0x0402}
+    for index, start in far.items():
+        controls[index] = enable_word(True, True, start)
     scenario.setup(default_registers(), controls)
     scenario.start_tracking(0)
 
@@ -362,8 +380,11 @@ def arming(lanes=chip.LANES):
             elif epoch == epochs[-1]:
                 records.append((index, 0, 1))
         scenario.read_page(epoch, records)
+    far_status = [scenario.read_status(index, "CH_STATUS of channel %d, held for epoch %d" % (index, far[index]))
+                  for index in (1, 6)]
     scenario.finish()
 
+    scenario.expect("far arms held and not missed", lambda s: [op.data for op in far_status] == [0, 0])
     scenario.expect("armed channels latched at their start epochs",
                     lambda s: all(s.latched_on(signals[plan[index][0]], plan[index][2], index)
                                   for index in (0, 3, 5, 7)))
@@ -524,10 +545,25 @@ def reload(lanes=chip.LANES):
     slot = target % ch.SLOTS
     scenario.contexts[target] = old_signal.context(FRAME, 1)
     scenario.contexts[neighbour] = new.context(FRAME, 0)
+
+    # Start two channels a lane shortly before the X1B and X2B holds, and two before the epoch ends
+    hold_start = (pcode.X1B_CYCLES * pcode.X1B.cycle, pcode.X2B_CYCLES * pcode.X2B.cycle)
+    before_end = {0: (120, 136), 5: (100, 150), 1: (128, 90), 6: (110, 140)}
+    for index, (x1_lead, x2_lead) in before_end.items():
+        if index in (0, 5):
+            epoch_end_channel(scenario, index, hold_start[0] - x1_lead, hold_start[1] - x2_lead)
+        else:
+            epoch_end_channel(scenario, index, pcode.X1_EPOCH - x1_lead, pcode.X2_EPOCH - x2_lead)
     scenario.fill_idle(0)
-    scenario.setup(default_registers(), {target: enable_word(), neighbour: enable_word()})
+    controls = {index: enable_word() for index in [target, neighbour] + sorted(before_end)}
+    scenario.setup(default_registers(), controls)
     scenario.start_tracking(0)
     plan = scenario.plan
+
+    # Stop them after frames 1 and 2, about 256 chips
+    for index in sorted(before_end):
+        scenario.write_for_slot(index, chip.CH_CTRL + index, [0], "disable channel %d after two frames" % index,
+                                frame=3)
 
     # Disable the channel after its latch, with its dump still pending
     frame = scenario.epoch_frame(1)
@@ -553,6 +589,12 @@ def reload(lanes=chip.LANES):
 
     scenario.read_page(1, [(neighbour, 0, 1), (target, 0, 12)])
     scenario.read_page(2, [(target, 0, 12), (neighbour, 0, 7)])
+
+    # Read both generators of the channels that crossed their holds and epoch ends, ahead of
+    # the epoch 4 records that would overwrite the page of the last read
+    for index in sorted(before_end):
+        plan.read(chip.context_address(index, 2, 0), 5, (plan.cursor, host.NO_LIMIT - 1),
+                  "generators of channel %d after two frames" % index)
     scenario.finish()
 
     scenario.expect("the reload before epoch 2", lambda s: s.epoch_frame(2) >= start)
@@ -562,6 +604,23 @@ def reload(lanes=chip.LANES):
                     lambda s: s.chip.stats.get("context writes rejected") == 1)
     scenario.expect("the disabled record of epoch 1",
                     lambda s: s.record_word(1, target, 0) >> 30 == 1 and s.chip.stats.get("disabled dumps") == 1)
+
+    def generator(s, index, band):
+        return ch.words_to_state(s.chip.contexts[index][:10]).generator[band]
+
+    def held(state):
+        x1a, x1b, x2a, x2b, a, lag1, c, lag2, h = state
+        return (x1b == pcode.X1B_LAST and a - lag1 == pcode.X1B_CYCLES and a == pcode.X1A_CYCLES - 1
+                and x2b == pcode.X2B_LAST and c - lag2 == pcode.X2B_CYCLES and c == pcode.X2A_CYCLES - 1)
+
+    def restarted(state):
+        return state[4] == 0 and state[6] == 0 and state[8] == 0
+
+    scenario.expect("X1B and X2B held at the end of their last cycles",
+                    lambda s: all(held(generator(s, index, band)) for index in (0, 5) for band in (0, 1)))
+    scenario.expect("the last read before the epoch 4 records", lambda s: s.plan.cursor < 4 * s.epoch_len)
+    scenario.expect("X1 and X2 epochs ended",
+                    lambda s: all(restarted(generator(s, index, band)) for index in (1, 6) for band in (0, 1)))
     scenario.expect("the record of epoch 2 from the new state",
                     lambda s: s.record_word(2, target, 0) >> 31 == 1
                     and (s.record_word(2, target, 0) >> 16) & 0x3F == new.prn

@@ -94,11 +94,22 @@ module spi_slave (
     end
   end
 
+  // Shift in the host's bits
+  // The shift register is left out of the spi_cs_n clear: every field is taken
+  // only after all its bits have been shifted in, and a short clear fanout keeps
+  // the release within the 4 ns that the port budget leaves before the first edge.
+  always_ff @(posedge spi_sck or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_in <= '0;
+    end else begin
+      shift_in <= {shift_in[29:0], spi_mosi};
+    end
+  end
+
   // Track the transfer, cleared while spi_cs_n is high
   always_ff @(posedge spi_sck or posedge spi_cs_n) begin
     if (spi_cs_n) begin
       bit_count <= '0;
-      shift_in <= '0;
       is_write <= 1'b0;
       is_read <= 1'b0;
       fetch_wanted <= 1'b0;
@@ -106,7 +117,6 @@ module spi_slave (
       advance <= 1'b0;
     end else begin
       bit_count <= bit_count_next;
-      shift_in <= {shift_in[29:0], spi_mosi};
       if (command_done) begin
         is_write <= shift_in[7:0] == CMD_WRITE;
         is_read <= shift_in[7:0] == CMD_READ;

@@ -139,3 +139,30 @@ endtask
 task automatic status_clear(input logic [31:0] bits);
   reg_write(REG_STATUS, bits);
 endtask
+
+// In test mode the SPI logic runs on core_clk, so this host shifts one bit a core cycle.
+// MOSI changes and MISO is sampled at the falling edge before the rising edge that takes the bit.
+task automatic spi_core_clocked(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data);
+  int dummy_bits = command == CMD_READ ? 16 : 0;
+  int data_first = 24 + dummy_bits;
+  logic [23:0] head = {command, address};
+  read_data = '0;
+  @(negedge core_clk);
+  spi_cs_n = 1'b0;
+  for (int k = 0; k < data_first + 32; k++) begin
+    if (k < 24)
+      spi_mosi = head[23 - k];
+    else if (k < data_first)
+      spi_mosi = 1'b0;
+    else begin
+      spi_mosi = data[31 - (k - data_first)];
+      read_data[31 - (k - data_first)] = spi_miso;
+    end
+    @(posedge core_clk);
+    @(negedge core_clk);
+  end
+  spi_cs_n = 1'b1;
+  spi_mosi = 1'b0;
+  repeat (4) @(negedge core_clk);
+endtask

@@ -28,6 +28,7 @@ localparam logic [15:0] REG_CH_STATUS     = 16'h0040;
 // Address spaces
 localparam logic [15:0] PAGE_BASE = 16'h1000;
 localparam logic [15:0] CTX_BASE  = 16'h2000;
+localparam logic [15:0] UNMAPPED_ADDRESS = 16'h3000;
 
 // CTRL fields
 localparam logic [31:0] CTRL_CAPTURE_EN = 32'h1;

@@ -196,7 +196,7 @@ module gouda_trk_tb;
       if (smp_edge > 1)
         smp_period_ns = smp_edge_time - smp_last_edge_time;
       #1.0;
-      if (rst_n)
+      if (rst_n && !test_mode)
         watch_tmark();
       #(SMP_LAUNCH_NS - 1.0);
       {smp_l1_i, smp_l1_q, smp_l2_i, smp_l2_q} = sample_for_edge(smp_edge + 1);

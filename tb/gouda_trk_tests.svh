@@ -301,9 +301,14 @@ task automatic registers_reset_check(string when);
     expect_equal(words[i] & 32'h3, 32'h1, $sformatf("%s CH_STATUS %0d", when, i));
 endtask
 
+localparam int RESTART_EPOCH = 24'hFF_FFFF;
+
 task automatic test_spi_reset();
   logic [31:0] words[];
   logic [31:0] value;
+  context_t    seen;
+  longint      frame;
+  longint      n;
   logic [15:0] unmapped [9] = '{16'h000D, 16'h000F, 16'h0011, 16'h001F, 16'h00FF, 16'h0100, 16'h0FFF, 16'h3000, 16'hFFFF};
 
   note("register reset values and access");
@@ -339,8 +344,12 @@ task automatic test_spi_reset();
   enable_channels(32'h0000_0021, CH_ENABLE);
   reg_write(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN);
   wait_irq(200.0, "a page before the reset");
-  wait_frames(0.4);
-  note("pull rst_n low in mid-traffic");
+  calibrate_slots();
+
+  // Pull rst_n low in the burst of slot 0, while channels 0 and 5 correlate
+  frame = next_frame_for(0, 130.0 * core_period_ns, 0.0);
+  wait_until(slot_time(frame, 0) + 130.0 * core_period_ns);
+  note("pull rst_n low in mid-burst");
   chip_reset(500.0);
   tmark_allowed = 1'b0;
   epoch_spacing = 0;
@@ -352,6 +361,29 @@ task automatic test_spi_reset();
     fail("irq is high after rst_n");
   reg_expect(REG_L1_IF_RATE, 32'h5EED_1234, 32'hFFFF_FFFF, "L1_IF_RATE written first after rst_n");
   registers_reset_check("after rst_n");
+
+  // Tracking runs whole frames again, from a new context of a channel the reset cut
+  note("track channel 0 again after the reset");
+  configure(RESTART_EPOCH, 32'h0000_0000);
+  capture_start(32'h0);
+  wait_aligned();
+  base_ctx[0] = gouda_ref::ctx_default(0);
+  base_ctx[0][31:0] = 32'h0BAD_5EED;
+  ctx_load(0, base_ctx[0]);
+  reg_write(REG_CH_CTRL, CH_ENABLE);
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN);
+  wait_frames(3.0);
+  reg_write(REG_CH_CTRL, 32'h0);
+  reg_wait(REG_CH_STATUS, 32'h1, 32'h1, 20000.0, "channel 0 IDLE", value);
+  ctx_read(0, seen);
+  ctx_whole_check(base_ctx[0], seen, 0, "context tracked after rst_n", n);
+  if (n < 2 * FRAME_SAMPLES)
+    fail($sformatf("channel 0 ran %0d samples in three frames after rst_n", n));
+  note("reset the chip again");
+  chip_reset(200.0);
+  tmark_allowed = 1'b0;
+  epoch_spacing = 0;
+  #100.0;
 
   // EPOCH_LEN holds while capture is enabled
   reg_write(REG_EPOCH_LEN, 32'd1500);
@@ -439,6 +471,9 @@ task automatic test_trk_reset();
       ctx_whole_check(base_ctx[probe], seen, probe, "read behind TRK_RESET", n);
       reg_expect(REG_STATUS, 32'(1) << ST_TRK_RESET_DONE, 32'(1) << ST_TRK_RESET_DONE, "TRK_RESET_DONE after a read that waited for it");
     end else begin
+      // An address outside the context and page spaces is served while the reset waits for the slot end
+      if (target_cycle[trial] < LOAD_CYCLES)
+        reg_expect(UNMAPPED_ADDRESS, 32'h0, 32'hFFFF_FFFF, "unmapped address read while TRK_RESET waits");
       reg_wait(REG_STATUS, 32'(1) << ST_TRK_RESET_DONE, 32'(1) << ST_TRK_RESET_DONE, 5000.0, "TRK_RESET_DONE", value);
     end
     reg_expect(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN, 32'hF, "CTRL after TRK_RESET");
@@ -477,6 +512,8 @@ task automatic test_trk_reset();
     wait_frames(2.0);
   end
 
+  frame_boundary_start();
+
   // TRK_RESET with capture stopped completes at once
   note("TRK_RESET with capture stopped");
   capture_stop(CTRL_TRK_EN);
@@ -491,6 +528,35 @@ task automatic test_trk_reset();
       ctx_read(ch, seen);
       ctx_whole_check(base_ctx[ch], seen, ch, "context after TRK_RESET with capture stopped", n);
     end
+endtask
+
+// Enable tracking while the synchronized write pointer stands on the first word of frame k.
+// Frame k then begins at the pointer, so it is the first frame processed.
+task automatic frame_boundary_start();
+  logic [31:0] busy;
+  longint      frame;
+  realtime     fetch;
+  real         expected;
+
+  note("TRK_EN with the write pointer at a frame boundary");
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN);
+  wait_frames(2.0);
+
+  // Land the write in the middle of the eight samples of the frame's first word
+  frame = frame_now() + 2;
+  wait_until(sample_time(FRAME_SAMPLES * frame + 3) + frame_latency_ns - 2.0 * core_period_ns - write_land_ns());
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN);
+
+  // Frame k is under way 600 cycles after its start
+  wait_until(slot_time(frame, 0) + 600.0 * core_period_ns - read_fetch_ns());
+  fetch = $realtime + read_fetch_ns();
+  reg_read(REG_BUSY_COUNT, busy);
+  expected = (fetch - slot_time(frame, 0)) / core_period_ns;
+  note($sformatf("BUSY_COUNT %0d about %0.0f cycles into frame %0d", busy, expected, frame));
+  if (real'(busy) < expected - 24.0 || real'(busy) > expected + 24.0)
+    fail($sformatf("BUSY_COUNT is %0d about %0.0f cycles into frame %0d, which began at the write pointer when TRK_EN was set",
+                   busy, expected, frame));
+  wait_frames(2.0);
 endtask
 
 // ---------------------------------------------------------------------------
@@ -591,6 +657,7 @@ endtask
 
 task automatic test_mbist();
   logic [31:0] value;
+  logic [31:0] words[];
   logic [31:0] all_memories;
   int          memories;
 
@@ -633,14 +700,107 @@ task automatic test_mbist();
   expect_equal(value & 32'h00FF_FF00, (all_memories << 16) | (all_memories << 8), "BIST_CTRL done and pass");
   reg_expect(REG_STATUS, 32'h0, 32'(1) << ST_BIST_REFUSED, "BIST_REFUSED after an accepted START");
 
-  // TRK_RESET stops it with its done bits at 0
+  // TRK_RESET stops it with its done bits at 0, about two fifths into the march
   note("TRK_RESET while BIST runs");
   reg_write(REG_BIST_CTRL, BIST_START);
-  #(5000.0);
+  #(6000.0);
   reg_write(REG_CTRL, CTRL_TRK_RESET);
   reg_wait(REG_BIST_CTRL, 32'(1) << BIST_BUSY, 32'h0, 5000.0, "BIST BUSY after TRK_RESET", value);
   expect_equal(value & 32'h0000_FF00, 32'h0, "BIST_CTRL done bits after TRK_RESET");
   reg_expect(REG_STATUS, 32'(1) << ST_TRK_RESET_DONE, 32'(1) << ST_TRK_RESET_DONE, "TRK_RESET_DONE during BIST");
+
+  // The host port sees what the stopped march wrote through the BIST port
+  note("read the ready page left by the stopped march");
+  page_read(256, words);
+  march_state_check(words, "ready page after BIST was stopped");
+
+  test_mode_check();
+endtask
+
+// A March C- element walks the addresses up or down with a solid background, so a march stopped
+// inside an element leaves one background below some address and the other above it.
+task automatic march_state_check(logic [31:0] words[], string what);
+  int changes = 0;
+  int split = -1;
+  foreach (words[i]) begin
+    if (words[i] !== 32'h0 && words[i] !== 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: word %0d is %08h, not a solid background", what, i, words[i]));
+      return;
+    end
+    if (i > 0 && words[i] !== words[i - 1]) begin
+      changes++;
+      split = i;
+    end
+  end
+  note($sformatf("%s: %0d words of %08h, then %08h from word %0d", what, split, words[0],
+                 words[words.size() - 1], split));
+  if (changes != 1)
+    fail($sformatf("%s: the background changes %0d times in address order, expected once", what, changes));
+endtask
+
+// ---------------------------------------------------------------------------
+// Test mode: the core clock pad clocks the SPI and sample domains
+// ---------------------------------------------------------------------------
+
+task automatic test_mode_check();
+  logic [31:0] value;
+  int          rises [$];
+  int          cycle;
+  int          high_cycles;
+  bit          previous;
+
+  // Enter test mode with the chip held in reset, so that no domain sees the clock switch
+  note("test mode with scan_en low: SPI and capture on core_clk");
+  wait (spi_served == spi_request);
+  rst_n = 1'b0;
+  tmark_allowed = 1'b0;
+  #(50.0);
+  test_mode = 1'b1;
+  #(50.0);
+  rst_n = 1'b1;
+  repeat (4) @(negedge core_clk);
+
+  // Registers through the SPI logic on core_clk, one bit a core cycle
+  spi_core_clocked(CMD_WRITE, REG_W_THRESH, 32'h0045_3525, value);
+  spi_core_clocked(CMD_READ, REG_W_THRESH, 32'h0, value);
+  expect_equal(value & 32'h00FF_FFFF, 32'h0045_3525, "W_THRESH in test mode");
+  spi_core_clocked(CMD_READ, REG_ID, 32'h0, value);
+  expect_equal(value, ID_BASE | 32'(lanes), "ID in test mode");
+
+  // Capture takes one sample a core cycle, so tmark comes every EPOCH_LEN core cycles for one cycle
+  spi_core_clocked(CMD_WRITE, REG_EPOCH_LEN, 32'd1024, value);
+  spi_core_clocked(CMD_WRITE, REG_CTRL, CTRL_CAPTURE_EN, value);
+  previous = 1'b0;
+  high_cycles = 0;
+  for (cycle = 0; cycle < 4000 && rises.size() < 3; cycle++) begin
+    @(negedge core_clk);
+    if (tmark === 1'b1) begin
+      high_cycles++;
+      if (!previous)
+        rises.push_back(cycle);
+    end
+    previous = tmark === 1'b1;
+  end
+  if (rises.size() < 3) begin
+    fail($sformatf("test mode: %0d tmark pulses in 4000 core cycles of capture, expected 3", rises.size()));
+  end else begin
+    note($sformatf("test mode: tmark every %0d and %0d core cycles", rises[1] - rises[0], rises[2] - rises[1]));
+    if (rises[1] - rises[0] != 1024 || rises[2] - rises[1] != 1024)
+      fail($sformatf("test mode: tmark every %0d and %0d core cycles, expected 1024",
+                     rises[1] - rises[0], rises[2] - rises[1]));
+    if (high_cycles != 3)
+      fail($sformatf("test mode: tmark high for %0d core cycles over 3 pulses, expected 3", high_cycles));
+  end
+  spi_core_clocked(CMD_WRITE, REG_CTRL, 32'h0, value);
+
+  // Leave test mode the same way
+  wait (spi_served == spi_request);
+  rst_n = 1'b0;
+  #(50.0);
+  test_mode = 1'b0;
+  #(50.0);
+  rst_n = 1'b1;
+  #(100.0);
 endtask
 
 // ---------------------------------------------------------------------------
