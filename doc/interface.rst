@@ -133,7 +133,9 @@ Resets
        contents
      - context and page accesses: when ``TRK_RESET_DONE`` reads 1
    * - ``spi_cs_n`` high
-     - SPI shift register and bit counter, asynchronously
+     - SPI bit counter and transfer state, asynchronously; the shift register
+       needs no clear, because every field is taken only after all its bits
+       have been shifted in
      - the handshake state and everything behind it
      - the next falling edge of ``spi_cs_n``
 
