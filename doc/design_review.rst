@@ -83,7 +83,8 @@ finding eased a requirement.
      - A context read with eight dummy bits had 240 ns on the core side, and a
        swap plus one queued write took 244 ns.
      - medium
-     - Reads have 16 dummy bits (640 ns) against a worst-case fetch of 367 ns.
+     - Reads have 16 dummy bits. The first word is fetched at the first dummy
+       bit, which leaves 600 ns against a worst-case fetch of 367 ns.
        A late fetch returns a marker and sets ``SPI_LATE``.
      - bench run ``+test=control_port``
    * - R10

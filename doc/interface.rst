@@ -98,14 +98,15 @@ after it. A transfer starts with ``spi_cs_n`` falling and ends with it rising.
      - 32 per word
      - words at consecutive addresses, until ``spi_cs_n`` rises
 
-A write takes effect when the 32nd bit of a word is sampled. A word cut short
-by ``spi_cs_n`` is dropped. A read's first word is fetched when the last address
-bit is sampled, and each next word when the current one starts to shift out.
-The worst-case core-side latency of a fetch is 45 core cycles (367 ns): a
-2-cycle synchronizer, a 16-cycle wait behind a context load or store, one
-loop-filter access, and the SRAM's two-cycle read. The 16 dummy bits give
-640 ns at 25 MHz. A fetch that is not ready when its word starts to shift out
-returns ``0xDEADDA7A`` and sets ``SPI_LATE`` in ``STATUS``.
+A write takes effect when the 32nd bit of a word is sampled. A word cut short by
+``spi_cs_n`` is dropped. A read's first word is fetched when the first dummy bit
+is sampled, one bit after the last address bit, and each next word when the
+current one starts to shift out. The worst-case core-side latency of a fetch is
+45 core cycles (367 ns): a 2-cycle synchronizer, a 16-cycle wait behind a
+context load or store, one loop-filter access, and the SRAM's two-cycle read.
+The 15 dummy bits that remain give 600 ns at 25 MHz. A fetch that is not ready
+when its word starts to shift out returns ``0xDEADDA7A`` and sets ``SPI_LATE``
+in ``STATUS``.
 
 Resets
 ------
@@ -299,7 +300,7 @@ Pages
 -----
 
 The ready page is read at ``0x1000 + word``. A read transfer holds the page
-that was ready when its address was sampled for the whole transfer, even if the
+that was ready when its first word was fetched for the whole transfer, even if the
 pages flip meanwhile. Check the epoch number in the header, and
 ``PAGE_OVERWRITTEN`` after reading.
 

@@ -31,9 +31,9 @@ module spi_slave (
   logic        ack_seen;
   logic        outstanding;
   logic        command_done;
-  logic        address_last;
-  logic        advance;
   logic        address_done;
+  logic        read_start;
+  logic        write_start;
   logic        word_done;
   logic        word_start;
   logic        fetch_event;
@@ -57,21 +57,22 @@ module spi_slave (
   // Decode the bit position
   // spi_mosi arrives 4 ns before the edge, so it goes only through a load
   // multiplexer into a flop. Everything else is decoded from registered bits,
-  // the command one edge after its last bit.
+  // each field one edge after its last bit.
   assign command_done = bit_count == 7'd8;
-  assign address_last = is_read && bit_count == 7'd23;
-  assign address_done = is_write && bit_count == 7'd24;
+  assign address_done = bit_count == 7'd24;
+  assign read_start = is_read && address_done;
+  assign write_start = is_write && address_done;
   assign word_done = is_write && (bit_count == 7'd55 || bit_count == 7'd87);
   assign word_start = is_read && (bit_count == 7'd39 || bit_count == 7'd71);
 
   // Decide fetches and late words
-  assign fetch_event = address_last || word_start || (is_read && fetch_wanted);
+  assign fetch_event = read_start || word_start || (is_read && fetch_wanted);
   assign fetch_issue = fetch_event && !outstanding;
   assign word_late = word_start && (outstanding || fetch_wanted);
 
   always_comb begin
-    if (address_last) begin
-      fetch_addr = {shift_in[14:0], spi_mosi};
+    if (read_start) begin
+      fetch_addr = shift_in[15:0];
     end else if (word_start && fetch_wanted) begin
       fetch_addr = next_addr + 16'd1;
     end else begin
@@ -114,7 +115,6 @@ module spi_slave (
       is_read <= 1'b0;
       fetch_wanted <= 1'b0;
       first_wanted <= 1'b0;
-      advance <= 1'b0;
     end else begin
       bit_count <= bit_count_next;
       if (command_done) begin
@@ -123,23 +123,16 @@ module spi_slave (
       end
       if (fetch_event) begin
         fetch_wanted <= outstanding;
-        first_wanted <= outstanding && (first_wanted || address_last);
+        first_wanted <= outstanding && (first_wanted || read_start);
       end
-      advance <= address_last && !outstanding;
     end
   end
 
   // Step the word address
-  // The first fetch's address is loaded as it stands and stepped one edge
-  // later, to keep the incrementer off the spi_mosi path.
   always_ff @(posedge spi_sck or negedge rst_n) begin
     if (!rst_n) begin
       next_addr <= '0;
-    end else if (address_last) begin
-      next_addr <= fetch_addr;
-    end else if (advance) begin
-      next_addr <= next_addr + 16'd1;
-    end else if (address_done) begin
+    end else if (write_start) begin
       next_addr <= shift_in[15:0];
     end else if (word_done) begin
       next_addr <= next_addr + 16'd1;
@@ -167,7 +160,7 @@ module spi_slave (
     end else if (fetch_issue) begin
       req_toggle <= ~req_toggle;
       req_write <= 1'b0;
-      req_first <= first_wanted || address_last;
+      req_first <= first_wanted || read_start;
       req_addr <= fetch_addr;
     end
   end

@@ -28,9 +28,10 @@ module window_close (
   logic [4:0]   window_count;
   logic         close_pending;
   logic [23:0]  threshold;
-  logic [29:0]  threshold_negative;
+  logic [26:0]  threshold_complement;
   logic [8:0]   prompt_sum;
   logic [2:0]   below;
+  logic         select_zero;
   logic         select_one;
   logic         select_two;
   logic         select_three;
@@ -60,42 +61,45 @@ module window_close (
   assign close = close_pending;
   assign counter = {close_pending, window_count};
 
-  // Register the thresholds and their negatives
+  // Register the thresholds and their complements to 256
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
-      threshold_negative <= '0;
+      threshold_complement <= {3{9'd256}};
     end else begin
       threshold <= w_thresh;
-      threshold_negative <= {10'd0 - {2'b00, w_thresh[23:16]}, 10'd0 - {2'b00, w_thresh[15:8]},
-                             10'd0 - {2'b00, w_thresh[7:0]}};
+      threshold_complement <= {9'd256 - {1'b0, w_thresh[23:16]}, 9'd256 - {1'b0, w_thresh[15:8]},
+                               9'd256 - {1'b0, w_thresh[7:0]}};
     end
   end
 
-  // Compare the prompt sum against plus and minus each threshold
+  // Compare the prompt sum's magnitude with each threshold. A negative sum is
+  // below T when its low 8 bits exceed 256 - T, so neither compare needs the
+  // magnitude formed.
   assign prompt_sum = sums[26:18];
   assign negate = prompt_sum[8];
 
   for (genvar i = 0; i < 3; i++) begin : g_compare
-    logic signed [9:0] value;
-    logic signed [9:0] positive;
-    logic signed [9:0] negative;
-    assign value = {prompt_sum[8], prompt_sum};
-    assign positive = {2'b00, threshold[8*i +: 8]};
-    assign negative = threshold_negative[10*i +: 10];
-    assign below[i] = negate ? value > negative : value < positive;
+    logic [8:0] complement;
+
+    assign complement = threshold_complement[9*i +: 9];
+    assign below[i] = negate ? !complement[8] && complement[7:0] < prompt_sum[7:0]
+                             : prompt_sum[7:0] < threshold[8*i +: 8];
   end
 
   // Decode the weight magnitude
+  assign select_zero = weight_mode && below[0];
   assign select_one = !weight_mode || (!below[0] && below[1]);
   assign select_two = weight_mode && !below[0] && !below[1] && below[2];
   assign select_three = weight_mode && !below[0] && !below[1] && !below[2];
 
-  // Scale each sum and add it with the weight's sign as inversion and
-  // carry-in. Only the low 11 bits carry, because the addend spans 11 bits.
-  // The upper 7 bits then take U-1, U or U+1, each prepared with its
-  // saturation flag from the integrator alone. A close in the cycle of a
-  // dump adds to the cleared integrators, which happens only after a context
+  // Scale each sum and invert it by the weight's sign while the weight is
+  // decoded, so that the weight only selects the adder's operand. Only the low
+  // 11 bits carry, because the addend spans 11 bits, and the upper 7 bits take
+  // U-1, U or U+1. The addition is split at bit 7, and its upper part and the
+  // saturation are resolved for both carries into bit 7, because an 11-bit
+  // ripple chain does not fit behind the weight decode. A close in the cycle of
+  // a dump adds to the cleared integrators, which happens only after a context
   // loaded with a window about to wrap.
   for (genvar k = 0; k < 12; k++) begin : g_integrator
     logic [17:0] base;
@@ -107,11 +111,11 @@ module window_close (
     logic [10:0] single;
     logic [10:0] double;
     logic [10:0] triple;
-    logic [10:0] addend;
-    logic [11:0] low;
-    logic        addend_negative;
-    logic        carry_up;
-    logic        borrow_down;
+    logic [10:0] operand;
+    logic [7:0]  low_part;
+    logic [4:0]  high_part [2];
+    logic [17:0] next_value [2];
+    logic        saturate_value [2];
 
     assign base = dump_clear ? 18'd0 : integrator_q[18*k +: 18];
     assign upper = base[17:11];
@@ -119,19 +123,37 @@ module window_close (
     assign upper_down = upper - 7'd1;
     assign upper_max = upper == 7'h3f;
     assign upper_min = upper == 7'h40;
+
+    // Form x, 2x and 3x
     assign single = {sums[9*k+8], sums[9*k+8], sums[9*k +: 9]};
     assign double = {single[9:0], 1'b0};
     assign triple = single + double;
-    assign addend = ({11{select_one}} & single) | ({11{select_two}} & double) | ({11{select_three}} & triple);
-    assign low = {1'b0, base[10:0]} + {1'b0, addend ^ {11{negate}}} + {11'd0, negate};
-    assign addend_negative = addend[10] ^ negate;
-    assign carry_up = low[11] && !addend_negative;
-    assign borrow_down = !low[11] && addend_negative;
-    assign saturated[k] = (carry_up && upper_max) || (borrow_down && upper_min);
 
-    assign integrator_next[18*k +: 18] = carry_up ? (upper_max ? 18'h1ffff : {upper_up, low[10:0]})
-                                       : borrow_down ? (upper_min ? 18'h20000 : {upper_down, low[10:0]})
-                                       : {upper, low[10:0]};
+    // Select the operand, inverted for a negative weight
+    assign operand = ({11{select_zero}} & {11{negate}})
+                   | ({11{select_one}} & (single ^ {11{negate}}))
+                   | ({11{select_two}} & (double ^ {11{negate}}))
+                   | ({11{select_three}} & (triple ^ {11{negate}}));
+
+    // Add the low 7 bits with the sign as carry-in
+    assign low_part = {1'b0, base[6:0]} + {1'b0, operand[6:0]} + {7'd0, negate};
+
+    // Add and saturate the next 4 bits for each carry into them
+    for (genvar c = 0; c < 2; c++) begin : g_carry
+      logic carry_up;
+      logic borrow_down;
+
+      assign high_part[c] = {1'b0, base[10:7]} + {1'b0, operand[10:7]} + 5'(c);
+      assign carry_up = high_part[c][4] && !operand[10];
+      assign borrow_down = !high_part[c][4] && operand[10];
+      assign saturate_value[c] = (carry_up && upper_max) || (borrow_down && upper_min);
+      assign next_value[c] = carry_up ? (upper_max ? 18'h1ffff : {upper_up, high_part[c][3:0], low_part[6:0]})
+                           : borrow_down ? (upper_min ? 18'h20000 : {upper_down, high_part[c][3:0], low_part[6:0]})
+                           : {upper, high_part[c][3:0], low_part[6:0]};
+    end
+
+    assign saturated[k] = saturate_value[low_part[7]];
+    assign integrator_next[18*k +: 18] = next_value[low_part[7]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

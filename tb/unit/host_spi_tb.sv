@@ -397,7 +397,7 @@ module host_spi_tb;
     check("write request at the word's last bit", 32'(request_bit), 32'd55);
     spi_read(16'h0006, value);
     check("L1_IF_RATE read back", value, 32'h12345678);
-    check("first fetch at the last address bit", 32'(request_bit), 32'd23);
+    check("first fetch at the first dummy bit", 32'(request_bit), 32'd24);
     spi_read(16'h0000, value);
     check("ID", value, 32'h47540103);
     spi_read(16'h0003, value);
