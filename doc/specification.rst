@@ -517,3 +517,88 @@ Memories
 
 Every SRAM output is registered by flops placed at its pins, with no logic
 between, so read data is used two cycles after the read. ``*_DLY`` is tied to 1.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist after the flow removes
+synthesis buffers and replaces every flop by its scan version: 765,302 um2 of
+standard cells and 392,490 um2 for the six SRAMs at two lanes, 1,157,792 um2
+in all. At the starting utilization of 53% the core needs 2,184,513 um2, a
+square of 1,478.0 um, which is 391 rows of 3.78 um by 3,079 sites of 0.48 um.
+
+The pad ring's inner edge lies 320 um inside the die edge: the 70 um seal-ring
+offset, the 70 um bond pad and the 180 um pad cell. A further 56 to 58 um holds
+the core ring and its connections to the supply pads. The core starts at
+(376.32, 378.00) um, on the site and track grid, and the die is 2,233.98 um
+square (4.99 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Signals
+   * - west
+     - 13
+     - ``smp_clk`` and the eight sample bits, on the south half; VDD, VSS,
+       VDDIO, VSSIO
+   * - east
+     - 11
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, ``tmark``,
+       ``rst_n``; VDD, VSS, VDDIO, VSSIO
+   * - north
+     - 11
+     - ``core_clk``, ``scan_out[5:0]``; VDD, VSS, VDDIO, VSSIO
+   * - south
+     - 14
+     - ``scan_in[5:0]``, ``scan_en``, ``test_mode``; two VDD and VSS pairs,
+       VDDIO, VSSIO
+
+The keep-out for the next revision's temperature sensor is the northeast
+square of the core, a fifth of the core width on a side (295.68 by 294.84 um
+on the grid). It carries a hard placement blockage and a routing blockage on
+Metal1 to Metal5, starting 1 um inside its south edge so that the rail along
+that edge survives.
+
+Macros are placed R0 or MX only, so that their pin edge faces their logic:
+
+* The two sample buffers sit at the southwest, the lower one MX and the upper
+  one R0, with a 78.5 um channel between their pin edges for the capture,
+  packing and read registers. The sample pads face them on the west side.
+* The two page SRAMs sit the same way at the southeast, with an 81.6 um
+  channel, below the east column.
+* Each lane is a horizontal slab about 552 um tall and 1,163 um wide above the
+  band of memories, and an inclusive placement region, so its L1 and L2
+  correlators and window close stay together. Its context SRAM sits MX at the
+  slab's southwest corner, pins facing north into the lane.
+* The east column, about 315 um wide, holds the loop filter, SPI, registers and
+  BIST below the keep-out, next to the SPI pads.
+
+Macros keep a 10 um halo, made by cutting rows. New buffers from timing repair
+and the clock tree join the region that they land in before each detailed
+placement.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 and TopMetal2, 10 um wide, fed from the five VDD
+and five VSS core pads. Straps of 2.2 um at a 75.6 um pitch run on both top
+metals, vertical on TopMetal1 and horizontal on TopMetal2, with via stacks to
+the Metal1 rails. Metal5 straps, 2 um wide at a 25 um pitch, cross each SRAM's
+Metal4 supply pins.
+
+The widths are a first choice, not yet derived from a power analysis. The
+workload's power, the static IR drop at 1.25 times that power and the current
+density on every supply wire and via against 60% of the technology LEF's
+limits are checked after routing, and the widths and pitches are then set from
+those figures.
+
+Clock tree
+----------
+
+Each functional clock has its own tree: ``core_clk`` from the north pad,
+``smp_clk`` through its clock mux from the west pad, ``spi_sck`` through its
+clock mux from the east pad. The trees are built after placement within the
+kit's fanout limit of 8. The SDC is then read again, so that the port budgets
+count from the built tree, before setup and hold repair at both corners.

@@ -43,3 +43,20 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board load on every output pad, as the SDC sets it
+[[timing.port]]
+name = "spi_miso"
+load_ff = 5000
+
+[[timing.port]]
+name = "irq"
+load_ff = 5000
+
+[[timing.port]]
+name = "tmark"
+load_ff = 5000
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 5000

@@ -1,0 +1,98 @@
+# Gouda-TRK build
+
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+OPENROAD  ?= $(shell command -v openroad)
+YOSYS     ?= $(shell command -v yosys)
+
+WORK    := build/flow
+STAMPS  := $(WORK)/stamps
+RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/base
+
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) VERILOG_FILES="$(VERILOG_FILES)"
+
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Write a stage's input hash, touching the file only when its content changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(2) ; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash ; then \
+	  rm $(STAMPS)/$(1).new ; \
+	else \
+	  mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash ; echo "[stamp] $(1): inputs changed" ; \
+	fi
+endef
+
+# Synthesis
+$(STAMPS)/netlist.hash: FORCE
+	$(call stamp,netlist,sha256sum $(VERILOG_FILES) $(wildcard rtl/*.svh) ; sed '/^# Floorplan/q' flow/config.mk ; echo $(FLOW_HOME))
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.hash
+	@echo "[flow] synthesis"
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(STAMPS)/synth.hash: $(RESULTS)/1_2_yosys.v FORCE
+	$(call stamp,synth,sha256sum $(RESULTS)/1_2_yosys.v $(SDC_FILES) flow/setup.tcl)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	@echo "[flow] netlist to database"
+	cp constraints/gouda_trk_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan, pads, macros and grid
+$(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
+	$(call stamp,floorplan,sha256sum $(STAMPS)/synth.hash flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl ; sed '/^# Placement/q' flow/config.mk)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	@echo "[flow] floorplan"
+	$(ORFS) do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global and detailed placement
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/config.mk flow/setup.tcl flow/scan.tcl flow/place.tcl)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	@echo "[flow] placement"
+	$(ORFS) do-place
+
+place: $(RESULTS)/3_place.odb check-floorplan
+
+# Floorplan targets
+check-floorplan: $(RESULTS)/3_place.odb
+	@echo "[check] floorplan targets on the placed database"
+	RESULTS_DIR=$(RESULTS) FLOW_CONFIG=flow/config.mk $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on wrong settings, for the right reasons
+test-check-floorplan: $(RESULTS)/3_place.odb
+	@echo "[test] floorplan check on tests/cases/bad_floorplan.mk, which must fail"
+	@if RESULTS_DIR=$(RESULTS) FLOW_CONFIG=tests/cases/bad_floorplan.mk \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/bad_floorplan.log 2>&1 ; then \
+	  echo "[test] FAIL: the check passed wrong settings" ; exit 1 ; \
+	fi
+	@for item in "utilization setting" "keep-out setting" "routing layers" "square core setting" "keep-out:" ; do \
+	  if grep -q "FAIL $$item" $(WORK)/bad_floorplan.log ; then \
+	    echo "[test] refused: $$item" ; \
+	  else \
+	    echo "[test] FAIL: no fault reported for $$item" ; exit 1 ; \
+	  fi ; \
+	done
+	@echo "[test] PASS: the check refused wrong settings"
+
+clean-flow:
+	rm -rf $(WORK)
+
+include verify.mk
