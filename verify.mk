@@ -40,4 +40,4 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: lint model-test bench place test-check-floorplan early
+ci: lint model-test bench mutants place test-check-floorplan early
