@@ -64,13 +64,13 @@ read::
      - 55.7%
 
 The target for this stage, within about 5% of the 8.145 ns period (no worse
-than -0.41 ns), is met.
+than -0.41 ns), is met by this run and by the next.
 
 Window close and SRAM reads
 ---------------------------
 
-The worst window-close path (review finding R11) has 7.77 ns of delay against
-7.50 ns required (-0.27 ns)::
+In the run with one repair, the worst window-close path (review finding R11)
+had 7.77 ns of delay against 7.50 ns required (-0.27 ns)::
 
    u_core/g_lane[0].u_lane/u_corr_l1/sums[19] -> u_close/integrators[8]
    0.36  clock to Q                                       at 0.36
@@ -80,8 +80,45 @@ The worst window-close path (review finding R11) has 7.77 ns of delay against
    1.68  adder and saturation select                       at 7.77
 
 The chain of ``rebuffer`` cells is left by ``repair_timing`` on a side branch
-and is not logic. Removing such chains and repairing again is the next step,
-together with the carrier NCO's quadrant path (-0.36 ns, the worst endpoint).
+and is not logic.
+
+Rebuffer chains removed
+-----------------------
+
+``flow/place.tcl`` now removes every ``rebuffer`` cell after the first repair
+(157 of them) and repairs again. The report read::
+
+   wns max -0.29
+   tns max -0.66
+   wns min -0.61
+   setup violations 12, hold violations 159
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One repair
+     - Chains removed, second repair
+   * - setup WNS (ns)
+     - -0.36
+     - -0.29
+   * - setup TNS (ns)
+     - -1.57
+     - -0.66
+   * - failing setup endpoints
+     - 22
+     - 12
+   * - worst window-close endpoint (ns)
+     - -0.27
+     - -0.05
+   * - placed utilization
+     - 55.7%
+     - 55.7%
+
+The worst endpoints are now the carrier NCOs' quadrant registers (-0.29 and
+-0.20 ns): a 32-bit addition followed by the rounding of the top three bits.
+Registering the rounded quadrant of the next sample a cycle ahead, as the code
+NCO now does for its carries, is the next RTL step.
 
 The SRAM read paths have slack. The context SRAM's clock to output at the slow
 corner is 5.3 ns, and its output flops sit at the pins:

@@ -15,13 +15,13 @@ registers, SPI, resets, pages), the unit ports and the design review.
 
 ## Targets and results
 
-Figures come from commit `4c97e88` unless a row says otherwise. The design is
+Figures come from commit `b206963` unless a row says otherwise. The design is
 **not signed off**: no routed database exists yet, so `signoff run` has judged
 only the lock, the design description and the testbench (SIGNOFF PARTIAL).
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner after placement | within 5% of 8.145 ns (-0.41 ns) | -0.36 ns WNS, -1.57 ns TNS, ideal clocks, placement parasitics | `runs/place.rst`, place-repair | met at placement; sign-off timing not run |
+| Core clock, setup at the slow corner after placement | within 5% of 8.145 ns (-0.41 ns) | -0.29 ns WNS, -0.66 ns TNS, ideal clocks, placement parasitics | `runs/place.rst`, place-rebuffer | met at placement; sign-off timing not run |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | `make bench` (commit `9f77e0e`) | met |
 | Testbench, 12 runs incl. review findings R1 to R10, R12 to R15 | all pass | 12 of 12 pass | `make bench` | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 17 of 20 | `make mutants` (commit `9f77e0e`) | open: five survivors listed in `tb/pending` |
