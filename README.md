@@ -10,6 +10,8 @@ controls the chip and reads one measurement page per epoch over SPI.
 
 ![Placed layout](runs/place.png)
 
+The placed chip from run place-rebuffer (commit `b206963`): pads, the TopMetal grid, the six SRAMs with their pins facing their logic, the two lane slabs and the northeast keep-out.
+
 The documents are in `doc/`: the specification, the interface (ports,
 registers, SPI, resets, pages), the unit ports and the design review.
 
@@ -21,12 +23,12 @@ only the lock, the design description and the testbench (SIGNOFF PARTIAL).
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner after placement | within 5% of 8.145 ns (-0.41 ns) | -0.29 ns WNS, -0.66 ns TNS, ideal clocks, placement parasitics | `runs/place.rst`, place-rebuffer | met at placement; sign-off timing not run |
+| Core clock, setup at the slow corner after placement | within 5% of 8.145 ns (-0.41 ns) | -0.29 ns WNS, -0.66 ns TNS, ideal clocks, placement parasitics | run place-rebuffer in *Placement on the designed floorplan* | met at placement; sign-off timing not run |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | `make bench` (commit `9f77e0e`) | met |
 | Testbench, 12 runs incl. review findings R1 to R10, R12 to R15 | all pass | 12 of 12 pass | `make bench` | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 17 of 20 | `make mutants` (commit `9f77e0e`) | open: five survivors listed in `tb/pending` |
-| Size | about 32,000 logic cells, at most 64,000 | 44,293 logic cells at two lanes (61,462 at three) | `runs/trial_synthesis.rst` (commit `7dea7ef`) | 38% over the plan with the nearest lane count |
-| Channels | 15 | 10 (two lanes, chosen by cell count) | `runs/trial_synthesis.rst` | open: three lanes give 15 channels at 61,462 cells |
+| Size | about 32,000 logic cells, at most 64,000 | 44,293 logic cells at two lanes (61,462 at three) | *Trial synthesis and lane count* (commit `7dea7ef`) | 38% over the plan with the nearest lane count |
+| Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open: three lanes give 15 channels at 61,462 cells |
 | Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.0% start, 55.7% placed, 295.68 by 294.84 um keep-out | `make place` floorplan check | met |
 | Pads | 49, sides as specified | 13 west, 11 east, 11 north, 14 south | floorplan check | met |
 | Macros | R0 or MX, pins facing their logic | all six MX or R0 | floorplan check | met |
