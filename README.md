@@ -44,6 +44,10 @@ Closed: the specification, interface and review table; the full RTL with the
 reference model and unit benches; the chip testbench and its review runs; the
 flow through placement with its checks; placed timing within 5% of the period.
 
+A trial clock tree on that placement (run cts-1 in *First clock tree*) ends
+at -0.83 ns, bound by the SPI port budget against the input pads' slow
+falling edge. That budget is the next item to settle.
+
 Open: clock tree, routing, GDS with fill and seal ring, and a full
 `signoff run` in both modes; power, IR drop and current density; the
 trunk-width, scan-shift and four-state checks; five surviving mutants; the lane
