@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) VERILOG_FILES="$(VERILOG_FILES)"
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final check-floorplan test-check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -63,13 +63,48 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global and detailed placement
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/config.mk flow/setup.tcl flow/scan.tcl flow/place.tcl)
+	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/setup.tcl flow/scan.tcl flow/place.tcl ; sed '/^# Clock tree/q' flow/config.mk)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	@echo "[flow] placement"
 	$(ORFS) do-place
 
 place: $(RESULTS)/3_place.odb check-floorplan
+
+# Clock trees, with the SDC read again once they are built
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,cts,sha256sum $(STAMPS)/place.hash flow/setup.tcl flow/clock.tcl $(SDC_FILES) ; sed '/^# Routing/q' flow/config.mk)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	@echo "[flow] clock tree"
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global and detailed routing, antenna repair and fill cells
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,route,sha256sum $(STAMPS)/cts.hash flow/route.tcl ; sed '/^# Finishing/q' flow/config.mk)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
+	@echo "[flow] global route"
+	$(ORFS) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@echo "[flow] detailed route"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+# Final database, reports and merged GDS
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,final,sha256sum $(STAMPS)/route.hash flow/config.mk)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	@echo "[flow] final database and GDS"
+	$(ORFS) do-finish do-gds
+
+final: $(RESULTS)/6_final.gds
 
 # Floorplan targets
 check-floorplan: $(RESULTS)/3_place.odb
@@ -96,3 +131,4 @@ clean-flow:
 	rm -rf $(WORK)
 
 include verify.mk
+include sim.mk

@@ -1,11 +1,11 @@
 # Gouda-TRK implementation constraints
 
-# Mode func
+# Mode func, with the scan inputs timed for hold
+set ::flow_repairs_shift 1
 source constraints/gouda_trk_func.sdc
 
 # Scan enable
-# Free the scan enable, which mode func holds at 0, so that the flow buffers its tree and repairs hold on the chains. Its budget is signed off in mode shift, so none is taken here.
+# Free the scan enable, which mode func holds at 0, so that the flow buffers its tree and repairs hold on the chains. Its budget is signed off in mode shift, where it holds at the pins, so the flow takes it at the pin too.
 unset_case_analysis [get_ports scan_en]
-set core_clock [at_mean_arrival core_clk]
-set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
+set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]

@@ -25,21 +25,19 @@ set clock_muxes [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" {*u_
 set_disable_timing -from A1 -to X $clock_muxes
 
 source constraints/gouda_trk_ports.sdc
-source /opt/signoff/sdc.tcl
 
 # Sample port
+# The delays hold at the pins, like every port delay of the chip, so the smp_clk pad, mux and tree delay the capturing edge and the flow pads the sample inputs for hold.
 set sample_inputs [get_ports {smp_l1_i[*] smp_l1_q[*] smp_l2_i[*] smp_l2_q[*]}]
-set sample_clock [at_mean_arrival smp_clk]
-set_input_delay {*}$sample_clock -max 9.0 $sample_inputs
-set_input_delay {*}$sample_clock -min 0.0 $sample_inputs
+set_input_delay -clock smp_clk -max 9.0 $sample_inputs
+set_input_delay -clock smp_clk -min 0.0 $sample_inputs
 
 # SPI
-# The host drives MOSI and CS_N from the falling edge of SCK and samples MISO on the rising edge.
-set spi_clock [at_mean_arrival spi_sck]
-set_input_delay {*}$spi_clock -clock_fall -max 16.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_clock -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$spi_clock -max 16.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+# The host drives MOSI and CS_N from the falling edge of SCK and samples MISO on the rising edge. The interface gives these delays at the pins, so they count from the SCK pin, and the SCK pad and tree delay the capturing edge.
+set_input_delay -clock spi_sck -clock_fall -max 16.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sck -max 16.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Asynchronous ports
 # The reset enters through reset synchronizers, and the board reads the interrupt and time mark without a clock. Give each port a clock so that it counts as constrained, bound it to one core clock period and drop its hold check.
@@ -63,10 +61,12 @@ set_max_delay 8.145 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
 # Scan pins
-# The timer checks each chain's first scan data pin in every mode, but nothing captures the scan inputs here. Bound them like asynchronous inputs and drop their hold checks.
+# The timer checks each chain's first scan data pin in every mode, but nothing captures the scan inputs here. Bound them like asynchronous inputs and drop their hold checks, except in the flow's SDC, which times them for hold so that shift gets its repair.
 set_input_delay -clock core_clk 0.0 [get_ports {scan_in[*]}]
-set_max_delay 8.145 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+if {![info exists ::flow_repairs_shift]} {
+  set_max_delay 8.145 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 # The chain outputs carry no functional data, and mode shift times them. Give them a clock so that they count as constrained.
 set_output_delay -clock core_clk 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

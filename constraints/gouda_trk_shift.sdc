@@ -12,15 +12,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 
 source constraints/gouda_trk_ports.sdc
-source /opt/signoff/sdc.tcl
 
-# Scan pins, 40% of the shift period
-set scan_clock [at_mean_arrival scan_clk]
+# Scan pins, 40% of the shift period at the pins
 set scan_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
-set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
-set_output_delay {*}$scan_clock -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 16.0 $scan_inputs
+set_input_delay -clock scan_clk -min 0.0 $scan_inputs
+set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional pins
 # The tester holds the functional inputs low while the chains shift.

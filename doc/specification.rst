@@ -143,6 +143,11 @@ in core cycles:
      - next slot
      -
 
+The last context word arrives in cycle 15, and cycle 16 neither loads nor
+advances the NCOs, which first advance in cycle 17. The code and carrier NCOs
+use that cycle to precompute the carries and the odd sample's
+phase from the loaded state, so a schedule without it would break them.
+
 A frame takes 1,460 core cycles against 1,536 between frames at nominal
 clocks. The lane therefore correlates 2,560 samples of each band in 1,460
 cycles, 1.753 samples a cycle, against the 5/3 that real time needs. The
@@ -628,5 +633,54 @@ Clock tree
 Each functional clock has its own tree: ``core_clk`` from the north pad,
 ``smp_clk`` through its clock mux from the west pad, ``spi_sck`` through its
 clock mux from the east pad. The trees are built after placement within the
-kit's fanout limit of 8. The SDC is then read again, so that the port budgets
-count from the built tree, before setup and hold repair at both corners.
+kit's fanout limit of 8, with leaf clusters of at most 8 sinks and buffers at
+most 100 um apart. Every clock net above the leaf buffers (a net that feeds a
+buffer, clock gate or clock mux of the tree) is routed with a non-default rule
+of double width and double spacing: 0.40 um wires 0.42 um apart on Metal2 to
+Metal5, 0.32 um wires 0.36 um apart on Metal1. Leaf nets keep the default
+rule. The SDC is then read again with the tree built, before setup and hold
+repair at both corners.
+
+Port budgets
+------------
+
+Every port delay of the chip is given at its pin and counts from the edge of
+its clock at that clock's pin. The pads and trees then delay the capturing
+edge, and the flow pads inputs for hold where a clock arrives later than its
+data. The sample port takes 9 ns after the rising edge of ``smp_clk``. Its
+clock pad, mux and tree delay the capture by about 2 ns, so the sample inputs
+get hold buffers, and the 15 ns left of the 24.4 ns period pays for them.
+
+The SPI delays are the host's. ``spi_mosi`` and ``spi_cs_n`` are valid 16 ns
+after the falling edge of ``spi_sck`` at the chip's pins, and ``spi_miso``
+must be valid 16 ns before the next rising edge. Counted from the registers'
+mean arrival of the falling edge instead, the budget would leave 2.6 ns for the
+data pad, 1.2 ns of setup uncertainty and the register's setup or recovery
+time, because the input pad passes a falling edge in 1.44 ns and a rising one
+in 0.21 ns at the slow corner. No layout meets that, and the host does not see
+it.
+
+.. list-table:: SPI input budget at the slow corner, counted at the pins
+   :header-rows: 1
+
+   * - Item
+     - Time (ns)
+   * - falling edge of ``spi_sck`` at the pin
+     - 20.0
+   * - host's output delay
+     - 16.0
+   * - data pad, worst edge
+     - 1.5
+   * - capturing rising edge at the pin
+     - 40.0
+   * - SCK pad (rising edge) and tree, at least
+     - 0.2
+   * - setup uncertainty
+     - 1.2
+   * - margin left for wiring and setup time
+     - 1.5
+
+The scan pins take 40% of the 40 ns shift period at the pins, against
+``scan_clk`` on the core clock pad. The flow times ``scan_in`` and
+``scan_en`` at the pins against ``core_clk`` with no delay, so that hold on
+the first flop of each chain and on the scan enable tree is repaired.

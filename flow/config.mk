@@ -50,6 +50,7 @@ export MACRO_PLACE_HALO   = 10 10
 export DONT_BUFFER_PORTS  = 1
 export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL            = flow/pdn.tcl
+export MAKE_TRACKS        = flow/tracks.tcl
 
 # Placement
 # Scan chains are stitched by location after global placement.
@@ -62,8 +63,8 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT     = 100
 
 # Clock tree
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The tree builder takes only CTS_ARGS when it is set, so the fanout limit of 8 is given again here. The trunks get their double-width rule after repair (flow/clock.tcl), so the builder applies none.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
@@ -73,3 +74,11 @@ export SETUP_SLACK_MARGIN     = 0.0
 # Signals route on Metal2 to Metal5 and reach Metal1 only at pins. Supplies go up to TopMetal2.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Layer adjustments are set just before global routing, since placement reads them too
+export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break Metal1 rules when placed after routing, so the gaps get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -6,15 +6,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 
-# Strip the rebuffer chains that repair strings along side branches, and repair again
-# An empty list would make remove_buffers strip every buffer, so guard it.
-set rebuffers {}
-foreach cell [get_cells -quiet -hierarchical *rebuffer*] {
-  lappend rebuffers [get_full_name $cell]
-}
-puts "\[place\] removing [llength $rebuffers] rebuffer cells"
-if {[llength $rebuffers] > 0} {
-  remove_buffers {*}$rebuffers
+# Strip the rebuffer chains and repair again
+if {[gouda::strip_rebuffers place] > 0} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
 }

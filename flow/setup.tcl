@@ -137,6 +137,65 @@ proc ::gouda::check_supplies {} {
   }
 }
 
+# Clock nets that drive another clock net through a cell, in name order
+proc ::gouda::clock_trunks {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![gouda::is_clock_net $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set feeds_tree 0
+      foreach output [[$iterm getInst] getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && [gouda::is_clock_net $next]} {
+          set feeds_tree 1
+        }
+      }
+      if {$feeds_tree} {
+        lappend trunks $net
+        break
+      }
+    }
+  }
+  return [lsort -command ::gouda::compare_names $trunks]
+}
+
+# A net is a clock net when the timer propagates a clock along its driver
+proc ::gouda::is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [$iterm getName /]]
+      return [expr {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set pin [sta::find_pin [$bterm getName]]
+      return [expr {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]}]
+    }
+  }
+  return 0
+}
+
+# Strip the rebuffer chains that setup repair strings along side branches
+# An empty list would make remove_buffers strip every buffer, the clock tree too, so guard it.
+proc ::gouda::strip_rebuffers {stage} {
+  set rebuffers {}
+  foreach cell [get_cells -quiet -hierarchical *rebuffer*] {
+    lappend rebuffers [get_full_name $cell]
+  }
+  puts "\[$stage\] removing [llength $rebuffers] rebuffer cells"
+  if {[llength $rebuffers] > 0} {
+    remove_buffers {*}$rebuffers
+  }
+  return [llength $rebuffers]
+}
+
 # Hand each cell that sits inside a lane but joins no group to that lane
 proc ::gouda::adopt_strays {} {
   set block [ord::get_db_block]

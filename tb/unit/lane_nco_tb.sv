@@ -39,6 +39,7 @@ module lane_nco_tb;
   logic [53:0] sums;
 
   int errors = 0;
+  int odd_stale = 0;
 
   carrier_nco u_carrier (
     .clk        (clk),
@@ -115,6 +116,13 @@ module lane_nco_tb;
     accumulate <= products_valid;
   end
 
+  // Count pairs whose odd phase is not the phase plus one rate
+  always @(posedge clk) begin
+    if (rst_n && advance && phase_odd != phase + carrier_rate) begin
+      odd_stale <= odd_stale + 1;
+    end
+  end
+
   task automatic check(input bit condition, input string message);
     if (!condition) begin
       errors++;
@@ -160,10 +168,53 @@ module lane_nco_tb;
     run_pairs(1);
     check(quadrant == 4'b01_00, $sformatf("quadrants at 0x1fffffff: %b", quadrant));
     check(phase == 32'h2000_0001, "phase after one pair");
+    check(phase_odd == 32'h2000_0002, "odd phase after one pair");
     carrier_value = 32'hdfff_ffff;
     load_all();
     run_pairs(1);
     check(quadrant == 4'b00_11, $sformatf("quadrants at 0xdfffffff: %b", quadrant));
+
+    // Take a rate that changes after the phase load, as the last context
+    // words do, and round the odd sample with it
+    $display("- test: odd phase after a new rate");
+    carrier_value = 32'h1fff_fff0;
+    carrier_rate = 32'h0000_0001;
+    load_all();
+    carrier_rate = 32'h0000_0010;
+    run_pairs(1);
+    check(quadrant == 4'b01_00, $sformatf("quadrants with the new rate: %b", quadrant));
+    check(phase == 32'h2000_0010 && phase_odd == 32'h2000_0020, "phases after one pair at the new rate");
+
+    // Run many pairs at a rate near a half cycle, where the odd sample
+    // lands in the opposite quadrant and twice the rate wraps
+    $display("- test: odd phase over a burst");
+    carrier_value = 32'h0123_4567;
+    carrier_rate = 32'hc000_0001;
+    load_all();
+    run_pairs(37);
+    check(phase == 32'h0123_4567 + 32'd74 * 32'hc000_0001, $sformatf("phase after 37 pairs: %h", phase));
+    check(phase_odd == phase + carrier_rate, "odd phase after 37 pairs");
+    check(quadrant == 4'b11_00, $sformatf("quadrants of the last pair: %b", quadrant));
+    check(odd_stale == 0, $sformatf("%0d pairs with a stale odd phase", odd_stale));
+
+    // Run a pair in the cycle right after a load, which still sees the odd
+    // phase of the old phase. The lane keeps an idle cycle after the last
+    // context word to avoid this.
+    $display("- test: pair at once after a load");
+    carrier_value = 32'h1fff_fff0;
+    carrier_rate = 32'h0000_0010;
+    @(negedge clk);
+    load = 1'b1;
+    @(negedge clk);
+    load = 1'b0;
+    advance = 1'b1;
+    @(negedge clk);
+    advance = 1'b0;
+    $display("- quadrants %b, odd phase %h, stale pairs %0d", quadrant, phase_odd, odd_stale);
+    check(odd_stale == 1, "the stale odd phase was not seen");
+    check(quadrant == 4'b10_00, $sformatf("quadrants from the stale odd phase: %b", quadrant));
+    @(negedge clk);
+    check(phase_odd == 32'h2000_0020, "odd phase refreshed after an idle cycle");
 
     // Step the generator on the carry of the first or the second addition
     $display("- test: code carries");
@@ -222,6 +273,8 @@ module lane_nco_tb;
     run_pairs(4);
     check(sum_at(0) == 7 && sum_at(1) == -4 && sum_at(4) == 96 && sum_at(5) == -1, "sums added to loaded values");
     check(sum_at(2) == 252 && sum_at(3) == -253, "sums wrap at 9 bits");
+
+    check(odd_stale == 1, $sformatf("%0d pairs with a stale odd phase, against one", odd_stale));
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);

@@ -1,0 +1,20 @@
+# Gouda-TRK before global routing
+
+# Release the lane fences
+# Antenna repair legalizes its diodes without the lane groups, and a diode left inside a fence it does not belong to can't be legalized (DPL-0036). The fences have placed the lanes, so they are dropped here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "\[route\] lane fences released"
+
+# Reserve capacity per layer
+# Metal2 carries most pin escapes and crowds the detailed router first, so global routing leaves it the most room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,11 @@
+# Gouda-TRK routing tracks
+
+# Put signal tracks on the cell grid
+# The site is 0.48 um wide and the row 3.78 um (nine times 0.42 um) high, so pins line up with these pitches and not with the platform's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# Keep the platform's top-metal tracks
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
