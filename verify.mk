@@ -31,8 +31,9 @@ lint:
 model-test:
 	python3 model/gouda_model.py selftest --quick
 
+# Run the chip testbench and measure its line and branch coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants

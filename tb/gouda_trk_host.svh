@@ -142,22 +142,25 @@ endtask
 
 // In test mode the SPI logic runs on core_clk, so this host shifts one bit a core cycle.
 // MOSI changes and MISO is sampled at the falling edge before the rising edge that takes the bit.
-task automatic spi_core_clocked(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
-                                output logic [31:0] read_data);
+task automatic spi_core_burst(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data[],
+                              output logic [31:0] read_data[]);
   int dummy_bits = command == CMD_READ ? 16 : 0;
   int data_first = 24 + dummy_bits;
+  int bits = data_first + 32 * data.size();
   logic [23:0] head = {command, address};
-  read_data = '0;
+  read_data = new[data.size()];
+  foreach (read_data[i])
+    read_data[i] = '0;
   @(negedge core_clk);
   spi_cs_n = 1'b0;
-  for (int k = 0; k < data_first + 32; k++) begin
+  for (int k = 0; k < bits; k++) begin
     if (k < 24)
       spi_mosi = head[23 - k];
     else if (k < data_first)
       spi_mosi = 1'b0;
     else begin
-      spi_mosi = data[31 - (k - data_first)];
-      read_data[31 - (k - data_first)] = spi_miso;
+      spi_mosi = data[(k - data_first) / 32][31 - (k - data_first) % 32];
+      read_data[(k - data_first) / 32][31 - (k - data_first) % 32] = spi_miso;
     end
     @(posedge core_clk);
     @(negedge core_clk);
@@ -165,4 +168,14 @@ task automatic spi_core_clocked(input logic [7:0] command, input logic [15:0] ad
   spi_cs_n = 1'b1;
   spi_mosi = 1'b0;
   repeat (4) @(negedge core_clk);
+endtask
+
+task automatic spi_core_clocked(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data);
+  logic [31:0] words[];
+  logic [31:0] seen[];
+  words = new[1];
+  words[0] = data;
+  spi_core_burst(command, address, words, seen);
+  read_data = seen[0];
 endtask

@@ -136,6 +136,7 @@ module gouda_trk_tb;
   bit     tmark_high = 1'b0;
   bit     tmark_allowed = 1'b1;
   int     epoch_spacing = 0;
+  longint tmark_edges [$];
 
   // Sample of one edge: {l1_i, l1_q, l2_i, l2_q}
   function automatic logic [7:0] sample_for_edge(longint edge_index);
@@ -179,6 +180,7 @@ module gouda_trk_tb;
           epochs_seen++;
         end
         epoch_edge = smp_edge - 1;
+        tmark_edges.push_back(epoch_edge);
       end
       tmark_high = 1'b1;
     end else begin
@@ -248,6 +250,7 @@ module gouda_trk_tb;
     stream_base = -1;
     epoch_edge = -1;
     epochs_seen = 0;
+    tmark_edges.delete();
     tmark_high = 1'b0;
     tmark_allowed = 1'b0;
     rst_n = 1'b1;

@@ -271,6 +271,78 @@ task automatic test_smp_reset();
     if (page == 0)
       status_clear(32'(1) << ST_DISCONT);
   end
+
+  overrun_check(mask);
+endtask
+
+// At twice the core period a frame takes 23.8 us against 12.5 us between frames, so frames queue up,
+// and the scheduler skips to the newest whole frame whenever three are waiting.
+localparam real SLOW_CORE_FACTOR = 2.0;
+localparam int  SLOW_RUN_FRAMES  = 16;
+
+task automatic overrun_check(logic [31:0] mask);
+  logic [31:0] words[];
+  logic [31:0] skipped;
+  context_t    start_ctx [20];
+  context_t    seen;
+  longint      samples;
+  longint      origin;
+  longint      first_frame;
+  longint      stop_frame;
+
+  // Stop tracking and take each channel's state
+  note("track again with core_clk at half rate");
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN);
+  wait_frames(2.0);
+  reg_read(REG_OVERRUN_COUNT, skipped);
+  if (skipped != 0)
+    fail($sformatf("OVERRUN_COUNT is %0d at nominal clocks", skipped));
+  for (int ch = 0; ch < channels; ch++)
+    if (mask[ch])
+      ctx_read(ch, start_ctx[ch]);
+
+  // Find the edge of a frame's first sample from the latest epoch sample and its offset.
+  // Capture has run without a break since that sample, so frames follow every 512 edges.
+  spi_read(REG_EPOCH_NOW, 2, words);
+  if (words[0] >= 32'(tmark_edges.size())) begin
+    fail($sformatf("EPOCH_NOW is %0d after %0d tmark pulses", words[0], tmark_edges.size()));
+    return;
+  end
+  origin = tmark_edges[words[0]] - longint'(words[1][8:0]);
+
+  // Set TRK_EN in the middle of a frame with the slow clock, so that tracking starts at the next one
+  core_period_ns = SLOW_CORE_FACTOR * CORE_PERIOD_NS;
+  first_frame = (smp_edge - origin) / FRAME_SAMPLES + 2;
+  wait_until(sample_time(origin + FRAME_SAMPLES * first_frame - FRAME_SAMPLES / 2 - stream_base) - write_land_ns());
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN);
+
+  // Stop capture in the middle of a frame, which then stays incomplete
+  stop_frame = first_frame + SLOW_RUN_FRAMES;
+  wait_until(sample_time(origin + FRAME_SAMPLES * stop_frame + FRAME_SAMPLES / 2 - stream_base) - write_land_ns());
+  capture_stop(CTRL_TRK_EN);
+  wait_frames(6.0);
+  core_period_ns = CORE_PERIOD_NS;
+
+  // Every whole frame was either processed or skipped
+  spi_read(REG_FRAME_COUNT, 3, words);
+  skipped = words[2];
+  note($sformatf("%0d whole frames written: FRAME_COUNT %0d, BUSY_COUNT %0d, OVERRUN_COUNT %0d",
+                 SLOW_RUN_FRAMES, words[0], words[1], skipped));
+  if (skipped == 0)
+    fail("no frame was skipped with core_clk at half rate");
+  if (words[1] != 32'(FRAME_CYCLES) * words[0])
+    fail($sformatf("BUSY_COUNT %0d is not %0d cycles for each of %0d frames", words[1], FRAME_CYCLES, words[0]));
+  if (words[0] + skipped != 32'(SLOW_RUN_FRAMES))
+    fail($sformatf("%0d frames processed and %0d skipped, expected %0d in all", words[0], skipped, SLOW_RUN_FRAMES));
+
+  // Each channel ran exactly the processed frames, whole
+  for (int ch = 0; ch < channels; ch++)
+    if (mask[ch]) begin
+      ctx_read(ch, seen);
+      samples = gouda_ref::ctx_samples(start_ctx[ch], seen);
+      if (samples != longint'(FRAME_SAMPLES) * longint'(words[0]))
+        fail($sformatf("channel %0d advanced %0d samples in %0d processed frames", ch, samples, words[0]));
+    end
 endtask
 
 // ---------------------------------------------------------------------------
@@ -512,6 +584,7 @@ task automatic test_trk_reset();
     wait_frames(2.0);
   end
 
+  late_read_check(mask);
   frame_boundary_start();
 
   // TRK_RESET with capture stopped completes at once
@@ -528,6 +601,44 @@ task automatic test_trk_reset();
       ctx_read(ch, seen);
       ctx_whole_check(base_ctx[ch], seen, ch, "context after TRK_RESET with capture stopped", n);
     end
+endtask
+
+// A context read behind TRK_RESET requested early in a burst waits most of a slot, past its dummy
+// bits, so its first word is the late word. The next words are fetched once the first one returns.
+localparam int LATE_CHANNEL = 2;
+localparam int LATE_CYCLE = 20;
+
+task automatic late_read_check(logic [31:0] mask);
+  logic [31:0] value;
+  context_t    seen;
+  longint      frame;
+  longint      n;
+
+  note($sformatf("TRK_RESET at cycle %0d of slot 0, then a read of channel %0d word 10", LATE_CYCLE, LATE_CHANNEL));
+  status_clear((32'(1) << ST_TRK_RESET_DONE) | (32'(1) << ST_SPI_LATE));
+  frame = next_frame_for(0, real'(LATE_CYCLE) * core_period_ns, write_land_ns());
+  wait_until(slot_time(frame, 0) + real'(LATE_CYCLE) * core_period_ns - write_land_ns());
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN | CTRL_TRK_RESET);
+  spi_run({CMD_READ, ctx_address(LATE_CHANNEL, 10, 0), 40'h0}, 24, 16, 3, -1, SPI_GAP_NS);
+  if (spi_dummy_seen !== 16'h0)
+    fail($sformatf("spi_miso was %04h during the dummy bits, not 0", spi_dummy_seen));
+  expect_equal(spi_rx[0], LATE_WORD, "first word of a read that waited for TRK_RESET");
+  expect_equal(spi_rx[1], gouda_ref::ctx_word(base_ctx[LATE_CHANNEL], 21), "second word of a read that waited for TRK_RESET");
+  expect_equal(spi_rx[2], gouda_ref::ctx_word(base_ctx[LATE_CHANNEL], 22), "third word of a read that waited for TRK_RESET");
+  reg_read(REG_STATUS, value);
+  if (!value[ST_SPI_LATE] || !value[ST_TRK_RESET_DONE])
+    fail($sformatf("STATUS %08h after the late read, expected SPI_LATE and TRK_RESET_DONE", value));
+  status_clear(32'(1) << ST_SPI_LATE);
+
+  // The reset still left every context whole
+  for (int ch = 0; ch < channels; ch++)
+    if (mask[ch]) begin
+      ctx_read(ch, seen);
+      ctx_whole_check(base_ctx[ch], seen, ch, "context after TRK_RESET behind a late read", n);
+      base_ctx[ch] = seen;
+    end
+  enable_channels(mask, CH_ENABLE);
+  wait_frames(2.0);
 endtask
 
 // Enable tracking while the synchronized write pointer stands on the first word of frame k.
@@ -660,6 +771,7 @@ task automatic test_mbist();
   logic [31:0] words[];
   logic [31:0] all_memories;
   int          memories;
+  header_t     header;
 
   memories = 4 + lanes;
   all_memories = (32'(1) << memories) - 1;
@@ -693,12 +805,25 @@ task automatic test_mbist();
   status_clear(32'(1) << ST_BIST_REFUSED);
 
   // Run alone and pass
-  note("BIST alone");
+  note("BIST alone, with a read of page 1 across the march");
   reg_write(REG_CTRL, 32'h0);
-  reg_write(REG_BIST_CTRL, BIST_START);
-  reg_wait(REG_BIST_CTRL, 32'(1) << BIST_BUSY, 32'h0, 2_000_000.0, "BIST BUSY", value);
-  expect_equal(value & 32'h00FF_FF00, (all_memories << 16) | (all_memories << 8), "BIST_CTRL done and pass");
+  bist_page_read(all_memories, "page 1");
   reg_expect(REG_STATUS, 32'h0, 32'(1) << ST_BIST_REFUSED, "BIST_REFUSED after an accepted START");
+
+  // An epoch with no channel due flips with the header alone, which makes page 0 the ready page
+  note("one flip with no channel due");
+  capture_start(CTRL_TRK_EN);
+  wait_irq(100.0, "the header-only page");
+  reg_write(REG_CTRL, 32'h0);
+  tmark_allowed = 1'b0;
+  wait_frames(3.0);
+  page_take(HEADER_WORDS, words, header);
+  header_check(header, 32'h0, "header-only page");
+  if (header.sequence_number != 0)
+    fail($sformatf("header-only page has sequence %0d, expected the first page", header.sequence_number));
+
+  note("BIST again, with a read of page 0 across the march");
+  bist_page_read(all_memories, "page 0");
 
   // TRK_RESET stops it with its done bits at 0, about two fifths into the march
   note("TRK_RESET while BIST runs");
@@ -715,6 +840,41 @@ task automatic test_mbist();
   march_state_check(words, "ready page after BIST was stopped");
 
   test_mode_check();
+endtask
+
+// Start BIST and read the ready page while the march runs. A BIST write does not read, so the page
+// output holds the data of the march's last read: 0, 1, 0, 1 and 0 in its five read elements.
+localparam int BIST_READ_WORDS = 18;
+
+task automatic bist_page_read(logic [31:0] all_memories, string what);
+  logic [31:0] value;
+  logic [31:0] words[];
+  logic [31:0] expected;
+  int          runs;
+
+  reg_write(REG_BIST_CTRL, BIST_START);
+  spi_read(PAGE_BASE, BIST_READ_WORDS, words);
+  reg_wait(REG_BIST_CTRL, 32'(1) << BIST_BUSY, 32'h0, 2_000_000.0, "BIST BUSY", value);
+  expect_equal(value & 32'h00FF_FF00, (all_memories << 16) | (all_memories << 8), "BIST_CTRL done and pass");
+
+  // Words 0 and 1 are fetched during the first element, which only writes
+  expected = 32'h0;
+  runs = 1;
+  for (int i = 2; i < BIST_READ_WORDS; i++) begin
+    if (words[i] !== expected) begin
+      expected = ~expected;
+      runs++;
+    end
+    if (words[i] !== expected) begin
+      fail($sformatf("%s word %0d read while BIST runs is %08h, not a solid background", what, i, words[i]));
+      return;
+    end
+  end
+  note($sformatf("%s read across the march: %0d runs of one background from word 2, ending with %08h",
+                 what, runs, words[BIST_READ_WORDS - 1]));
+  if (runs > 5 || expected !== 32'h0)
+    fail($sformatf("%s output changed background %0d times while BIST ran, expected 0, 1, 0, 1, 0 at most",
+                   what, runs - 1));
 endtask
 
 // A March C- element walks the addresses up or down with a solid background, so a march stopped
@@ -758,9 +918,8 @@ task automatic test_mode_check();
   test_mode = 1'b1;
   #(50.0);
   rst_n = 1'b1;
-  repeat (4) @(negedge core_clk);
 
-  // Registers through the SPI logic on core_clk, one bit a core cycle
+  // Registers through the SPI logic on core_clk, one bit a core cycle, from the first cycle after reset
   spi_core_clocked(CMD_WRITE, REG_W_THRESH, 32'h0045_3525, value);
   spi_core_clocked(CMD_READ, REG_W_THRESH, 32'h0, value);
   expect_equal(value & 32'h00FF_FFFF, 32'h0045_3525, "W_THRESH in test mode");
@@ -792,6 +951,7 @@ task automatic test_mode_check();
       fail($sformatf("test mode: tmark high for %0d core cycles over 3 pulses, expected 3", high_cycles));
   end
   spi_core_clocked(CMD_WRITE, REG_CTRL, 32'h0, value);
+  test_mode_tracking();
 
   // Leave test mode the same way
   wait (spi_served == spi_request);
@@ -801,6 +961,103 @@ task automatic test_mode_check();
   #(50.0);
   rst_n = 1'b1;
   #(100.0);
+endtask
+
+// Track the first channel of each lane in test mode. Samples arrive one a core cycle, three times
+// faster than a lane correlates them, so the scheduler skips frames, and every processed frame must
+// still run whole.
+localparam int TEST_MODE_CYCLES = 12000;
+
+task automatic test_mode_tracking();
+  logic [31:0] value;
+  logic [31:0] words[];
+  logic [31:0] seen[];
+  logic [31:0] frames;
+  context_t    ctx;
+  longint      samples;
+
+  note("test mode: track the first channel of each lane on core_clk");
+  for (int lane = 0; lane < lanes; lane++) begin
+    base_ctx[5 * lane] = gouda_ref::ctx_default(5 * lane);
+    words = new[24];
+    foreach (words[i])
+      words[i] = gouda_ref::ctx_word(base_ctx[5 * lane], i);
+    spi_core_burst(CMD_WRITE, ctx_address(5 * lane, 0, 0), words, seen);
+    spi_core_clocked(CMD_WRITE, REG_CH_CTRL + 16'(5 * lane), CH_ENABLE, value);
+  end
+  spi_core_clocked(CMD_WRITE, REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN, value);
+  repeat (TEST_MODE_CYCLES) @(negedge core_clk);
+  spi_core_clocked(CMD_WRITE, REG_CTRL, 32'h0, value);
+  repeat (3 * FRAME_CYCLES) @(negedge core_clk);
+
+  // Whole frames processed, the rest skipped
+  words = new[3];
+  spi_core_burst(CMD_READ, REG_FRAME_COUNT, words, seen);
+  frames = seen[0];
+  note($sformatf("test mode: FRAME_COUNT %0d, BUSY_COUNT %0d, OVERRUN_COUNT %0d", seen[0], seen[1], seen[2]));
+  if (frames == 0 || seen[2] == 0)
+    fail("test mode: no frame processed, or none skipped with a sample every core cycle");
+  if (seen[1] != 32'(FRAME_CYCLES) * frames)
+    fail($sformatf("test mode: BUSY_COUNT %0d is not %0d cycles for each of %0d frames", seen[1], FRAME_CYCLES, frames));
+
+  // Each channel advanced by exactly the processed frames. Epochs come every 1024 samples here, so the
+  // loop filter has rewritten word 11, and only the L1 carrier phase is compared.
+  for (int lane = 0; lane < lanes; lane++) begin
+    words = new[24];
+    spi_core_burst(CMD_READ, ctx_address(5 * lane, 0, 0), words, seen);
+    foreach (seen[i])
+      ctx[32 * i +: 32] = seen[i];
+    samples = gouda_ref::ctx_samples(base_ctx[5 * lane], ctx);
+    if (samples != longint'(FRAME_SAMPLES) * longint'(frames))
+      fail($sformatf("test mode: channel %0d advanced %0d samples in %0d processed frames", 5 * lane, samples, frames));
+  end
+
+  test_mode_late_read();
+endtask
+
+// With SPI on core_clk a word shifts out in 32 core cycles, so a read behind a pending TRK_RESET,
+// which waits up to a slot, returns several late words before the context as the reset left it.
+localparam int TEST_MODE_READ_WORDS = 16;
+localparam int TEST_MODE_RESET_CYCLE = 40;
+
+// Core cycles from a register read's fetch to the landing of a write started when the read ends
+localparam int TEST_MODE_READ_TO_WRITE = 112;
+
+task automatic test_mode_late_read();
+  logic [31:0] value;
+  logic [31:0] words[];
+  logic [31:0] late[];
+  logic [31:0] seen[];
+  int          late_words;
+
+  note("test mode: a context read behind TRK_RESET");
+  spi_core_clocked(CMD_WRITE, REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN, value);
+  repeat (2 * FRAME_CYCLES) @(negedge core_clk);
+
+  // Frames run back to back here, so BUSY_COUNT gives the slot cycle. Land the request early in a slot.
+  spi_core_clocked(CMD_READ, REG_BUSY_COUNT, 32'h0, value);
+  repeat ((2 * SLOT_CYCLES + TEST_MODE_RESET_CYCLE - int'(value % SLOT_CYCLES) - TEST_MODE_READ_TO_WRITE) % SLOT_CYCLES)
+    @(negedge core_clk);
+  spi_core_clocked(CMD_WRITE, REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN | CTRL_TRK_RESET, value);
+  words = new[TEST_MODE_READ_WORDS];
+  spi_core_burst(CMD_READ, ctx_address(0, 4, 0), words, late);
+  spi_core_clocked(CMD_WRITE, REG_CTRL, 32'h0, value);
+  spi_core_burst(CMD_READ, ctx_address(0, 4, 0), words, seen);
+
+  // The late words come first, then every word is the context word
+  late_words = 0;
+  while (late_words < TEST_MODE_READ_WORDS && late[late_words] === LATE_WORD)
+    late_words++;
+  note($sformatf("test mode: %0d late words, then the context", late_words));
+  if (late_words < 2 || late_words > TEST_MODE_READ_WORDS - 4)
+    fail($sformatf("test mode: %0d of %0d words of a read behind TRK_RESET were late", late_words, TEST_MODE_READ_WORDS));
+  for (int i = late_words; i < TEST_MODE_READ_WORDS; i++)
+    if (late[i] !== seen[i])
+      fail($sformatf("test mode: word %0d of a read behind TRK_RESET is %08h, expected %08h", i, late[i], seen[i]));
+  spi_core_clocked(CMD_READ, REG_STATUS, 32'h0, value);
+  if (!value[ST_SPI_LATE] || !value[ST_TRK_RESET_DONE])
+    fail($sformatf("test mode: STATUS %08h after a late read, expected SPI_LATE and TRK_RESET_DONE", value));
+  spi_core_clocked(CMD_WRITE, REG_STATUS, 32'(1) << ST_SPI_LATE, value);
 endtask
 
 // ---------------------------------------------------------------------------
