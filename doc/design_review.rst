@@ -131,3 +131,15 @@ finding eased a requirement.
      - A read transfer holds its page. The header carries the epoch number,
        and ``PAGE_OVERWRITTEN`` reports an overwrite of the held page.
      - bench run ``+scenario=epoch_minimum +test=page_hold``
+   * - R16
+     - ``BIST_CTRL.START`` is accepted once ``CAPTURE_EN`` and ``TRK_EN`` are
+       cleared, while the scheduler is still finishing its frame. The march then
+       overwrites the context loads of the remaining slots and drops their
+       stores, and the loop filter later flips a page built from that data.
+       This is also the only way to reach ``RECORD_LOST``.
+     - medium
+     - Open in the RTL. Until START is refused while a frame is in progress,
+       the host clears ``CAPTURE_EN`` and ``TRK_EN``, requests ``TRK_RESET``
+       and waits for ``TRK_RESET_DONE`` before it starts BIST.
+     - scratch bench run that starts BIST 3 us into a frame; not yet a listed
+       bench run

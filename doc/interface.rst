@@ -387,6 +387,11 @@ Where requests meet
        reports that the page has started to be overwritten
    * - ``BIST_CTRL.START`` while ``CAPTURE_EN`` or ``TRK_EN`` is 1
      - refused, ``BIST_REFUSED`` set, nothing runs
+   * - ``BIST_CTRL.START`` after both are cleared but before the frame in
+       progress ends
+     - accepted, and the march corrupts the frame's remaining context loads
+       and stores (design review R16); request ``TRK_RESET`` and wait for
+       ``TRK_RESET_DONE`` first
    * - ``CAPTURE_EN`` or ``TRK_EN`` set while BIST runs
      - BIST completes first; capture and tracking start after ``BUSY`` falls
    * - ``TRK_RESET`` while BIST runs
