@@ -60,3 +60,54 @@ load_ff = 5000
 [[timing.port]]
 name = "scan_out*"
 load_ff = 5000
+
+# Clock-domain crossings, by the schemes of the specification
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bridge.ack_toggle", "u_core.u_capture.smp_reset_ack_toggle", "u_core.u_capture.wptr_gray", "u_core.u_regs.capture_en", "u_core.u_regs.smp_reset_toggle", "u_core.u_spi.late_toggle", "u_core.u_spi.req_toggle"]
+reason = "toggle handshakes, the Gray-coded write pointer and the capture enable, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_first", "u_core.u_spi.req_write", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
+to = ["u_core.u_bridge.read_first", "u_core.u_bridge.host_write", "u_core.u_bridge.cmd_addr", "u_core.u_bridge.reg_wdata"]
+reason = "SPI request held from its toggle until the acknowledge returns; the bridge loads it after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bridge.ack_rdata"]
+to = ["u_core.u_spi.shift_out"]
+reason = "read data held from the acknowledge toggle until the next request; the shift register loads it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.tags"]
+to = ["u_core.u_sched.frame_epoch_number", "u_core.u_sched.frame_epoch_offset", "u_core.u_sched.frame_has_epoch"]
+reason = "a frame's epoch tag is written with the frame and read after the synchronized Gray write pointer shows the frame complete"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.epoch_len"]
+to = ["u_core.u_capture.epoch_len_held"]
+reason = "EPOCH_LEN can only be written while capture is stopped; the sample domain takes it after the synchronized capture enable rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.req_wdata"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain ends on an SPI request flop; scan_out carries scan data in mode shift only, and mode func has a false path to it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_rst.meta", "u_core.u_core_rst.release_n", "u_core.u_smp_rst.meta", "u_core.u_smp_rst.release_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through reset_sync in the core and sample domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.shift_out", "u_core.u_spi.req_wdata", "u_core.u_spi.shift_in", "u_core.u_spi.req_addr", "u_core.u_spi.next_addr", "u_core.u_spi.u_ack_sync.q", "u_core.u_spi.u_ack_sync.meta", "u_core.u_spi.req_write", "u_core.u_spi.req_toggle", "u_core.u_spi.req_first", "u_core.u_spi.late_toggle"]
+modes = ["func"]
+reason = "spi_sck runs only during a transfer, so the SPI domain takes rst_n directly; the interface requires spi_cs_n high and spi_sck idle while rst_n is low and when it rises, so no SCK edge meets the release"
