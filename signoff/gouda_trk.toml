@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
 
+# Lockup latches where chains cross clock trees, named by the stitching script
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches between scan flops of different clock trees, added by flow/scan.tcl"
+
 # Kit corners, with the pad cells' views beside the core cells'
 [[corner]]
 name = "slow_1p08V_125C"
