@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) VERILOG_FILES="$(VERILOG_FILES)"
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final eco check-floorplan test-check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,6 +106,26 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 
 final: $(RESULTS)/6_final.gds
 
+# Timing ECO on the routed database, against its extracted wires, then the final database and GDS of that variant
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/eco
+
+$(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
+	$(call stamp,eco,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl flow/eco.tcl)
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.hash
+	@echo "[flow] timing ECO"
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	@echo "[flow] final database and GDS after the ECO"
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
 # Floorplan targets
 check-floorplan: $(RESULTS)/3_place.odb
 	@echo "[check] floorplan targets on the placed database"
@@ -132,3 +152,18 @@ clean-flow:
 
 include verify.mk
 include sim.mk
+include gds.mk
+include checks.mk
+
+# Sign-off, outside CI: the whole flow from a clean checkout to the finished GDS, the command, then the project's own checks
+SIGNOFF_OUT := build/signoff/gouda_trk
+.PHONY: signoff signoff-own
+
+signoff: final gds-finish
+	@mkdir -p build/signoff
+	@status=0 ; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1 ; \
+	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(RESULTS)/6_final.v || status=1 ; \
+	exit $$status
+
+signoff-own: scan-sim xcheck-sim em-check trunk-check clock-check layer-check

@@ -5,3 +5,11 @@ place-norepair,2026-12-20,bcd993f,2,placement,-9.27,-4931.40,-0.61,,,2184513,no 
 place-repair,2026-12-20,4c97e88,2,placement,-0.36,-1.57,-0.61,,,2184513,setup repair after detailed placement; 55.7% placed utilization
 place-rebuffer,2026-12-20,b206963,2,placement,-0.29,-0.66,-0.61,,,2184513,rebuffer chains removed and repaired again; 55.7% placed utilization
 cts-1,2026-12-20,b206963,2,clock tree,-0.83,-10.78,0.00,,,2184513,SPI recovery and MOSI setup bind; trial outside CI
+cts-2,2026-12-20,b206963,2,clock tree,-0.25,-0.66,0.00,,,2184513,SPI ports at the pins (SPI slack +1.14 ns); rebuffer chains stripped; trial outside CI
+grt-1,2026-12-20,b206963,2,global route,,,,0,,,stopped in antenna repair: DPL-0036 on two diodes inside a lane fence
+grt-2,2026-12-20,b206963,2,global route,0.00,0.00,0.00,0,,,fences released; layer adjustments 0.65/0.5/0.15/0.15; flow estimate; trial
+full-1-place,2026-12-20,782df83,2,placement,-0.61,-0.65,-0.61,,,,carrier NCO odd-phase register; one integrator endpoint on a 1 mm wire
+full-1-cts,2026-12-20,782df83,2,clock tree,-0.53,-1.44,0.00,,,,606 trunk nets at double width; same integrator endpoint
+full-1-grt,2026-12-20,782df83,2,global route,0.02,0.00,0.05,0,,,flow estimate after repair; one trunk lost its rule (GRT-0273)
+full-1-route,2026-12-20,782df83,2,detailed route,,,,0,0,1325435,0 router violations and 0 antenna violations after three antenna rounds; 61% utilization
+full-1-signoff-timing,2026-12-20,782df83,2,sign-off timing,-3.26,-162,-2.20,,,,extracted: 533 setup endpoints (func slow) and reset recovery -1.14 ns; shift hold -2.20 ns at scan_in[0]

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/gouda_trk/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/gouda_trk/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/gouda_trk/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/gouda_trk/base/6_final_filled.gds"
 
 [[mode]]
 name = "func"
@@ -66,6 +66,12 @@ load_ff = 5000
 [[timing.port]]
 name = "scan_out*"
 load_ff = 5000
+
+# Board load on the output pads
+# The pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns) lie below the 5 pF board load that the specification sets, while their delay tables reach 10 to 30 pF, so the outside pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tmark/pad", "u_pad_scan_out_*/pad"]
+reason = "5 pF board load on every output pad, above the pads' Liberty limits and inside their tables"
 
 # Clock-domain crossings, by the schemes of the specification
 [[crossing]]
