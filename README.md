@@ -8,50 +8,73 @@ W chip from the L1 prompt correlation, strips it from the L2 correlations and
 closes the L2 carrier and code loops with L1 aiding from the host. The host
 controls the chip and reads one measurement page per epoch over SPI.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The placed chip from run place-rebuffer (commit `b206963`): pads, the TopMetal grid, the six SRAMs with their pins facing their logic, the two lane slabs and the northeast keep-out.
+The routed chip from run full-1 (commit `782df83`): the pad ring, the six SRAMs
+with their pins facing their logic, the two lanes, the east column with the
+loop filter and SPI, and the empty northeast keep-out.
 
 The documents are in `doc/`: the specification, the interface (ports,
-registers, SPI, resets, pages), the unit ports and the design review.
+registers, SPI, resets, pages), the unit ports and the design review. Run
+records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 
-## Targets and results
+## Status
 
-Figures come from commit `b206963` unless a row says otherwise. The design is
-**not signed off**: no routed database exists yet, so `signoff run` has judged
-only the lock, the design description and the testbench (SIGNOFF PARTIAL).
+The design is **not signed off**. A full `signoff run` on the routed, filled
+GDS of run full-1 (commit `782df83`, sign-off configuration of commit
+`d1c449d`) reached its timing, layout, logic and function checks: timing and electrical
+checks fail, and their rows stand in `signoff/pending` with figures and
+causes. Its DRC, which runs the kit's deck in tiles with the extra rules, was
+still running when this README was written, so the run has no verdict here yet. The run record
+is *First routed chip* in `runs/route.rst`.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner after placement | within 5% of 8.145 ns (-0.41 ns) | -0.29 ns WNS, -0.66 ns TNS, ideal clocks, placement parasitics | run place-rebuffer in *Placement on the designed floorplan* | met at placement; sign-off timing not run |
-| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | `make bench` (commit `9f77e0e`) | met |
-| Testbench, 12 runs incl. review findings R1 to R10, R12 to R15 | all pass | 12 of 12 pass | `make bench` | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 17 of 20 | `make mutants` (commit `9f77e0e`) | open: five survivors listed in `tb/pending` |
-| Size | about 32,000 logic cells, at most 64,000 | 44,293 logic cells at two lanes (61,462 at three) | *Trial synthesis and lane count* (commit `7dea7ef`) | 38% over the plan with the nearest lane count |
-| Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open: three lanes give 15 channels at 61,462 cells |
-| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.0% start, 55.7% placed, 295.68 by 294.84 um keep-out | `make place` floorplan check | met |
-| Pads | 49, sides as specified | 13 west, 11 east, 11 north, 14 south | floorplan check | met |
-| Macros | R0 or MX, pins facing their logic | all six MX or R0 | floorplan check | met |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2, Metal5 over SRAMs | as required in the flow settings | floorplan check | set; not yet routed |
-| Scan | six chains at 25 MHz | six chains stitched at placement, two lockup latches | `make place` | stitched; shift simulation not run |
-| SPI, sample and scan port budgets | 16 ns, 9 ns, 40% of 40 ns | in the SDC by mode | `signoff run --early` in CI | constraints only; sign-off timing not run |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | not measured | | open |
-| Current density on supply wires and vias | within 60% of the LEF limit | not measured | | open |
-| Clock trunks | double width | not built | | open |
-| DRC, LVS, fill, seal ring | clean | not run | | open |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -3.258 ns, 533 of 12,737 endpoints, -162 ns in all | full-1, `signoff run` | open: long nets on weak cells, see the record |
+| Recovery at the slow corner | 0 ns or better | -1.135 ns, 92 endpoints (core reset tree) | full-1, `signoff run` | open |
+| Hold, mode func | 0 ns or better at every corner | -0.063 ns at fast, 6 endpoints | full-1, `signoff run` | open |
+| Hold, mode shift | 0 ns or better at every corner | -2.203 ns at slow, scan_in[0] | full-1, `signoff run` | open: shift paths not repaired by the flow |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 222 pins over at slow (tied SRAM pins, sample bus) | full-1, `signoff run` | open |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-1, `signoff run` | met |
+| Routing | Metal1 to Metal5, no router marker, no open or short | router and trace clean; ports on the bond pads read as TopMetal2 | full-1, `signoff run`, `make layer-check` | met by `make layer-check`; `signoff` row listed as a tool fault |
+| Antennas | none | 0 | full-1, `signoff run` | met |
+| LVS | clean | 27 of 27 | full-1, `signoff run` | met |
+| DRC with density, seal ring and fill | clean | the kit's deck with the extra rules had not finished on the filled GDS when this README was written | full-1, `signoff run` | not judged yet |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.46% VDD, 0.41% VSS at the workload's power | full-1, `signoff run` | met |
+| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 83.0% of that limit (Metal1 rail, VDD); vias at most 24.0% (TopVia1) | full-1, `make em-check` | met |
+| Current per supply pad at 1.25 times the workload | reported | VDD west 19.42, east 18.43, north 5.79, south 3.09 and 5.38 mA; 52.1 mA in all | full-1, `make em-check` | reported |
+| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,312 pin tapers of at most 3.78 um at default width | full-1, `make trunk-check` | open: the check holds every segment |
+| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-1, `make scan-sim` | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-1, `make xcheck-sim` | met |
+| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-1, `signoff run` | met |
+| Equivalence, structure, crossings | pass | pass | full-1, `signoff run` | met |
+| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-1, `signoff run` (bench) | met |
+| Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 | `make mutants`, CI | met; seven survivors listed |
+| Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 62,335 placed | full-1 | within the ceiling; over the plan |
+| Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open |
+| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 60.7% routed (cells and macros) | `make place` floorplan check, `make clock-check` | met |
 
-Closed: the specification, interface and review table; the full RTL with the
-reference model and unit benches; the chip testbench and its review runs; the
-flow through placement with its checks; placed timing within 5% of the period.
+Clock figures of run full-1 at the slow corner (`make clock-check`, flow
+extraction): core_clk registers on the rising edge 2.198 to 2.875 ns of
+insertion, 0.677 ns of skew; smp_clk 1.479 to 1.636 ns, 0.156 ns; spi_sck 0.956
+to 0.978 ns, 0.022 ns. The SRAM clock pins arrive about 1.5 ns before the
+registers. The specification gives no skew target, so these carry no limit.
 
-A trial clock tree on that placement (run cts-1 in *First clock tree*) ends
-at -0.83 ns, bound by the SPI port budget against the input pads' slow
-falling edge. That budget is the next item to settle.
+Open, in order: the timing ECO on the routed database (`make eco`, written and
+started, not yet signed off), a hold pass in mode shift, a heavier wire
+estimate at placement for the next full run, the trunk pin tapers, the lane
+count against the 15 channels, and design review R16 (BIST started inside a
+frame).
 
-Open: clock tree, routing, GDS with fill and seal ring, and a full
-`signoff run` in both modes; power, IR drop and current density; the
-trunk-width, scan-shift and four-state checks; five surviving mutants; the lane
-count against the 15 channels of the requirements.
+## RTL freeze
+
+The RTL is frozen at commit `782df83` (the RTL has not changed since). The
+outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
+1855.98 um, 1,477.92 by 1,477.98 um, which gives 53.9% utilization after
+synthesis and scan replacement and 60.7% routed. A change to the RTL after
+this needs a reason from a report, a review or a failing test. The first
+such candidate is design review R16.
 
 ## Building and testing
 
@@ -60,12 +83,24 @@ The test command, which CI runs, is:
     make ci
 
 It elaborates the chip at 2, 3 and 4 lanes, runs the reference model's self
-test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench`, takes
-the chip through synthesis, floorplan and placement, holds the placed design to
-the floorplan targets (and shows that check failing on wrong settings), and
-runs `signoff run --early` on the placed database.
+test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage`
+and the mutation check, takes the chip through synthesis, floorplan and
+placement, holds the placed design to the floorplan targets (and shows that
+check failing on wrong settings), and runs `signoff run --early` on the placed
+database. A clean-clone run took 25 minutes on a loaded machine.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make lint`,
+`make signoff` rebuilds the chip from a clean checkout to the finished GDS
+(seal ring, metal fill and Activ and GatPoly fill), runs
+`signoff run signoff/gouda_trk.toml`, and then the project's own checks:
+`scan-sim`, `xcheck-sim`, `em-check`, `trunk-check`, `clock-check` and
+`layer-check`. It takes about four hours on eight threads and runs outside CI.
+`make eco` applies the timing ECO to the routed database. The tests that show
+the own checks failing on bad inputs are `make test-netsim`,
+`make test-layout-checks`, `make test-layer-check`, `make test-gds-finish` and
+`make test-check-floorplan`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make final`, `make gds-finish`, `make lint`,
 `make bench`, `make mutants`. Build results go to `build/`, which you can make
 a link to a folder outside the checkout.
 
@@ -75,6 +110,8 @@ Tools the project needs, all on the `chip` machine image:
 | --- | --- |
 | `signoff` | the project's sign-off; only SIGNOFF PASS counts as signed off |
 | OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang | synthesis and physical design |
+| KLayout | GDS merge, seal ring and fill |
 | Verilator 5 | lint, unit benches and the chip testbench |
+| Icarus Verilog | scan shift and four-state simulations of the netlist |
 | Python 3 with numpy | reference model and test vectors |
 | IHP SG13G2 kit in `$PDK_ROOT` | cells, pads, SRAMs and rules |
