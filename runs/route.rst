@@ -141,3 +141,34 @@ The fix is a timing ECO on the routed database that repairs against the
 extracted wires (``make eco``, flow/eco.tcl). The next full run also needs a
 heavier wire estimate or a tighter slew limit at placement, so that the
 repair sees the long nets, and a hold pass in mode shift.
+
+Sign-off checks of run full-1
+-----------------------------
+
+Passed: lock, design, bench, coverage, mutants, gatesim (memory BIST among the
+runs), size, equiv, rtl, structure, crossings, placement, macros, grid,
+antenna, power, ir, lvs, corners, parasitics, clocks, sdc, constrained and
+exceptions. Failed: slack and electrical (above), routing only on the ports
+that sit on the bond pads, and the density deck (19 windows of 800 um below 25%
+on Metal2 to Metal5). The front-end and well decks found nothing. The kit's
+extra DRC rules were still running after 75 minutes when the run was stopped,
+so it has no verdict line. Static drop read 0.46% on VDD and 0.41% on VSS.
+
+Timing ECO
+----------
+
+``make eco`` first ran with the extraction in its own session::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(405.5, 514.84) end=(405.6, 516.6), layer Metal2 on net u_core/net7990
+
+``extract_parasitics`` drops the router's patches from the database it reads,
+so the extraction now runs in a session of its own and hands the repair a
+SPEF. Against those wires the repair read -2.34 ns before and -0.23 ns after
+(setup margin 0.3 ns, changed nets estimated), and +0.05 ns of hold. It moved
+656 tie cells beside their SRAM pins and touched 2,535 nets. Detailed routing
+of the touched nets converged to 0 violations, and the antenna round that
+followed was still running when the session's runs were stopped. The ECO has
+not been through final, GDS or sign-off.
+
+Not checked here: a sign-off verdict on any database after the ECO, and the
+kit's extra DRC rules on run full-1.

@@ -23,9 +23,9 @@ records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The design is **not signed off**. A full `signoff run` on the routed, filled
 GDS of run full-1 (commit `782df83`, sign-off configuration of commit
 `d1c449d`) reached its timing, layout, logic and function checks: timing and electrical
-checks fail, and their rows stand in `signoff/pending` with figures and
-causes. Its DRC, which runs the kit's deck in tiles with the extra rules, was
-still running when this README was written, so the run has no verdict here yet. The run record
+checks fail, the density deck fails, and their rows stand in
+`signoff/pending` with figures and causes. The kit's extra DRC rules had not
+finished when the run was stopped, so the run has no final verdict line. The run record
 is *First routed chip* in `runs/route.rst`.
 
 | Target | Required | Measured | Run | Status |
@@ -39,7 +39,7 @@ is *First routed chip* in `runs/route.rst`.
 | Routing | Metal1 to Metal5, no router marker, no open or short | router and trace clean; ports on the bond pads read as TopMetal2 | full-1, `signoff run`, `make layer-check` | met by `make layer-check`; `signoff` row listed as a tool fault |
 | Antennas | none | 0 | full-1, `signoff run` | met |
 | LVS | clean | 27 of 27 | full-1, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | the kit's deck with the extra rules had not finished on the filled GDS when this README was written | full-1, `signoff run` | not judged yet |
+| DRC with density, seal ring and fill | clean | front-end and well decks clean; back end only the kit's bond pad against its I/O cell (Pad.fR, not counted); density fails in 19 windows of 800 um (Metal2 to Metal5 below 25%); the extra rules had not finished | full-1, `signoff run` | open |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.46% VDD, 0.41% VSS at the workload's power | full-1, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 83.0% of that limit (Metal1 rail, VDD); vias at most 24.0% (TopVia1) | full-1, `make em-check` | met |
 | Current per supply pad at 1.25 times the workload | reported | VDD west 19.42, east 18.43, north 5.79, south 3.09 and 5.38 mA; 52.1 mA in all | full-1, `make em-check` | reported |
@@ -87,7 +87,8 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run took 25 minutes on a loaded machine.
+database. A clean-clone run of `.ci/run` at commit `d1c449d` passed in 32
+minutes, beside a routing run and a DRC run on the same machine.
 
 `make signoff` rebuilds the chip from a clean checkout to the finished GDS
 (seal ring, metal fill and Activ and GatPoly fill), runs
