@@ -14,7 +14,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 
 # Rebuild when the routed GDS, its database, these scripts or the kit's fill scripts change
 $(STAMPS)/gds.hash: $(GDS_INPUTS) FORCE
-	$(call stamp,gds,sha256sum $(GDS_INPUTS) $(sort $(wildcard flow/gds/*)) \
+	$(call stamp,gds,sha256sum $(GDS_INPUTS) $(sort $(wildcard flow/gds/*.py flow/gds/*.sh flow/gds/*.tcl)) \
 	  $(GDS_KIT)/scripts/sealring.py $(GDS_KIT)/scripts/filler.py \
 	  $(GDS_KIT)/macros/sg13g2_filler_Metal.lym $(GDS_KIT)/macros/sg13g2_filler_TopMetal.lym)
 

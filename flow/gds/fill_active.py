@@ -2,19 +2,15 @@
 # Activ and GatPoly fill
 
 import argparse
-import sys
-import threading
 import time
 
 import klayout.db as db
 
+from tiles import cell_outlines, fail, free_by_tiles, microns, read_layout, read_outline, seal_interior
+
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
-EDGE_SEAL = [(39, 0), (39, 4)]
 NO_FILL = [(1, 23), (5, 23)]
-
-# Metal and cut layers, which vias and metal fill cells are made of
-ROUTING_LAYERS = {8, 10, 19, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
 
 # Layers that the fill rules space from, when drawn in the top cell itself
 DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
@@ -26,47 +22,11 @@ PITCH_Y = 5.4
 ACTIV_BOX = (0.9, 0.5, 4.9, 4.9)
 GATPOLY_BOX = (0.45, 1.0, 5.35, 4.4)
 
-# The margin to cell outlines is the largest fill spacing rule (AFil.i, 1.5 um), and the seal ring gets Seal.b's 4.9 um
+# The margin to cell outlines is the largest fill spacing rule (AFil.i, 1.5 um)
 OUTLINE_MARGIN = 1.5
-SEAL_MARGIN = 4.9
 
 TILE_PITCHES = 40
 FILL_CELL = "ActGatP_FILL_CELL"
-
-
-def fail(message):
-    print(f"[fill] FAIL {message}")
-    sys.exit(1)
-
-
-def read_outline(path):
-    die = None
-    keepouts = []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields:
-                continue
-            if len(fields) != 5 or fields[0] not in ("die", "keepout"):
-                fail(f"cannot read '{line.strip()}' in {path}")
-            box = db.DBox(*[float(value) for value in fields[1:]])
-            if fields[0] == "die":
-                die = box
-            else:
-                keepouts.append(box)
-    if die is None:
-        fail(f"no die in {path}")
-    return die, keepouts
-
-
-class TileCollector(db.TileOutputReceiver):
-    def __init__(self):
-        self.parts = []
-        self.lock = threading.Lock()
-
-    def put(self, ix, iy, tile, obj, dbu, clip):
-        with self.lock:
-            self.parts.append((ix, iy, obj.dup()))
 
 
 def main():
@@ -79,53 +39,20 @@ def main():
     start = time.time()
 
     # Read the layout and the keep-outs
-    layout = db.Layout()
-    layout.read(args.input)
+    layout, top = read_layout(args.input, [FILL_CELL])
     dbu = layout.dbu
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail(f"{args.input} has {len(tops)} top cells")
-    top = tops[0]
-    if layout.cell(FILL_CELL) is not None:
-        fail(f"{args.input} already holds {FILL_CELL}")
     _, keepouts = read_outline(args.outline)
     print(f"[fill] read {args.input} ({top.name}) in {time.time() - start:.1f} s")
 
-    def microns(value):
-        return int(round(value / dbu))
-
-    # Find the inside of the seal ring
-    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL[0]))).merged()
-    inner = seal.holes().sized(-microns(SEAL_MARGIN))
-    if inner.is_empty():
-        fail("no closed seal ring (EdgeSeal 39/0) to fill inside")
-
-    # Collect cell outlines, leaving out vias, metal fill and the seal ring
-    checked_layers = [index for index in layout.layer_indexes()
-                      if layout.get_info(index).layer not in ROUTING_LAYERS]
-    seal_layers = [layout.find_layer(*pair) for pair in EDGE_SEAL]
-    seal_layers = [index for index in seal_layers if index is not None]
-    kinds = {}
-    outlines = db.Region()
-    counted = 0
-    for instance in top.each_inst():
-        cell = instance.cell
-        if cell.cell_index() not in kinds:
-            if any(not cell.bbox_per_layer(index).empty() for index in seal_layers):
-                kinds[cell.cell_index()] = False
-            else:
-                kinds[cell.cell_index()] = any(not cell.bbox_per_layer(index).empty() for index in checked_layers)
-        if kinds[cell.cell_index()]:
-            outlines.insert(instance.bbox())
-            counted += 1
-    blocked = outlines.merged().sized(microns(OUTLINE_MARGIN))
-    print(f"[fill] {counted} cell outlines kept out with {OUTLINE_MARGIN} um")
-
-    # Add top-level device shapes, no-fill marks and the keep-outs
+    # Keep out cell outlines, top-level device shapes, no-fill marks and the keep-outs
+    inner = seal_interior(layout, top)
+    outlines = cell_outlines(layout, top)
+    print(f"[fill] {outlines.count()} cell outlines kept out with {OUTLINE_MARGIN} um")
+    blocked = outlines.merged().sized(microns(layout, OUTLINE_MARGIN))
     for pair in DEVICE_LAYERS:
         index = layout.find_layer(*pair)
         if index is not None:
-            blocked += db.Region(top.shapes(index)).sized(microns(OUTLINE_MARGIN))
+            blocked += db.Region(top.shapes(index)).sized(microns(layout, OUTLINE_MARGIN))
     for pair in NO_FILL:
         index = layout.find_layer(*pair)
         if index is not None:
@@ -134,23 +61,13 @@ def main():
         blocked.insert(box.to_itype(dbu))
     blocked.merge()
 
-    # Find the free area tile by tile, with tiles on the fill pitch so that no fill cell straddles two
-    frame = inner.bbox()
-    pitch_x = microns(PITCH_X)
-    pitch_y = microns(PITCH_Y)
-    collector = TileCollector()
-    processor = db.TilingProcessor()
-    processor.dbu = dbu
-    processor.threads = args.threads
-    processor.frame = frame.to_dtype(dbu)
-    processor.tile_size(TILE_PITCHES * pitch_x * dbu, TILE_PITCHES * pitch_y * dbu)
-    processor.tile_origin((frame.left // pitch_x) * pitch_x * dbu, (frame.bottom // pitch_y) * pitch_y * dbu)
-    processor.input("inner", inner)
-    processor.input("blocked", blocked)
-    processor.output("free", collector)
-    processor.queue("_output(free, (inner & _tile) - blocked)")
-    processor.execute("Activ and GatPoly fill area")
-    print(f"[fill] {len(collector.parts)} tiles in {time.time() - start:.1f} s")
+    # Find the free area on tiles of whole pitches, so that no fill cell straddles two
+    pitch_x = microns(layout, PITCH_X)
+    pitch_y = microns(layout, PITCH_Y)
+    parts = free_by_tiles(layout, inner.bbox(), (TILE_PITCHES * pitch_x, TILE_PITCHES * pitch_y), 0.0,
+                          {"inner": inner, "blocked": blocked}, "_output(free, (inner & _tile) - blocked)",
+                          args.threads)
+    print(f"[fill] {len(parts)} tiles in {time.time() - start:.1f} s")
 
     # Build the fill cell on the kit's filler datatypes
     fill = layout.create_cell(FILL_CELL)
@@ -159,16 +76,15 @@ def main():
 
     # Place the pattern on one grid from the layout origin
     pitch_box = db.Box(0, 0, pitch_x, pitch_y)
-    row_step = db.Vector(pitch_x, 0)
-    column_step = db.Vector(0, pitch_y)
     free_area = 0.0
-    for _, _, region in sorted(collector.parts, key=lambda part: (part[1], part[0])):
+    for region in parts:
         free_area += region.area() * dbu * dbu
-        top.fill_region(region, fill.cell_index(), pitch_box, row_step, column_step, db.Point(0, 0))
+        top.fill_region(region, fill.cell_index(), pitch_box, db.Vector(pitch_x, 0), db.Vector(0, pitch_y),
+                        db.Point(0, 0))
 
     placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == fill.cell_index())
     if placed == 0:
-        fail("no fill cell placed")
+        fail("no Activ and GatPoly fill placed")
     activ_area = placed * db.DBox(*ACTIV_BOX).area()
     gatpoly_area = placed * db.DBox(*GATPOLY_BOX).area()
     print(f"[fill] free area {free_area / 1e6:.3f} mm2, {placed} fill cells")

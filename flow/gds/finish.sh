@@ -15,6 +15,7 @@ work=${GDS_WORK:-$(dirname "$output")/gds_finish}
 threads=${GDS_THREADS:-4}
 klayout=${KLAYOUT:-klayout}
 python=${PYTHON_EXE:-python3}
+export PYTHONDONTWRITEBYTECODE=1
 
 export PDK=ihp-sg13g2
 export KLAYOUT_PATH=$PDK_ROOT/$PDK/libs.tech/klayout
@@ -50,13 +51,13 @@ step() {
 # Fit the kit's seal ring to the die outline
 # The kit's script takes the outer size, EdgeSeal.boundary included, and subtracts the PCell's edgeBox itself.
 # It hands width to the PCell's y size and height to its x size, so the two are passed crossed.
-read -r x1 y1 x2 y2 < <(awk '$1 == "die" {print $2, $3, $4, $5}' "$outline")
-width=$(awk -v a="$x1" -v b="$x2" 'BEGIN {printf "%.3f", b - a}')
-height=$(awk -v a="$y1" -v b="$y2" 'BEGIN {printf "%.3f", b - a}')
+read -r x1 y1 x2 y2 < <(awk '$1 == "die" {print $2, $3, $4, $5}' "$outline") || true
 if [ -z "${y2:-}" ]; then
   echo "[gds] FAIL no die in $outline"
   exit 1
 fi
+width=$(awk -v a="$x1" -v b="$x2" 'BEGIN {printf "%.3f", b - a}')
+height=$(awk -v a="$y1" -v b="$y2" 'BEGIN {printf "%.3f", b - a}')
 echo "[gds] die $width x $height um at $x1 $y1"
 step sealring "$work/sealed.gds" \
   "$klayout" -n sg13g2 -zz -r "$scripts/sealring.py" \
@@ -68,9 +69,14 @@ step metal_fill "$work/metal.gds" \
   "$klayout" -n sg13g2 -zz -r "$scripts/filler.py" \
   -rd output_file="$work/metal.gds" -rd no_activ "$work/sealed.gds"
 
+# Fill the gaps between routes that the kit's metal fill leaves
+step metal_gap_fill "$work/gaps.gds" \
+  "$python" "$here/fill_metal.py" --input "$work/metal.gds" --output "$work/gaps.gds" --threads "$threads"
+grep '^\[fill\]' "$work/metal_gap_fill.log"
+
 # Fill Activ and GatPoly around the cells
 step active_fill "$work/filled.gds" \
-  "$python" "$here/fill_active.py" --input "$work/metal.gds" --outline "$outline" \
+  "$python" "$here/fill_active.py" --input "$work/gaps.gds" --outline "$outline" \
   --output "$work/filled.gds" --threads "$threads"
 grep '^\[fill\]' "$work/active_fill.log"
 

@@ -29,6 +29,13 @@ def write_case(folder):
         x += cell.dbbox().width()
     top.shapes(layout.layer(8, 0)).insert(db.DBox(100.0, 160.0, x, 160.5))
 
+    # Draw a comb of wires on each routing layer, with gaps off the kit's fill grid
+    for number, vertical in [(10, True), (30, False), (50, True), (67, False)]:
+        for wire in range(16):
+            offset = 60.0 + 2.13 * wire
+            box = (offset, 200.0, offset + 0.2, 240.0) if vertical else (60.0, offset + 140.0, 100.0, offset + 140.2)
+            top.shapes(layout.layer(number, 0)).insert(db.DBox(*box))
+
     # Keep only the cells in use
     case = db.Layout()
     case.dbu = layout.dbu

@@ -39,7 +39,7 @@ is *First routed chip* in `runs/route.rst`.
 | Routing | Metal1 to Metal5, no router marker, no open or short | router and trace clean; ports on the bond pads read as TopMetal2 | full-1, `signoff run`, `make layer-check` | met by `make layer-check`; `signoff` row listed as a tool fault |
 | Antennas | none | 0 | full-1, `signoff run` | met |
 | LVS | clean | 27 of 27 | full-1, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | front-end and well decks clean; back end only the kit's bond pad against its I/O cell (Pad.fR, not counted); density fails in 19 windows of 800 um (Metal2 to Metal5 below 25%); the extra rules had not finished | full-1, `signoff run` | open |
+| DRC with density, seal ring and fill | clean | front-end and well decks clean; back end only the kit's bond pad against its I/O cell (Pad.fR, not counted); density fails in 19 windows of 800 um (Metal2 to Metal5 below 25%); the extra rules had not finished. With the metal gap fill added since, the kit's density deck run by hand on the same GDS finds no marker | full-1, `signoff run`; kit density deck | open: `signoff` DRC not rerun |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.46% VDD, 0.41% VSS at the workload's power | full-1, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 83.0% of that limit (Metal1 rail, VDD); vias at most 24.0% (TopVia1) | full-1, `make em-check` | met |
 | Current per supply pad at 1.25 times the workload | reported | VDD west 19.42, east 18.43, north 5.79, south 3.09 and 5.38 mA; 52.1 mA in all | full-1, `make em-check` | reported |
