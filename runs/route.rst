@@ -170,5 +170,10 @@ of the touched nets converged to 0 violations, and the antenna round that
 followed was still running when the session's runs were stopped. The ECO has
 not been through final, GDS or sign-off.
 
+Between 10:30 and 11:04 a test of the finishing target, run with RESULTS and
+STAMPS overridden, re-ran the flow in the same build folder. The trials cts-2,
+grt-1 and grt-2 ran in that window, so their figures may come from a mixed
+placement. Run full-1 was rebuilt from synthesis afterwards.
+
 Not checked here: a sign-off verdict on any database after the ECO, and the
 kit's extra DRC rules on run full-1.
