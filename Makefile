@@ -106,12 +106,15 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 
 final: $(RESULTS)/6_final.gds
 
-# Timing ECO on the routed database, against its extracted wires: a round in mode func (flow/eco.tcl), then the final database and GDS of that variant
+# Timing ECO on the routed database, against its extracted wires: placement rounds in modes func and shift (flow/eco.tcl), routing of the touched nets with all others held (flow/eco_freeze.py, flow/eco_route.tcl), the splice into the placed database (flow/eco_splice.py, flow/eco_finish.tcl), then the final database and GDS of that variant
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/eco
 ECO_RUN      = $(ORFS) FLOW_VARIANT=eco run
+# Capacitance of the extracted wires at the slow and fast corners, as sign-off scales it (the C_UNIT of its corner SPEF files)
+export ECO_CAP_SLOW := 1.12
+export ECO_CAP_FAST := 0.88
 
 $(STAMPS)/eco_extract.hash: $(RESULTS)/6_final.gds FORCE
-	$(call stamp,eco_extract,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl)
+	$(call stamp,eco_extract,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
 
 $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	@echo "[flow] extraction of the routed database"
@@ -119,18 +122,62 @@ $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
+	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_slow.spef $(ECO_CAP_SLOW)
+	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_fast.spef $(ECO_CAP_FAST)
 
 $(STAMPS)/eco_func.hash: $(ECO_RESULTS)/5_route_base.spef FORCE
 	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl)
 
-$(ECO_RESULTS)/5_route_func.odb: $(STAMPS)/eco_func.hash
-	@echo "[flow] timing ECO, mode func"
+$(ECO_RESULTS)/5_eco_func.odb: $(STAMPS)/eco_func.hash
+	@echo "[flow] timing ECO, placement round in mode func"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_func ECO_ROUND=func
 
-# The shift round (ECO_ROUND=shift) is not in the chain yet. Twice its detailed routing of the func round's database broke 176 clock nets in its fourth pass (DRT-0206), with and without slew repair, so the func round's database goes on to the final stage as it is.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route_func.odb
-	cp $(ECO_RESULTS)/5_route_func.odb $(ECO_RESULTS)/5_route.odb
-	cp $(ECO_RESULTS)/5_route_func.sdc $(ECO_RESULTS)/5_route.sdc
+# Mode shift reads the extracted wires of the nets that the func round left alone
+$(STAMPS)/eco_shift.hash: $(ECO_RESULTS)/5_eco_func.odb FORCE
+	$(call stamp,eco_shift,sha256sum $(STAMPS)/eco_func.hash flow/eco.tcl flow/spef_drop.py flow/spef_scale.py constraints/gouda_trk_shift.sdc)
+
+$(ECO_RESULTS)/5_eco_placed.odb: $(STAMPS)/eco_shift.hash
+	@echo "[flow] timing ECO, placement round in mode shift (hold)"
+	python3 flow/spef_drop.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_eco_func.touched $(ECO_RESULTS)/5_eco_func.spef
+	python3 flow/spef_scale.py $(ECO_RESULTS)/5_eco_func.spef $(ECO_RESULTS)/5_eco_func_slow.spef $(ECO_CAP_SLOW)
+	python3 flow/spef_scale.py $(ECO_RESULTS)/5_eco_func.spef $(ECO_RESULTS)/5_eco_func_fast.spef $(ECO_CAP_FAST)
+	cp constraints/gouda_trk_shift.sdc $(ECO_RESULTS)/5_route_shift.sdc
+	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_ROUND=shift
+
+# Routing of the touched nets around the held ones, in up to three rounds, then the splice into the placed database.
+# Global routing runs once, incrementally. Each round holds every net that is neither touched nor released as fixed
+# wires and routes the rest afresh; held nets that the router names in a violation it could not clear are released for
+# the next round (flow/eco_release.py: status 0 clean, 10 nets released, 20 nothing left to release).
+export ECO_DRT_ITERATIONS := 20
+ECO_ROUNDS := 1 2 3
+
+$(STAMPS)/eco_route.hash: $(ECO_RESULTS)/5_eco_placed.odb FORCE
+	$(call stamp,eco_route,sha256sum $(STAMPS)/eco_shift.hash flow/eco_grt.tcl flow/eco_freeze.py flow/eco_route.tcl flow/eco_release.py ; echo $(ECO_DRT_ITERATIONS) $(ECO_ROUNDS))
+
+$(ECO_RESULTS)/5_eco_routed.odb: $(STAMPS)/eco_route.hash
+	@echo "[flow] timing ECO, global routing of the touched nets"
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_grt.tcl RUN_LOG_NAME_STEM=5_eco_grt
+	@rm -f $(ECO_RESULTS)/5_eco_release.txt && touch $(ECO_RESULTS)/5_eco_release.txt
+	@for round in $(ECO_ROUNDS) ; do \
+	  echo "[flow] timing ECO, detailed routing round $$round" ; \
+	  ECO_IN=$(ECO_RESULTS)/5_eco_grt.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched ECO_RELEASE=$(ECO_RESULTS)/5_eco_release.txt \
+	    ECO_OUT=$(ECO_RESULTS)/5_eco_frozen.odb $(OPENROAD) -python -exit flow/eco_freeze.py || exit 1 ; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$round || exit 1 ; \
+	  cp $(WORK)/reports/ihp-sg13g2/gouda_trk/eco/5_eco_route_drc.rpt $(ECO_RESULTS)/5_eco_route_drc_$$round.rpt || exit 1 ; \
+	  python3 flow/eco_release.py $(ECO_RESULTS)/5_eco_route_drc_$$round.rpt $(ECO_RESULTS)/5_eco_placed.touched $(ECO_RESULTS)/5_eco_release.txt ; \
+	  status=$$? ; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 20 ] ; then break ; fi ; \
+	  if [ $$status -ne 10 ] ; then exit 1 ; fi ; \
+	done
+
+$(STAMPS)/eco_finish.hash: $(ECO_RESULTS)/5_eco_routed.odb FORCE
+	$(call stamp,eco_finish,sha256sum $(STAMPS)/eco_route.hash flow/eco_splice.py flow/eco_finish.tcl flow/spef_scale.py)
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_finish.hash
+	@echo "[flow] timing ECO, splice and fill"
+	ECO_PLACED=$(ECO_RESULTS)/5_eco_placed.odb ECO_ROUTED=$(ECO_RESULTS)/5_eco_routed.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched \
+	  ECO_OUT=$(ECO_RESULTS)/5_eco_spliced.odb $(OPENROAD) -python -exit flow/eco_splice.py
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	@echo "[flow] final database and GDS after the ECO"
@@ -179,3 +226,25 @@ signoff: eco gds-finish
 	exit $$status
 
 signoff-own: scan-sim xcheck-sim em-check trunk-check clock-check layer-check
+
+# The ECO's splice on the routed database of the base run: wires removed from 302 nets come back operation for operation,
+# and the freeze and splice scripts refuse each faulty input for its own reason. Outside CI: it needs a routed database.
+ECO_TEST := build/eco_test
+.PHONY: test-eco-splice
+test-eco-splice: $(RESULTS)/6_final.gds
+	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	@CASE=make DB=$(RESULTS)/5_route.odb OUT=$(ECO_TEST) $(OPENROAD) -python -exit tests/cases/eco_splice.py > $(ECO_TEST)/make.log 2>&1 || { tail $(ECO_TEST)/make.log ; exit 1 ; }
+	@ECO_PLACED=$(ECO_TEST)/placed.odb ECO_ROUTED=$(RESULTS)/5_route.odb ECO_TOUCHED=$(ECO_TEST)/touched.txt ECO_OUT=$(ECO_TEST)/spliced.odb \
+	  $(OPENROAD) -python -exit flow/eco_splice.py > $(ECO_TEST)/splice.log 2>&1 || { tail $(ECO_TEST)/splice.log ; exit 1 ; }
+	@CASE=compare DB=$(RESULTS)/5_route.odb OUT=$(ECO_TEST) $(OPENROAD) -python -exit tests/cases/eco_splice.py 2>&1 | grep "\[case\]"
+	@for fault in "routed_bad|was not routed|ECO_ROUTED=$(ECO_TEST)/routed_bad.odb ECO_TOUCHED=$(ECO_TEST)/touched.txt flow/eco_splice.py" \
+	              "touched_bad|already has wires|ECO_ROUTED=$(RESULTS)/5_route.odb ECO_TOUCHED=$(ECO_TEST)/touched_bad.txt flow/eco_splice.py" \
+	              "freeze_bad|still has wires|ECO_IN=$(ECO_TEST)/placed.odb ECO_TOUCHED=$(ECO_TEST)/touched_bad.txt flow/eco_freeze.py" ; do \
+	  name=$${fault%%|*} ; rest=$${fault#*|} ; reason=$${rest%%|*} ; run=$${rest#*|} ; \
+	  if env ECO_PLACED=$(ECO_TEST)/placed.odb ECO_OUT=$(ECO_TEST)/$$name.odb $${run% *} $(OPENROAD) -python -exit $${run##* } > $(ECO_TEST)/$$name.log 2>&1 ; then \
+	    echo "[test] FAIL: $$name passed" ; exit 1 ; \
+	  fi ; \
+	  if grep -q "ERROR.*$$reason" $(ECO_TEST)/$$name.log ; then echo "[test] refused $$name: $$reason" ; \
+	  else echo "[test] FAIL: $$name failed without '$$reason'" ; exit 1 ; fi ; \
+	done
+	@echo "[test] PASS: splice and freeze"

@@ -1,0 +1,148 @@
+# Gouda-TRK timing ECO: the database that the ECO's router sees (openroad -python)
+#
+# Environment: ECO_IN (the ECO's database after global routing), ECO_TOUCHED (nets whose wires the placement rounds
+# removed, one a line), ECO_RELEASE (optional: untouched nets to route afresh as well, one a line), ECO_OUT (database
+# written for the detailed routing session).
+#
+# The detailed router writes every net it loads again, and that rewrite left clock nets open in run eco-1 (294; 89 with
+# the trunk rule taken off) and, with only the clock nets held, broke signal nets (trial eco-clk: DRT's connectivity
+# check found 8 signal nets apart in its third pass and the router then crashed). Here every net that the ECO neither
+# touched nor released becomes a special net whose wires are copied as special wires: wire segments, the router's
+# patches and vias, shape for shape. The router takes them as fixed obstacles and loads no wire of its own, so it routes
+# the touched and released nets afresh and writes nothing else. A held net that stands in the way of a touched one is
+# released in the next routing round (flow/eco_release.py): its wires are removed here, its guides kept, and it is
+# routed afresh too. The placed database itself is not changed: flow/eco_splice.py copies the routed nets into it
+# afterwards, so the held nets keep their original wires bit for bit.
+import os
+import sys
+
+import odb
+
+D = odb.dbWireDecoder
+
+
+def fail(message):
+    print(f"[eco_freeze] ERROR {message}")
+    sys.exit(1)
+
+
+def rect_patches(wire, tech_layers_of_via):
+    """Patches (RECT) of a wire, as (layer, x1, y1, x2, y2).
+
+    dbWirePathItr leaves them out, and the decoder's getRect has no Python binding, so the four operands are read from
+    the wire's data at the RECT's index. They are offsets from the path's current point, on its current layer.
+    """
+    patches = []
+    dec = D()
+    dec.begin(wire)
+    layer = None
+    x = y = None
+    while True:
+        op = dec.next()
+        if op == D.END_DECODE:
+            break
+        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            layer = dec.getLayer()
+        elif op == D.POINT:
+            x, y = dec.getPoint()[:2]
+        elif op == D.POINT_EXT:
+            x, y = dec.getPoint_ext()[:2]
+        elif op in (D.TECH_VIA, D.VIA):
+            via = dec.getTechVia() if op == D.TECH_VIA else dec.getVia()
+            bottom, top = tech_layers_of_via(via)
+            if layer is None:
+                fail(f"via {via.getName()} before any path layer")
+            if layer.getName() == bottom.getName():
+                layer = top
+            elif layer.getName() == top.getName():
+                layer = bottom
+            else:
+                fail(f"via {via.getName()} does not touch layer {layer.getName()}")
+        elif op == D.RECT:
+            idx = dec.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(idx + k) for k in range(4))
+            if x is None or layer is None:
+                fail("patch before any point")
+            patches.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+    return patches
+
+
+def main():
+    src = os.environ["ECO_IN"]
+    dst = os.environ["ECO_OUT"]
+    with open(os.environ["ECO_TOUCHED"]) as fh:
+        touched = {line.strip() for line in fh if line.strip()}
+    released = set()
+    if os.environ.get("ECO_RELEASE"):
+        with open(os.environ["ECO_RELEASE"]) as fh:
+            released = {line.strip() for line in fh if line.strip()}
+    if released & touched:
+        fail(f"nets both touched and released, such as {sorted(released & touched)[:5]}")
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, src)
+    block = db.getChip().getBlock()
+
+    def tech_layers_of_via(via):
+        return via.getBottomLayer(), via.getTopLayer()
+
+    held = segments = vias = patches_total = freed = 0
+    unrouted = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = net.getName()
+        wire = net.getWire()
+        if name in touched:
+            if wire is not None:
+                fail(f"touched net {name} still has wires")
+            continue
+        if name in released:
+            # Routed afresh within its guides
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            freed += 1
+            continue
+        if wire is None:
+            # A net of one pin, or of pins that abut, has no wire
+            pins = len(net.getITerms()) + len(net.getBTerms())
+            if pins > 1:
+                unrouted.append(name)
+            continue
+        # The detailed router reads the guides of every net and stops on a held net's (DRT-0218)
+        net.clearGuides()
+        net.clearTracks()
+        patches = rect_patches(wire, tech_layers_of_via)
+        swire = odb.dbSWire_create(net, "ROUTED")
+        itr = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        pshape = odb.dbWirePathShape()
+        itr.begin(wire)
+        while itr.getNextPath(path):
+            while itr.getNextShape(pshape):
+                shape = pshape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    point = pshape.point
+                    odb.dbSBox_create(swire, via, point.x(), point.y(), "NONE")
+                    vias += 1
+                else:
+                    odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                    segments += 1
+        for layer, x1, y1, x2, y2 in patches:
+            odb.dbSBox_create(swire, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), "NONE")
+        patches_total += len(patches)
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+
+    if unrouted:
+        fail(f"{len(unrouted)} untouched nets of several pins have no wires, such as {unrouted[:5]}")
+    missing = [name for name in touched | released if block.findNet(name) is None]
+    if missing:
+        fail(f"{len(missing)} touched nets are not in the database, such as {missing[:5]}")
+    print(f"[eco_freeze] {held} nets held as special wires: {segments} segments, {vias} vias, {patches_total} patches; {len(touched)} touched and {freed} released nets to route")
+    odb.write_db(db, dst)
+
+
+main()
