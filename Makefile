@@ -144,34 +144,78 @@ $(ECO_RESULTS)/5_eco_placed.odb: $(STAMPS)/eco_shift.hash
 	cp constraints/gouda_trk_shift.sdc $(ECO_RESULTS)/5_route_shift.sdc
 	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_ROUND=shift
 
-# Routing of the touched nets around the held ones, in up to three rounds, then the splice into the placed database.
+# Routing of the touched nets around the held ones, in three rounds, then the splice into the placed database.
 # Global routing runs once, incrementally. Each round holds every net that is neither touched nor released as fixed
-# wires and routes the rest afresh; held nets that the router names in a violation it could not clear are released for
-# the next round (flow/eco_release.py: status 0 clean, 10 nets released, 20 nothing left to release).
-export ECO_DRT_ITERATIONS := 20
-ECO_ROUNDS := 1 2 3
+# wires and routes the rest afresh. Held nets that the router names in a violation it could not clear in one round are
+# released for the next (flow/eco_release.py: status 0 clean, 10 nets released, 20 nothing left to release); a clean
+# round is carried on as it is. Only the last round, or a clean one, repairs antennas.
+# The first rounds stop once the router stalls: in the first try of this scheme the count fell from 7,349 to 1,363 in
+# eight passes and only to 1,296 in the next eight. The last round runs longer.
+ECO_DRT_PASSES := 8
+ECO_DRT_LAST   := 20
 
-$(STAMPS)/eco_route.hash: $(ECO_RESULTS)/5_eco_placed.odb FORCE
-	$(call stamp,eco_route,sha256sum $(STAMPS)/eco_shift.hash flow/eco_grt.tcl flow/eco_freeze.py flow/eco_route.tcl flow/eco_release.py ; echo $(ECO_DRT_ITERATIONS) $(ECO_ROUNDS))
+$(STAMPS)/eco_grt.hash: $(ECO_RESULTS)/5_eco_placed.odb FORCE
+	$(call stamp,eco_grt,sha256sum $(STAMPS)/eco_shift.hash flow/eco_grt.tcl)
 
-$(ECO_RESULTS)/5_eco_routed.odb: $(STAMPS)/eco_route.hash
+$(ECO_RESULTS)/5_eco_grt.odb: $(STAMPS)/eco_grt.hash
 	@echo "[flow] timing ECO, global routing of the touched nets"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_grt.tcl RUN_LOG_NAME_STEM=5_eco_grt
-	@rm -f $(ECO_RESULTS)/5_eco_release.txt && touch $(ECO_RESULTS)/5_eco_release.txt
-	@for round in $(ECO_ROUNDS) ; do \
-	  echo "[flow] timing ECO, detailed routing round $$round" ; \
-	  ECO_IN=$(ECO_RESULTS)/5_eco_grt.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched ECO_RELEASE=$(ECO_RESULTS)/5_eco_release.txt \
-	    ECO_OUT=$(ECO_RESULTS)/5_eco_frozen.odb $(OPENROAD) -python -exit flow/eco_freeze.py || exit 1 ; \
-	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$round || exit 1 ; \
-	  cp $(WORK)/reports/ihp-sg13g2/gouda_trk/eco/5_eco_route_drc.rpt $(ECO_RESULTS)/5_eco_route_drc_$$round.rpt || exit 1 ; \
-	  python3 flow/eco_release.py $(ECO_RESULTS)/5_eco_route_drc_$$round.rpt $(ECO_RESULTS)/5_eco_placed.touched $(ECO_RESULTS)/5_eco_release.txt ; \
-	  status=$$? ; \
-	  if [ $$status -eq 0 ] || [ $$status -eq 20 ] ; then break ; fi ; \
-	  if [ $$status -ne 10 ] ; then exit 1 ; fi ; \
-	done
+
+# One routing round: $(1) round, $(2) passes, $(3) 1 for the last round
+define eco_round
+	ECO_IN=$(ECO_RESULTS)/5_eco_grt.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched ECO_RELEASE=$(ECO_RESULTS)/5_eco_release_$(1).txt \
+	  ECO_OUT=$(ECO_RESULTS)/5_eco_frozen_$(1).odb $(OPENROAD) -python -exit flow/eco_freeze.py
+	ECO_FROZEN_NAME=5_eco_frozen_$(1).odb ECO_ROUTED_NAME=5_eco_routed_$(1).odb ECO_LAST_ROUND=$(3) ECO_DRT_ITERATIONS=$(2) \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$(1)
+	cp $(WORK)/reports/ihp-sg13g2/gouda_trk/eco/5_eco_route_drc.rpt $(ECO_RESULTS)/5_eco_route_drc_$(1).rpt
+endef
+
+# A later round: release what blocked the round before, or carry a clean round on
+define eco_next_round
+	cp $(ECO_RESULTS)/5_eco_release_$(4).txt $(ECO_RESULTS)/5_eco_release_$(1).txt
+	@status=0 ; python3 flow/eco_release.py $(ECO_RESULTS)/5_eco_route_drc_$(4).rpt $(ECO_RESULTS)/5_eco_placed.touched \
+	  $(ECO_RESULTS)/5_eco_release_$(1).txt $(ECO_RESULTS)/5_eco_frozen_$(4).odb.pins || status=$$? ; \
+	if [ $$status -ne 0 ] && [ $$status -ne 10 ] && [ $$status -ne 20 ] ; then exit 1 ; fi ; \
+	if [ $$status -eq 0 ] ; then \
+	  echo "[flow] round $(4) is clean and carries on as round $(1)" ; \
+	  cp $(ECO_RESULTS)/5_eco_routed_$(4).odb $(ECO_RESULTS)/5_eco_routed_$(1).odb ; \
+	  cp $(ECO_RESULTS)/5_eco_route_drc_$(4).rpt $(ECO_RESULTS)/5_eco_route_drc_$(1).rpt ; \
+	  cp $(ECO_RESULTS)/5_eco_frozen_$(4).odb.pins $(ECO_RESULTS)/5_eco_frozen_$(1).odb.pins ; \
+	else \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND_N=$(1) ECO_ROUND_PASSES=$(2) ECO_ROUND_LAST=$(3) || exit 1 ; \
+	fi
+endef
+
+.PHONY: eco-round
+eco-round:
+	@echo "[flow] timing ECO, detailed routing round $(ECO_ROUND_N)"
+	$(call eco_round,$(ECO_ROUND_N),$(ECO_ROUND_PASSES),$(ECO_ROUND_LAST))
+
+$(STAMPS)/eco_route1.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
+	$(call stamp,eco_route1,sha256sum $(STAMPS)/eco_grt.hash flow/eco_freeze.py flow/eco_route.tcl ; echo $(ECO_DRT_PASSES))
+
+$(ECO_RESULTS)/5_eco_routed_1.odb: $(STAMPS)/eco_route1.hash
+	@echo "[flow] timing ECO, detailed routing round 1"
+	: > $(ECO_RESULTS)/5_eco_release_1.txt
+	$(call eco_round,1,$(ECO_DRT_PASSES),0)
+
+$(STAMPS)/eco_route2.hash: $(ECO_RESULTS)/5_eco_routed_1.odb FORCE
+	$(call stamp,eco_route2,sha256sum $(STAMPS)/eco_route1.hash flow/eco_release.py)
+
+$(ECO_RESULTS)/5_eco_routed_2.odb: $(STAMPS)/eco_route2.hash
+	$(call eco_next_round,2,$(ECO_DRT_PASSES),0,1)
+
+$(STAMPS)/eco_route3.hash: $(ECO_RESULTS)/5_eco_routed_2.odb FORCE
+	$(call stamp,eco_route3,sha256sum $(STAMPS)/eco_route2.hash ; echo $(ECO_DRT_LAST))
+
+$(ECO_RESULTS)/5_eco_routed_3.odb: $(STAMPS)/eco_route3.hash
+	$(call eco_next_round,3,$(ECO_DRT_LAST),1,2)
+
+$(ECO_RESULTS)/5_eco_routed.odb: $(ECO_RESULTS)/5_eco_routed_3.odb
+	cp $(ECO_RESULTS)/5_eco_routed_3.odb $@
 
 $(STAMPS)/eco_finish.hash: $(ECO_RESULTS)/5_eco_routed.odb FORCE
-	$(call stamp,eco_finish,sha256sum $(STAMPS)/eco_route.hash flow/eco_splice.py flow/eco_finish.tcl flow/spef_scale.py)
+	$(call stamp,eco_finish,sha256sum $(STAMPS)/eco_route3.hash flow/eco_splice.py flow/eco_finish.tcl flow/spef_scale.py)
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_finish.hash
 	@echo "[flow] timing ECO, splice and fill"

@@ -88,6 +88,7 @@ def main():
 
     held = segments = vias = patches_total = freed = 0
     unrouted = []
+    pins = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -105,8 +106,7 @@ def main():
             continue
         if wire is None:
             # A net of one pin, or of pins that abut, has no wire
-            pins = len(net.getITerms()) + len(net.getBTerms())
-            if pins > 1:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
                 unrouted.append(name)
             continue
         # The detailed router reads the guides of every net and stops on a held net's (DRT-0218)
@@ -134,6 +134,12 @@ def main():
         patches_total += len(patches)
         odb.dbWire_destroy(wire)
         net.setSpecial()
+        # The held net keeps no cell pins here: with pins on special nets, the router crashed while writing its access
+        # points back (signal 11 in io::Writer::updateDbAccessPoints, trial eco-2a). The pins become unconnected pins,
+        # which the router keeps clear like any other; their nets are listed for flow/eco_release.py.
+        for iterm in list(net.getITerms()):
+            pins.append(f"{iterm.getInst().getName()} {iterm.getMTerm().getName()} {name}")
+            iterm.disconnect()
         held += 1
 
     if unrouted:
@@ -142,6 +148,8 @@ def main():
     if missing:
         fail(f"{len(missing)} touched nets are not in the database, such as {missing[:5]}")
     print(f"[eco_freeze] {held} nets held as special wires: {segments} segments, {vias} vias, {patches_total} patches; {len(touched)} touched and {freed} released nets to route")
+    with open(dst + ".pins", "w") as fh:
+        fh.write("\n".join(pins) + "\n")
     odb.write_db(db, dst)
 
 

@@ -1,14 +1,15 @@
 # Gouda-TRK timing ECO: detailed routing of the touched nets, with every other net held
 #
-# Input: 5_eco_frozen.odb from flow/eco_freeze.py. Every net that the ECO did not touch or release is a special net with
+# Input: the round's frozen database (ECO_FROZEN_NAME) from flow/eco_freeze.py. Every net that the ECO did not touch or release is a special net with
 # its wires as fixed special wires, and the touched and released nets have no wires but their global routing guides.
 # The detailed router therefore routes those nets afresh and writes no other net again. (It writes every net that it
 # loads again, and that rewrite left clock nets open in run eco-1 and broke signal nets in trial eco-clk.)
-# Antenna repair runs for up to three rounds, each followed by a detailed route.
-# Output: 5_eco_routed.odb and the router's report of what it could not clear, 5_eco_route_drc.rpt.
+# Antenna repair runs in the last round, or in a clean one, for up to three passes, each followed by a detailed route.
+# Output: the round's routed database (ECO_ROUTED_NAME) and the router's report of what it could not clear,
+# 5_eco_route_drc.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_frozen.odb 5_eco_func.sdc
+load_design $::env(ECO_FROZEN_NAME) 5_eco_func.sdc
 set block [ord::get_db_block]
 
 set free 0
@@ -25,16 +26,33 @@ foreach net [$block getNets] {
 }
 puts "\[eco\] $free nets to route, $held nets held"
 
-set route_args [list -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1 -or_seed 42 \
-  -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-detailed_route {*}$route_args
-for {set pass 1} {$pass <= 3} {incr pass} {
-  if {![repair_antennas]} {
-    break
+# A round that ends with violations hands them to the next round (flow/eco_release.py), so only the last round, or a
+# clean one, repairs antennas: each repair is followed by a whole detailed route.
+set report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
+set route_args [list -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1 -or_seed 42 -output_drc $report]
+proc gouda_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 933 "the detailed router wrote no report $report"
   }
-  puts "\[eco\] antenna repair round $pass"
-  detailed_route {*}$route_args
+  set fh [open $report]
+  set count [regexp -all -line {^violation type:} [read $fh]]
+  close $fh
+  return $count
 }
-check_antennas
+file delete -force $report
+detailed_route {*}$route_args
+set violations [gouda_violations $report]
+puts "\[eco\] $violations violations after detailed routing"
+if {$violations == 0 || $::env(ECO_LAST_ROUND)} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![repair_antennas]} {
+      break
+    }
+    puts "\[eco\] antenna repair round $pass"
+    detailed_route {*}$route_args
+  }
+  check_antennas
+  puts "\[eco\] [gouda_violations $report] violations after antenna repair"
+}
 
-orfs_write_db $::env(RESULTS_DIR)/5_eco_routed.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTED_NAME)

@@ -120,8 +120,11 @@ def main():
         net_a = a.findNet(name)
         if net_a is None:
             fail(f"net {name} is missing from the placed database")
+        if net_a.isSpecial():
+            # Special already in the placed database (the clock ports' pad nets): not the router's
+            continue
         if net_b.isSpecial():
-            # A held clock net: its wires in the placed database stay
+            # A held net: its wires in the placed database stay
             pins = len(net_a.getITerms()) + len(net_a.getBTerms())
             if net_a.getWire() is None and pins > 1:
                 fail(f"held net {name} has no wires in the placed database")
