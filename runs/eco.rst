@@ -217,3 +217,152 @@ antenna violations left), the flow's extraction read **setup -0.03 ns, TNS
 func round. Its clock nets went through the same router, and it was not
 taken to sign-off. Holding edges to 1 ns is the fix for the setup misses once
 the routing fault is solved.
+
+Run eco-2: routing around held nets
+-----------------------------------
+
+Run eco-2 took the same input as eco-1, the routed database of run full-1
+(commit ``782df83``), through the ECO as restructured in commit ``d0398e7``
+and the commits after it, on eight threads. All figures below are from its
+logs unless a line names another run.
+
+Timing that matches sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off writes its corner SPEF files with the extracted values unchanged and
+a capacitance unit of 1.12 pF at the slow corner and 0.88 pF at the fast one.
+The flow's extraction of the same database carries the same values with a
+unit of 1 pF. In one OpenSTA session with the flow's constraints on eco-1's
+final database (trial cal), the flow's SPEF read -0.96 ns and sign-off's slow
+SPEF read -1.68 ns, sign-off's own figure. On the worst path the
+``sg13g2_a22oi_1`` drove 217 fF with the one and 243 fF with the other, and its
+edge grew from 2.80 to 3.13 ns. The setup margin of 0.4 ns that eco-1 used
+in place of this factor was too small on exactly the paths that mattered.
+(A first guess, that the platform's 2 ohm a cut against the kit's 20 made
+the difference, was wrong: with the kit's values set on the cut layers the
+extraction wrote the same SPEF, so the extractor takes its via resistance
+from its rules.)
+
+The ECO now reads the extracted wires with the same factors
+(``flow/spef_scale.py``). Its func round started at **-3.26 ns**, TNS
+-184.35 ns and hold -0.06 ns, which are sign-off's figures for run full-1
+(-3.258 ns, hold -0.063 ns). The setup margin is now 0.2 ns, for the
+estimate of the changed nets only.
+
+Placement rounds
+~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` no longer routes. Its func round moved the 656 tie cells
+beside their SRAM pins; slew repair with edges held to 1 ns found 1,236 slew,
+41 fanout and 16 capacitance violations and resized 916 cells and added
+1,310 buffers in 990 nets; setup repair took the 751 failing endpoints from
+-1.158 ns (against its margin) to -0.320 ns with 198 resized cells, 88
+buffers and 48 pin swaps, and stopped there (RSZ-0062); hold repair added 7
+buffers. Legalization with the unchanged cells locked moved no cell more
+than 131 um. The round changed 3,134 cells and removed the wires of 4,082
+nets, leaving 5,532 to route. With the changed nets estimated it read
+setup **-0.32 ns**, TNS -1.26 ns and hold +0.05 ns.
+
+The shift round (the constraints of mode shift, hold only) locked every
+placed cell before its hold repair and read the extracted wires of the nets
+that the func round had left alone. It started at -2.20 ns (sign-off's
+figure for full-1 was -2.203 ns) and ended at +0.05 ns with 74 cells new or
+moved and 56 more nets to route, 5,662 in all.
+
+A fault in that round's input is known: ``flow/spef_drop.py`` compared the
+SPEF's unescaped names with the database's escaped ones, so it left out only
+1,536 of the 4,082 func-round nets that the SPEF holds. The shift round
+therefore read the old extracted wires, not an estimate, on 2,546 nets that
+the func round had changed. It repairs hold only, in a mode whose misses are
+at scan_in[0], so the effect is on the choice of its 74 cells; sign-off's
+hold figures for mode shift below are the measure. The script is corrected
+in a later commit (see the end of this section); the next ``make eco`` runs
+again from the shift round.
+
+Routing with every other net held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router writes every net it loads again. Two trials on the way
+to the scheme below showed what that costs and what holding nets costs:
+
+* **eco-clk** held only the clock nets as special wires and let the router
+  load the signal nets with their wires. From 11,724 violations after its
+  first pass and 3,084 after its third, the router's connectivity check found
+  eight untouched signal nets apart (``u_core/res_word[49]`` and others: "1 pin
+  not visited"), and the router then crashed (signal 11 in
+  ``io::Writer::updateDbAccessPoints``). So the rewrite is lossy for signal
+  nets too.
+* Holding every untouched net, with the held nets keeping their cell pins,
+  a first routing pass crashed in the same function once it wrote its result
+  (trial eco-2a, after eight passes). Held nets now leave their pins
+  unconnected in the routing session only.
+* A fresh global route of the touched nets does not see the held wires: its
+  first detailed pass left 48,129 violations. Global routing now runs once,
+  incrementally from the routed database's guides, with the touched nets
+  marked for rerouting, and the first pass leaves 7,346.
+* In a test of 302 random nets on run full-1's database, holding every other
+  net stalled at 78 violations, and holding only the clock nets at 35: a held
+  net that crosses the pin of a moved cell cannot get out of the way.
+
+So the ECO routes in rounds (``make eco``, the Makefile's comments): each
+round holds every net that is neither touched nor released, routes the rest
+afresh, and releases for the next round the held nets that the router names
+in the violations it could not clear. No net is ever loaded with wires into
+the router, so none is written again.
+
+The routing rounds of eco-2 (detailed-router violations at the end of each
+pass, from ``build/flow/logs/.../eco/5_eco_route_N.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed afresh
+     - Passes
+     - Violations, first and last pass
+     - Released for the next round
+   * - 1
+     - 5,662 touched
+     - 8
+     - 7,346 to 1,375
+     - 1,039 held nets
+   * - 2
+     - 5,662 touched, 1,039 released
+     - 8
+     - 7,532 to 266
+     - 111 more (1,150 in all)
+   * - 3
+     - 5,662 touched, 1,150 released
+     - 20
+     - 7,517 to 228
+     - last round
+
+Of the 228 violations left in round 3, 167 name a supply net: the router
+ran Metal4 wires and vias of SRAM pin nets (``u_core/bus_l2_word[26]``,
+``u_core/ctx_bist_rdata[4]`` and others) over VDD and VSS shapes beside the
+context and sample SRAMs. Releasing by name cannot clear those, since the
+nets in the way are not named: a held net that blocks the way to a pin shows
+up only as the supply short that the router chose instead. The next step is
+to release held nets by place, every held net with a wire near a violation.
+
+The last round's antenna repair found 8 antenna violations and inserted 11
+diodes. The detailed route that follows it loads the round's own wires: the
+count rose to 619, fell to 391, rose to 536 in the eighteenth pass and ended
+at 438 (against 228 before the repair). The next ``repair_antennas`` reported
+no antenna violation (GRT-0012) but returned true, so the script's loop went
+on to a second repair round with another full detailed route.
+
+Where eco-2 stands
+~~~~~~~~~~~~~~~~~~
+
+When this record was written, eco-2 was in the last round's antenna repair;
+its splice, final stage, finishing step and ``signoff run`` had not run, so
+no sign-off figure of eco-2 exists yet. The next steps, in order:
+
+* release held nets by place: every held net with a wire within a few
+  microns of a violation the router could not clear, which reaches the nets
+  behind the supply shorts;
+* repair antennas before the last round, or route the diodes' nets in a
+  round of their own, so that the last detailed route loads no wire;
+* correct ``flow/spef_drop.py`` and run the ECO again from the shift round;
+* then ``make signoff`` on the result.

@@ -27,13 +27,35 @@ The latest full `signoff run` (run eco-1, configuration and flow of commit
 (RTL and flow of commit `782df83`). The ECO repaired most of the timing
 and electrical misses, but it left **294 clock nets open**, which the
 routing, parasitics and LVS checks find. Run full-1's own routed database had
-passed those checks. The cause is not found yet, so eco-1's database is not
-a candidate for tape-out, and its timing figures are not those of a whole
-chip. The run ended `SIGNOFF FAIL`: 23 checks passed; routing, LVS,
-parasitics and slack failed; drc and electrical are open under their rows.
-Every failing item stands in `signoff/pending` with figures and causes, and
-the run's figures are in `runs/signoff.csv`, written by the command. The record is `runs/eco.rst`; the routed chip before the ECO is
-`runs/route.rst`.
+passed those checks. The run ended `SIGNOFF FAIL`: 23 checks passed; routing,
+LVS, parasitics and slack failed; drc and electrical are open under their
+rows. Every failing item stands in `signoff/pending` with figures and causes,
+and the run's figures are in `runs/signoff.csv`, written by the command. The
+record is `runs/eco.rst`; the routed chip before the ECO is `runs/route.rst`.
+
+Since then (commits `d0398e7` and `07437f6`, run eco-2, recorded in
+`runs/eco.rst`):
+
+- The cause of eco-1's open nets is known and avoided. The detailed router
+  writes every net it loads again, and that rewrite broke clock nets (eco-1)
+  and signal nets (trial eco-clk). The ECO now edits in placement rounds
+  only, then routes the nets it touched with every other net held as fixed
+  wires, in three rounds that release the held nets in the way, and copies
+  the routed nets into the placed database operation for operation
+  (`make test-eco-splice` shows 302 removed wires coming back identical, and
+  each script refusing a faulty input). No net is loaded into the router with
+  its wires, except in the last round's antenna repair.
+- The ECO's timing now matches sign-off's. Sign-off scales the extracted
+  capacitance by 1.12 at the slow corner and 0.88 at the fast one; the flow
+  did not, and read eco-1 0.72 ns better than sign-off. With the same
+  factors, the ECO's func round starts at -3.26 ns, sign-off's figure for
+  full-1, and ends at -0.32 ns with the changed nets estimated; the shift
+  round takes mode shift's hold from -2.20 ns to +0.05 ns.
+- The routing rounds leave 228 router violations, 167 of them shorts to the
+  supply beside the SRAM pins, which releasing held nets by name cannot
+  clear; the last round's antenna repair raised the count to about 400.
+  Run eco-2 had not reached its final database or `signoff run` when these
+  figures were committed, so none of its figures is sign-off's.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
@@ -69,16 +91,15 @@ specification gives no skew target, so these carry no limit.
 
 Open, in order:
 
-- The ECO's broken clock nets. The detailed router writes every net it loads
-  again, not only those the ECO touched. With the clock-trunk rule in place
-  that rewrite left 294 clock nets open (eco-1); with the rule taken off for
-  the ECO (trial eco-ndr) 89 clock nets were still open and every trunk came
-  back at the default width. The next ECO has to keep the clock nets out of
-  the router, or timing has to be closed before detailed routing, with a
-  heavier wire estimate at placement.
-- Then the ECO again with edges held to 1 ns, which read -0.03 ns of setup
-  at the flow's extraction in trial eco-trial (against -0.96 ns in eco-1),
-  and the shift-mode round in the chain.
+- Routing of the ECO: release the held nets near each remaining violation
+  (by place, not by name), and run the antenna repair before the last round
+  rather than after it. Then run eco-2's result through `signoff run`.
+- `flow/spef_drop.py` compares the SPEF's unescaped names with the
+  database's escaped ones, so the shift round of eco-2 read old extracted
+  wires on 2,546 nets that the func round had changed. It is not corrected
+  yet, since that reruns the ECO from the shift round.
+- Setup after the func round: repair stops at -0.32 ns (RSZ-0062) on the
+  window-close integrators.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
 - `make signoff` has not yet run in one piece from a clean checkout; its steps
@@ -108,15 +129,18 @@ database. A clean-clone run of `.ci/run` at commit `d1c449d` passed in 32
 minutes, beside a routing run and a DRC run on the same machine.
 
 `make signoff` rebuilds the chip from a clean checkout through routing and
-the timing ECO (`make eco`, `flow/eco.tcl`) to the finished GDS (seal ring,
+the timing ECO (`make eco`: `flow/eco.tcl` for the placement rounds,
+`flow/eco_grt.tcl`, `flow/eco_freeze.py`, `flow/eco_route.tcl` and
+`flow/eco_release.py` for the routing rounds, `flow/eco_splice.py` and
+`flow/eco_finish.tcl` for the result) to the finished GDS (seal ring,
 metal fill and Activ and GatPoly fill), runs
 `signoff run signoff/gouda_trk.toml --record`, and then the project's own
 checks: `scan-sim`, `xcheck-sim`, `em-check`, `trunk-check`, `clock-check`
 and `layer-check`. It takes about six hours on eight to twelve threads
 (routing two hours, the ECO one, the command's DRC two and a half) and runs
-outside CI. The ECO's routing currently leaves clock nets open (see Status).
+outside CI. The ECO's routing currently leaves router violations (see Status).
 The tests that show
-the own checks failing on bad inputs are `make test-netsim`,
+the own checks failing on bad inputs are `make test-eco-splice`, `make test-netsim`,
 `make test-layout-checks`, `make test-layer-check`, `make test-gds-finish` and
 `make test-check-floorplan`.
 
