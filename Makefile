@@ -161,9 +161,14 @@ $(ECO_RESULTS)/5_eco_grt.odb: $(STAMPS)/eco_grt.hash
 	@echo "[flow] timing ECO, global routing of the touched nets"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_grt.tcl RUN_LOG_NAME_STEM=5_eco_grt
 
-# One routing round: $(1) round, $(2) passes, $(3) 1 for the last round
+# One routing round: $(1) round, $(2) passes, $(3) 1 for the last round, $(4) the previous round's report, if any.
+# Held nets with a wire within ECO_RELEASE_MARGIN_UM of a violation in that report are released by place: a held net
+# that blocks the way to a pin shows up only as the short to the supply that the router chose instead (run eco-2:
+# 167 of 228 violations left).
+ECO_RELEASE_MARGIN_UM := 1
 define eco_round
 	ECO_IN=$(ECO_RESULTS)/5_eco_grt.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched ECO_RELEASE=$(ECO_RESULTS)/5_eco_release_$(1).txt \
+	  ECO_RELEASE_NEAR=$(4) ECO_RELEASE_MARGIN_UM=$(ECO_RELEASE_MARGIN_UM) \
 	  ECO_OUT=$(ECO_RESULTS)/5_eco_frozen_$(1).odb $(OPENROAD) -python -exit flow/eco_freeze.py
 	ECO_FROZEN_NAME=5_eco_frozen_$(1).odb ECO_ROUTED_NAME=5_eco_routed_$(1).odb ECO_LAST_ROUND=$(3) ECO_DRT_ITERATIONS=$(2) \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$(1)
@@ -182,14 +187,15 @@ define eco_next_round
 	  cp $(ECO_RESULTS)/5_eco_route_drc_$(4).rpt $(ECO_RESULTS)/5_eco_route_drc_$(1).rpt ; \
 	  cp $(ECO_RESULTS)/5_eco_frozen_$(4).odb.pins $(ECO_RESULTS)/5_eco_frozen_$(1).odb.pins ; \
 	else \
-	  $(MAKE) --no-print-directory eco-round ECO_ROUND_N=$(1) ECO_ROUND_PASSES=$(2) ECO_ROUND_LAST=$(3) || exit 1 ; \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND_N=$(1) ECO_ROUND_PASSES=$(2) ECO_ROUND_LAST=$(3) \
+	    ECO_ROUND_NEAR=$(ECO_RESULTS)/5_eco_route_drc_$(4).rpt || exit 1 ; \
 	fi
 endef
 
 .PHONY: eco-round
 eco-round:
 	@echo "[flow] timing ECO, detailed routing round $(ECO_ROUND_N)"
-	$(call eco_round,$(ECO_ROUND_N),$(ECO_ROUND_PASSES),$(ECO_ROUND_LAST))
+	$(call eco_round,$(ECO_ROUND_N),$(ECO_ROUND_PASSES),$(ECO_ROUND_LAST),$(ECO_ROUND_NEAR))
 
 $(STAMPS)/eco_route1.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
 	$(call stamp,eco_route1,sha256sum $(STAMPS)/eco_grt.hash flow/eco_freeze.py flow/eco_route.tcl ; echo $(ECO_DRT_PASSES))
@@ -197,10 +203,10 @@ $(STAMPS)/eco_route1.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
 $(ECO_RESULTS)/5_eco_routed_1.odb: $(STAMPS)/eco_route1.hash
 	@echo "[flow] timing ECO, detailed routing round 1"
 	: > $(ECO_RESULTS)/5_eco_release_1.txt
-	$(call eco_round,1,$(ECO_DRT_PASSES),0)
+	$(call eco_round,1,$(ECO_DRT_PASSES),0,)
 
 $(STAMPS)/eco_route2.hash: $(ECO_RESULTS)/5_eco_routed_1.odb FORCE
-	$(call stamp,eco_route2,sha256sum $(STAMPS)/eco_route1.hash flow/eco_release.py)
+	$(call stamp,eco_route2,sha256sum $(STAMPS)/eco_route1.hash flow/eco_release.py ; echo $(ECO_RELEASE_MARGIN_UM))
 
 $(ECO_RESULTS)/5_eco_routed_2.odb: $(STAMPS)/eco_route2.hash
 	$(call eco_next_round,2,$(ECO_DRT_PASSES),0,1)

@@ -2,7 +2,9 @@
 #
 # Environment: ECO_IN (the ECO's database after global routing), ECO_TOUCHED (nets whose wires the placement rounds
 # removed, one a line), ECO_RELEASE (optional: untouched nets to route afresh as well, one a line), ECO_OUT (database
-# written for the detailed routing session).
+# written for the detailed routing session), ECO_RELEASE_NEAR (optional: the previous round's report of the violations
+# that the router could not clear; every held net with a wire within ECO_RELEASE_MARGIN_UM of one is released too, and
+# appended to ECO_RELEASE).
 #
 # The detailed router writes every net it loads again, and that rewrite left clock nets open in run eco-1 (294; 89 with
 # the trunk rule taken off) and, with only the clock nets held, broke signal nets (trial eco-clk: DRT's connectivity
@@ -67,6 +69,29 @@ def rect_patches(wire, tech_layers_of_via):
     return patches
 
 
+def violation_boxes(report, margin):
+    """Boxes of the router's report ('bbox = (x1, y1) - (x2, y2) on Layer L'), in database units, grown by margin."""
+    boxes = []
+    with open(report) as fh:
+        for line in fh:
+            line = line.strip()
+            if not line.startswith("bbox"):
+                continue
+            numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").replace("=", " ").replace("-", " - ").split()
+            values = []
+            for item in numbers:
+                try:
+                    values.append(float(item))
+                except ValueError:
+                    pass
+            if len(values) < 4:
+                fail(f"unreadable line in {report}: {line}")
+            x1, y1, x2, y2 = values[:4]
+            boxes.append((int((min(x1, x2) - margin) * 1000), int((min(y1, y2) - margin) * 1000),
+                          int((max(x1, x2) + margin) * 1000), int((max(y1, y2) + margin) * 1000)))
+    return boxes
+
+
 def main():
     src = os.environ["ECO_IN"]
     dst = os.environ["ECO_OUT"]
@@ -76,6 +101,32 @@ def main():
     if os.environ.get("ECO_RELEASE"):
         with open(os.environ["ECO_RELEASE"]) as fh:
             released = {line.strip() for line in fh if line.strip()}
+    near_boxes = []
+    if os.environ.get("ECO_RELEASE_NEAR"):
+        near_boxes = violation_boxes(os.environ["ECO_RELEASE_NEAR"], float(os.environ.get("ECO_RELEASE_MARGIN_UM", "2")))
+    grid = {}
+    step = 20000
+    for box in near_boxes:
+        for gx in range(box[0] // step, box[2] // step + 1):
+            for gy in range(box[1] // step, box[3] // step + 1):
+                grid.setdefault((gx, gy), []).append(box)
+
+    def near_violation(wire):
+        itr = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        pshape = odb.dbWirePathShape()
+        itr.begin(wire)
+        while itr.getNextPath(path):
+            while itr.getNextShape(pshape):
+                shape = pshape.shape
+                x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                for gx in range(x1 // step, x2 // step + 1):
+                    for gy in range(y1 // step, y2 // step + 1):
+                        for bx1, by1, bx2, by2 in grid.get((gx, gy), ()):
+                            if x1 <= bx2 and bx1 <= x2 and y1 <= by2 and by1 <= y2:
+                                return True
+        return False
+
     if released & touched:
         fail(f"nets both touched and released, such as {sorted(released & touched)[:5]}")
 
@@ -89,6 +140,7 @@ def main():
     held = segments = vias = patches_total = freed = 0
     unrouted = []
     pins = []
+    near = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -108,6 +160,12 @@ def main():
             # A net of one pin, or of pins that abut, has no wire
             if len(net.getITerms()) + len(net.getBTerms()) > 1:
                 unrouted.append(name)
+            continue
+        if grid and near_violation(wire):
+            # Released by place: near a violation of the previous round
+            odb.dbWire_destroy(wire)
+            near.append(name)
+            freed += 1
             continue
         # The detailed router reads the guides of every net and stops on a held net's (DRT-0218)
         net.clearGuides()
@@ -148,6 +206,10 @@ def main():
     if missing:
         fail(f"{len(missing)} touched nets are not in the database, such as {missing[:5]}")
     print(f"[eco_freeze] {held} nets held as special wires: {segments} segments, {vias} vias, {patches_total} patches; {len(touched)} touched and {freed} released nets to route")
+    if near:
+        with open(os.environ["ECO_RELEASE"], "a") as fh:
+            fh.write("\n".join(near) + "\n")
+        print(f"[eco_freeze] {len(near)} held nets released by place, near {len(near_boxes)} violations")
     with open(dst + ".pins", "w") as fh:
         fh.write("\n".join(pins) + "\n")
     odb.write_db(db, dst)

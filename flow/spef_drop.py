@@ -44,8 +44,12 @@ def main(argv):
         sys.exit(f"spef_drop: no name map in {src}")
 
     # Nets removed by a round and never extracted (new nets) have no entry
-    drop = {index_of[name] for name in wanted if name in index_of}
+    # The SPEF escapes some characters and the database's names escape others, so both sides are compared unescaped
+    # (run eco-2 compared escaped names with unescaped ones and left 2,546 changed nets in).
+    drop = {index_of[unescape(name)] for name in wanted if unescape(name) in index_of}
     missing = len(wanted) - len(drop)
+    if len({unescape(name) for name in wanted}) != len(wanted):
+        sys.exit("spef_drop: two listed names differ only in their escapes")
 
     out = []
     skipping = False

@@ -359,10 +359,14 @@ When this record was written, eco-2 was in the last round's antenna repair;
 its splice, final stage, finishing step and ``signoff run`` had not run, so
 no sign-off figure of eco-2 exists yet. The next steps, in order:
 
-* release held nets by place: every held net with a wire within a few
-  microns of a violation the router could not clear, which reaches the nets
-  behind the supply shorts;
-* repair antennas before the last round, or route the diodes' nets in a
-  round of their own, so that the last detailed route loads no wire;
-* correct ``flow/spef_drop.py`` and run the ECO again from the shift round;
+* release held nets by place: every held net with a wire within a micron of
+  a violation the router could not clear, which reaches the nets behind the
+  supply shorts. This is now in ``flow/eco_freeze.py`` (``ECO_RELEASE_NEAR``);
+  on eco-2's round-2 report it released 657 held nets, in a run of the
+  freeze script alone, not yet in a routing round;
+* stop the antenna loop once ``check_antennas`` finds nothing, as the stock
+  flow's loop does, or repair antennas before the last round;
+* ``flow/spef_drop.py`` is corrected (on eco-2's inputs it now leaves out all
+  4,082 changed nets that the SPEF holds), so the ECO runs again from the
+  shift round;
 * then ``make signoff`` on the result.

@@ -91,13 +91,17 @@ specification gives no skew target, so these carry no limit.
 
 Open, in order:
 
-- Routing of the ECO: release the held nets near each remaining violation
-  (by place, not by name), and run the antenna repair before the last round
-  rather than after it. Then run eco-2's result through `signoff run`.
-- `flow/spef_drop.py` compares the SPEF's unescaped names with the
+- Routing of the ECO: the flow now also releases held nets by place (every
+  held net within 1 um of a violation left by the round before; 657 nets for
+  the 266 violations of eco-2's second round, counted by the freeze script
+  alone), and the antenna loop stops once `check_antennas` finds nothing, as
+  the stock flow's does. Neither has been through a routing round yet. Then
+  run the result through `signoff run`.
+- `flow/spef_drop.py` compared the SPEF's unescaped names with the
   database's escaped ones, so the shift round of eco-2 read old extracted
-  wires on 2,546 nets that the func round had changed. It is not corrected
-  yet, since that reruns the ECO from the shift round.
+  wires on 2,546 nets that the func round had changed. It is corrected (it
+  now leaves out all 4,082 such nets of the SPEF), so the next `make eco`
+  runs again from the shift round.
 - Setup after the func round: repair stops at -0.32 ns (RSZ-0062) on the
   window-close integrators.
 - The trunk pin tapers, the lane count against the 15 channels, and design
