@@ -44,12 +44,19 @@ detailed_route {*}$route_args
 set violations [gouda_violations $report]
 puts "\[eco\] $violations violations after detailed routing"
 if {$violations == 0 || $::env(ECO_LAST_ROUND)} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    if {![repair_antennas]} {
-      break
-    }
-    puts "\[eco\] antenna repair round $pass"
+  # As the stock flow's loop: repair, route, and again only while check_antennas still finds a violation. In run
+  # eco-2 repair_antennas returned true with no violation left (GRT-0012: 0), and a loop on its result alone routed
+  # twice more for nothing.
+  if {[repair_antennas]} {
+    puts "\[eco\] antenna repair pass 1"
     detailed_route {*}$route_args
+    set pass 1
+    while {[check_antennas] && $pass < 3} {
+      incr pass
+      repair_antennas
+      puts "\[eco\] antenna repair pass $pass"
+      detailed_route {*}$route_args
+    }
   }
   check_antennas
   puts "\[eco\] [gouda_violations $report] violations after antenna repair"

@@ -350,14 +350,21 @@ diodes. The detailed route that follows it loads the round's own wires: the
 count rose to 619, fell to 391, rose to 536 in the eighteenth pass and ended
 at 438 (against 228 before the repair). The next ``repair_antennas`` reported
 no antenna violation (GRT-0012) but returned true, so the script's loop went
-on to a second repair round with another full detailed route.
+on to a second and a third repair round, each with another full detailed
+route that loaded the wires again: the count ended at 600 after the second
+and at **866** after the third.
+
+The splice then refused the result: touched net
+``u_core/g_lane[0].u_lane/u_close/net8828``, of two pins, had no wire in the
+routed database ("was not routed"). The repeated loading of the round's own
+wires lost it, as it lost clock nets in eco-1. So eco-2 has no final
+database, and nothing of it went to ``signoff run``.
 
 Where eco-2 stands
 ~~~~~~~~~~~~~~~~~~
 
-When this record was written, eco-2 was in the last round's antenna repair;
-its splice, final stage, finishing step and ``signoff run`` had not run, so
-no sign-off figure of eco-2 exists yet. The next steps, in order:
+Eco-2 stopped at the splice (above), so no sign-off figure of it exists.
+The next steps, in order:
 
 * release held nets by place: every held net with a wire within a micron of
   a violation the router could not clear, which reaches the nets behind the
@@ -365,7 +372,8 @@ no sign-off figure of eco-2 exists yet. The next steps, in order:
   on eco-2's round-2 report it released 657 held nets, in a run of the
   freeze script alone, not yet in a routing round;
 * stop the antenna loop once ``check_antennas`` finds nothing, as the stock
-  flow's loop does, or repair antennas before the last round;
+  flow's loop does (now in ``flow/eco_route.tcl``), and better, repair
+  antennas before the last round so that no detailed route loads a wire;
 * ``flow/spef_drop.py`` is corrected (on eco-2's inputs it now leaves out all
   4,082 changed nets that the SPEF holds), so the ECO runs again from the
   shift round;

@@ -18,4 +18,4 @@ eco-1-func,2026-12-20,46867c1,2,timing ECO,-0.96,-2.60,0.05,,0,,func round on fu
 eco-1-signoff,2026-12-20,46867c1,2,sign-off timing,-1.68,-24.68,-1.89,,,,294 clock nets open after the ECO (routing and LVS); hold is mode shift at scan_in[0]
 eco-2-func,2026-12-21,d0398e7,2,timing ECO,-0.32,-1.26,0.05,,,,func placement round on full-1 with extracted wires scaled as at sign-off (start -3.26 ns); changed nets estimated; 3134 cells changed
 eco-2-shift,2026-12-21,d0398e7,2,timing ECO,,,0.05,,,,shift-mode hold round (start -2.20 ns); every placed cell locked; 74 cells; read stale wires on 2546 changed nets (spef_drop name fault)
-eco-2-route,2026-12-21,07437f6,2,timing ECO routing,,,,,228,,three rounds with untouched nets held; 7346 to 1375 / 7532 to 266 / 7517 to 228 violations; 1150 held nets released; 167 of the 228 are shorts to the supply beside SRAM pins
+eco-2-route,2026-12-21,07437f6,2,timing ECO routing,,,,,866,,three rounds with untouched nets held: 7346 to 1375 / 7532 to 266 / 7517 to 228 violations (167 supply shorts beside SRAM pins); antenna loop then rerouted three times with wires loaded: 866; a touched net lost its wire and the splice refused the result

@@ -33,7 +33,7 @@ rows. Every failing item stands in `signoff/pending` with figures and causes,
 and the run's figures are in `runs/signoff.csv`, written by the command. The
 record is `runs/eco.rst`; the routed chip before the ECO is `runs/route.rst`.
 
-Since then (commits `d0398e7` and `07437f6`, run eco-2, recorded in
+Since then (commits `d0398e7` onwards, run eco-2, recorded in
 `runs/eco.rst`):
 
 - The cause of eco-1's open nets is known and avoided. The detailed router
@@ -53,9 +53,10 @@ Since then (commits `d0398e7` and `07437f6`, run eco-2, recorded in
   round takes mode shift's hold from -2.20 ns to +0.05 ns.
 - The routing rounds leave 228 router violations, 167 of them shorts to the
   supply beside the SRAM pins, which releasing held nets by name cannot
-  clear; the last round's antenna repair raised the count to about 400.
-  Run eco-2 had not reached its final database or `signoff run` when these
-  figures were committed, so none of its figures is sign-off's.
+  clear. The last round's antenna repair then routed three more times with
+  the round's own wires loaded: the count rose to 866, and one touched net
+  lost its wire, so the splice refused the result. Run eco-2 therefore has
+  no final database and no sign-off figure.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
@@ -95,8 +96,9 @@ Open, in order:
   held net within 1 um of a violation left by the round before; 657 nets for
   the 266 violations of eco-2's second round, counted by the freeze script
   alone), and the antenna loop stops once `check_antennas` finds nothing, as
-  the stock flow's does. Neither has been through a routing round yet. Then
-  run the result through `signoff run`.
+  the stock flow's does. Neither has been through a routing round yet. The
+  antenna repair should move before the last round, so that no detailed
+  route loads a wire. Then run the result through `signoff run`.
 - `flow/spef_drop.py` compared the SPEF's unescaped names with the
   database's escaped ones, so the shift round of eco-2 read old extracted
   wires on 2,546 nets that the func round had changed. It is corrected (it
