@@ -126,7 +126,7 @@ $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_fast.spef $(ECO_CAP_FAST)
 
 $(STAMPS)/eco_func.hash: $(ECO_RESULTS)/5_route_base.spef FORCE
-	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl)
+	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
 
 $(ECO_RESULTS)/5_eco_func.odb: $(STAMPS)/eco_func.hash
 	@echo "[flow] timing ECO, placement round in mode func"

@@ -1,16 +1,19 @@
 # Gouda-TRK timing ECO on the routed database: the placement rounds, one a mode
 #
 # ECO_ROUND=func: tie cells beside their macro pins, slew and capacitance, setup and hold, under the flow's constraints (mode func with the scan enable free).
-# ECO_ROUND=shift: hold only, under the constraints of mode shift, where every tree runs from the core clock pad. Mode func cuts hold between the clock domains, so these paths get no other repair.
+# ECO_ROUND=shift: hold only, by delay cells, under the constraints of mode shift, where every tree runs from the core clock pad. Mode func cuts hold between the clock domains, so these paths get no other repair.
 # A round edits and legalizes cells and removes the wires of every net it touched; it routes nothing. Nets that it leaves alone keep the routed database's wires and their extracted parasitics.
 # Routing follows in flow/eco_route.tcl, with every untouched net held as a fixed obstacle, since the detailed router writes every net it loads again and that rewrite left clock nets open (294 in run eco-1).
-# Outputs: the placed database, its constraints and the list of nets whose wires were removed (one name a line), all rounds so far.
+# Each round ends with its hold repaired in the view of the extracted wires (gouda_view), by delay cells, since repair_timing judges on the placement estimate.
+# Outputs: the placed database, its constraints and the list of nets whose wires were removed (one name a line), all rounds so far;
+# the func round also writes 5_eco_func.slack, its setup slack at register data pins, which guards the shift round's delay cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 set inputs [dict create \
   func  {odb 5_route_base.odb sdc 5_route_base.sdc spef 5_route_base.spef out 5_eco_func touched {}} \
   shift {odb 5_eco_func.odb sdc 5_route_shift.sdc spef 5_eco_func.spef out 5_eco_placed touched 5_eco_func.touched}]
+set flow_dir [file dirname [file normalize [info script]]]
 if {![dict exists $inputs $round]} {
   utl::error FLW 910 "ECO_ROUND must be func or shift, not '$round'"
 }
@@ -107,92 +110,218 @@ if {$round eq "func"} {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 } else {
-  # Hold only. This mode holds the sample and SPI clock pads at 0, so their trees are not clocks here, and slew repair is left to the func round.
-  # Every placed cell is locked first: the hold repair legalizes as it goes, and without the locks it moved 134 cells of the func round's routed neighbourhood (trial eco-shift).
-  set prelocked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend prelocked $inst
-    }
-  }
-  repair_timing -hold -hold_margin 0.05
-  foreach inst $prelocked {
-    $inst setPlacementStatus PLACED
-  }
+  # Hold only, and all of it in the view of the extracted wires below: repair_timing would judge it on the placement
+  # estimate (see there).
 }
 
-# Only new and resized cells move: the rest are locked while they are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  set unchanged [expr {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now}]
-  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize the new and changed cells with every other cell locked, then drop the wires of every net whose pins were
+# added, resized or moved. Returns the number of cells that differ from the round's input.
+proc gouda_commit {} {
+  global block before_cells before_nets touched
+  # Only new and resized cells move: the rest are locked while they are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    set unchanged [expr {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now}]
+    if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-if {[catch {detailed_placement} message]} {
-  # With its neighbours locked, a grown cell found no site. Legalize again with every cell free.
-  puts "\[eco\] legalization with unchanged cells locked failed: $message"
+  if {[catch {detailed_placement} message]} {
+    # With its neighbours locked, a grown cell found no site. Legalize again with every cell free.
+    puts "\[eco\] legalization with unchanged cells locked failed: $message"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set locked {}
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  check_placement -verbose
 
-# Drop the wires of every net whose pins were added, resized or moved
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # Drop the wires of every net whose pins were added, resized or moved
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
   }
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  # A net that lost all its pins has nothing left to route
+  set removed 0
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched $name
+      incr removed
+    }
   }
+  puts "\[eco\] $changed_cells cells new, resized or moved; $destroyed wires removed; [dict size $touched] nets to route in all rounds so far ($removed left without pins)"
+  return $changed_cells
 }
-# A net that lost all its pins has nothing left to route
-set removed 0
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched $name
-    incr removed
-  }
-}
-puts "\[eco\] $round round: $changed_cells cells new, resized or moved; $destroyed wires removed; [dict size $touched] nets to route in all rounds so far ($removed left without pins)"
 
-puts "\[eco\] $round round, after repair, with the touched nets estimated"
+# The timing view of the extracted wires. repair_timing estimates every net from placement again as it starts: in
+# trial hdiag, with no cell changed, hold TNS in mode shift went from -87.9 ns with the SPEF read to -0.85 ns inside
+# repair_timing, and back to -87.7 ns when the SPEF was read again. So its results are judged here: the round's input
+# SPEF without the nets touched so far (flow/spef_drop.py), scaled as at sign-off (flow/spef_scale.py), over the
+# placement estimate of the touched nets. insert_buffer keeps this view (trial hdiag).
+proc gouda_view {} {
+  global touched in flow_dir
+  set base $::env(RESULTS_DIR)/[dict get $in out]_view
+  set fh [open $base.touched w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $fh $name
+  }
+  close $fh
+  # Every round reads the routed database's SPEF, since the list holds the nets of all rounds so far
+  puts [exec python3 $flow_dir/spef_drop.py $::env(RESULTS_DIR)/5_route_base.spef $base.touched $base.spef]
+  exec python3 $flow_dir/spef_scale.py $base.spef ${base}_slow.spef $::env(ECO_CAP_SLOW)
+  exec python3 $flow_dir/spef_scale.py $base.spef ${base}_fast.spef $::env(ECO_CAP_FAST)
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}
+
+gouda_commit
+gouda_view
+puts "\[eco\] $round round, after repair, in the view of the extracted wires"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Hold, in this view, by delay cells. A path from an input port gets one on the port's net, ahead of every load (the
+# scan input and the scan enable in mode shift, the sample inputs in mode func); any other path gets one at its
+# endpoint's pin. A cell goes in only where the setup slack through its pin stays above the margin with the delay
+# added: in mode func as timed here, and in mode shift also the func round's slack at that pin (5_eco_func.slack),
+# since that mode times the same D pins. An endpoint that fails the guard is left and reported.
+set hold_margin 0.05
+set setup_margin 0.2
+set delay_bound [dict create sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.5]
+set func_slack [dict create]
+if {$round eq "shift"} {
+  set fh [open $::env(RESULTS_DIR)/5_eco_func.slack]
+  foreach line [split [string trim [read $fh]] "\n"] {
+    dict set func_slack [lindex $line 0] [lindex $line 1]
+  }
+  close $fh
+  if {[dict size $func_slack] == 0} {
+    utl::error FLW 912 "5_eco_func.slack lists no pin"
+  }
+}
+proc gouda_cell_at {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+proc gouda_hold_cells {} {
+  global round hold_margin setup_margin delay_bound func_slack
+  set added 0
+  set skipped [dict create]
+  set limit 800
+  while {[sta::worst_slack -min] < $hold_margin && $added < $limit} {
+    set chosen ""
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max $hold_margin] {
+      set end [get_property $path endpoint]
+      if {![dict exists $skipped [get_full_name $end]]} {
+        set chosen $path
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set slack [get_property $chosen slack]
+    set start [get_property $chosen startpoint]
+    set endname [get_full_name $end]
+    if {[get_property $start is_port]} {
+      set cell sg13g2_dlygate4sd3_1
+      set net ""
+      foreach point [get_property $chosen points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          set net [get_nets -of_objects $pin]
+          break
+        }
+      }
+      if {$net eq ""} {
+        utl::error FLW 913 "no cell output on the path from [get_full_name $start] to $endname"
+      }
+      set guard_pin $pin
+      set loc [gouda_cell_at [sta::sta_to_db_pin [lindex [get_pins -of_objects $net -filter "direction==input"] 0]]]
+    } else {
+      set cell sg13g2_dlygate4sd1_1
+      set guard_pin $end
+      set loc [gouda_cell_at [sta::sta_to_db_pin $end]]
+    }
+    set need [expr {$setup_margin + [dict get $delay_bound $cell]}]
+    set here [get_property $guard_pin slack_max]
+    set short [expr {$here ne "INF" && $here < $need}]
+    if {[dict exists $func_slack $endname] && [dict get $func_slack $endname] < $need} {
+      set short 1
+      set here "$here (shift), [dict get $func_slack $endname] (func round)"
+    }
+    if {$short} {
+      puts "\[eco\] hold [format %.3f $slack] ns at $endname left: setup slack $here ns, under $need ns"
+      dict set skipped $endname 1
+      continue
+    }
+    if {[get_property $start is_port]} {
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -location $loc -buffer_name eco_hold_${round} -net_name eco_hold_${round}_net
+      puts "\[eco\] hold [format %.3f $slack] ns at $endname from port [get_full_name $start]: $cell on [get_full_name $net]"
+    } else {
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $end] -location $loc -buffer_name eco_hold_${round} -net_name eco_hold_${round}_net
+      puts "\[eco\] hold [format %.3f $slack] ns at $endname from [get_full_name $start]: $cell at the pin"
+    }
+    incr added
+  }
+  puts "\[eco\] $added delay cells added, [dict size $skipped] endpoints left by the setup guard"
+  return $added
+}
+# Legalization moves the new cells, so each pass is judged again once legalized, up to three passes
+for {set pass 1} {$pass <= 3} {incr pass} {
+  puts "\[eco\] hold pass $pass"
+  if {[gouda_hold_cells] == 0} {
+    break
+  }
+  gouda_commit
+  gouda_view
+  puts "\[eco\] after hold pass $pass: hold [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns"
+}
+puts "\[eco\] $round round, final, in the view of the extracted wires"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "\[eco\] hold TNS [format %.3f [sta::total_negative_slack -min]] ns"
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
 
 set out [dict get $in out]
@@ -208,3 +337,22 @@ foreach name [lsort [dict keys $touched]] {
   puts $fh $name
 }
 close $fh
+if {$round eq "func"} {
+  # Setup slack in mode func at every register data pin below 3 ns, for the shift round's guard
+  set fh [open $::env(RESULTS_DIR)/5_eco_func.slack w]
+  set listed 0
+  set pins 0
+  foreach pin [all_registers -data_pins] {
+    incr pins
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < 3.0} {
+      puts $fh "[get_full_name $pin] [format %.4f $slack]"
+      incr listed
+    }
+  }
+  close $fh
+  if {$pins == 0} {
+    utl::error FLW 914 "no register data pin found"
+  }
+  puts "\[eco\] $listed of $pins register data pins have less than 3 ns of setup slack in mode func"
+}

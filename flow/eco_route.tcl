@@ -4,7 +4,8 @@
 # its wires as fixed special wires, and the touched and released nets have no wires but their global routing guides.
 # The detailed router therefore routes those nets afresh and writes no other net again. (It writes every net that it
 # loads again, and that rewrite left clock nets open in run eco-1 and broke signal nets in trial eco-clk.)
-# Antenna repair runs in the last round, or in a clean one, for up to three passes, each followed by a detailed route.
+# Antenna repair runs in the last round, or in a clean one, only while check_antennas finds a violation, for up to three
+# passes, each followed by a detailed route.
 # Output: the round's routed database (ECO_ROUTED_NAME) and the router's report of what it could not clear,
 # 5_eco_route_drc.rpt.
 
@@ -44,22 +45,18 @@ detailed_route {*}$route_args
 set violations [gouda_violations $report]
 puts "\[eco\] $violations violations after detailed routing"
 if {$violations == 0 || $::env(ECO_LAST_ROUND)} {
-  # As the stock flow's loop: repair, route, and again only while check_antennas still finds a violation. In run
-  # eco-2 repair_antennas returned true with no violation left (GRT-0012: 0), and a loop on its result alone routed
-  # twice more for nothing.
-  if {[repair_antennas]} {
-    puts "\[eco\] antenna repair pass 1"
+  # check_antennas decides first. In run eco-2 the round's own wires had no antenna violation, yet repair_antennas
+  # returned true (GRT-0012: 0), and each detailed route after it loaded the round's wires again: the count rose from
+  # 228 to 866 and one touched net lost its wire. A repair therefore runs only on a violation that check_antennas
+  # reports, and at most three times, as in the stock flow's loop.
+  set pass 0
+  while {[check_antennas] && $pass < 3} {
+    incr pass
+    repair_antennas
+    puts "\[eco\] antenna repair pass $pass"
     detailed_route {*}$route_args
-    set pass 1
-    while {[check_antennas] && $pass < 3} {
-      incr pass
-      repair_antennas
-      puts "\[eco\] antenna repair pass $pass"
-      detailed_route {*}$route_args
-    }
   }
-  check_antennas
-  puts "\[eco\] [gouda_violations $report] violations after antenna repair"
+  puts "\[eco\] $pass antenna repair passes, [gouda_violations $report] violations after them"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTED_NAME)
