@@ -148,7 +148,7 @@ $(ECO_RESULTS)/5_eco_placed.odb: $(STAMPS)/eco_shift.hash
 # Global routing runs once, incrementally. Each round holds every net that is neither touched nor released as fixed
 # wires and routes the rest afresh. Held nets that the router names in a violation it could not clear in one round are
 # released for the next (flow/eco_release.py: status 0 clean, 10 nets released, 20 nothing left to release); a clean
-# round is carried on as it is. Only the last round, or a clean one, repairs antennas.
+# round is carried on as it is. Only a clean round repairs antennas.
 # The first rounds stop once the router stalls: in the first try of this scheme the count fell from 7,349 to 1,363 in
 # eight passes and only to 1,296 in the next eight. The last round runs longer.
 ECO_DRT_PASSES := 8
@@ -214,8 +214,10 @@ $(ECO_RESULTS)/5_eco_routed_2.odb: $(STAMPS)/eco_route2.hash
 $(STAMPS)/eco_route3.hash: $(ECO_RESULTS)/5_eco_routed_2.odb FORCE
 	$(call stamp,eco_route3,sha256sum $(STAMPS)/eco_route2.hash ; echo $(ECO_DRT_LAST))
 
+# No round repairs antennas unless it ends clean: the repair's detailed route loads the round's own wires, which took
+# the count from 228 to 866 and lost a net in run eco-2, and from 459 to 894 in its first pass in run eco-3.
 $(ECO_RESULTS)/5_eco_routed_3.odb: $(STAMPS)/eco_route3.hash
-	$(call eco_next_round,3,$(ECO_DRT_LAST),1,2)
+	$(call eco_next_round,3,$(ECO_DRT_LAST),0,2)
 
 $(ECO_RESULTS)/5_eco_routed.odb: $(ECO_RESULTS)/5_eco_routed_3.odb
 	cp $(ECO_RESULTS)/5_eco_routed_3.odb $@
