@@ -139,6 +139,7 @@ def main():
 
     held = segments = vias = patches_total = freed = 0
     unrouted = []
+    unguided = []
     pins = []
     near = []
     for net in block.getNets():
@@ -149,6 +150,9 @@ def main():
         if name in touched:
             if wire is not None:
                 fail(f"touched net {name} still has wires")
+            # Without guides the detailed router leaves a net unrouted without a message (runs eco-2 and eco-3)
+            if len(net.getITerms()) + len(net.getBTerms()) > 1 and not list(net.getGuides()):
+                unguided.append(name)
             continue
         if name in released:
             # Routed afresh within its guides
@@ -200,6 +204,8 @@ def main():
             iterm.disconnect()
         held += 1
 
+    if unguided:
+        fail(f"{len(unguided)} touched nets of several pins have no global routing guides, such as {unguided[:5]}")
     if unrouted:
         fail(f"{len(unrouted)} untouched nets of several pins have no wires, such as {unrouted[:5]}")
     missing = [name for name in touched | released if block.findNet(name) is None]
