@@ -356,8 +356,11 @@ and at **866** after the third.
 
 The splice then refused the result: touched net
 ``u_core/g_lane[0].u_lane/u_close/net8828``, of two pins, had no wire in the
-routed database ("was not routed"). The repeated loading of the round's own
-wires lost it, as it lost clock nets in eco-1. So eco-2 has no final
+routed database ("was not routed"). This was first put down to the repeated
+loading of the round's own wires. Run eco-3 showed otherwise (below): the
+incremental global route gives no guides to any net that the placement rounds
+created (2,164 in eco-3, this net among them), and the detailed router leaves
+such a net unrouted without a message. So eco-2 has no final
 database, and nothing of it went to ``signoff run``.
 
 Where eco-2 stands
@@ -378,3 +381,167 @@ The next steps, in order:
   4,082 changed nets that the SPEF holds), so the ECO runs again from the
   shift round;
 * then ``make signoff`` on the result.
+
+Run eco-3: hold in the view of the extracted wires
+--------------------------------------------------
+
+Run eco-3 took the same input again, the routed database of run full-1
+(commit ``782df83``), through the ECO of commit ``f0ea876`` on eight
+threads. Figures are from its logs unless a line names another run.
+
+What repair_timing judges
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first start of this run, with eco-2's scripts and the corrected
+``flow/spef_drop.py``, ended its shift round at hold -1.45 ns with one
+endpoint failing, by its own report. Its database, read again with the same
+SPEF in a scratch session (trial hdiag), showed hold -1.655 ns and a TNS of
+-87.9 ns over 1,330 endpoints. In that session ``repair_timing -hold``, with
+every cell locked so that it could change nothing, reported TNS -87.9 ns in
+its first line and -0.85 ns from its tenth on, without one buffer; reading
+the SPEF again gave -87.7 ns. So ``repair_timing`` estimates every net from
+placement again as it starts, and the ECO's rounds had repaired, and
+reported, the placement estimate, not the extracted wires. The same session
+on eco-2's func round read setup +0.26 ns (its own report had -0.32 ns) and
+hold -0.47 ns (its own +0.05 ns).
+
+The rounds now judge their result in the view of the extracted wires
+(``gouda_view`` in ``flow/eco.tcl``): the routed database's SPEF without
+every net touched so far, scaled as sign-off scales it, read over the
+placement estimate of the touched nets. Hold is repaired in that view by
+delay cells, one at a time against the worst path: on the port's net for a
+path from an input port (``sg13g2_dlygate4sd3_1``), else at the endpoint pin
+(``sg13g2_dlygate4sd1_1``). A cell goes in only where the setup slack through
+its pin stays 0.2 ns above its delay (bounded at 0.9 and 0.5 ns), in mode
+func as timed in the round and, in the shift round, also at the func round's
+slack for that pin. Legalization moves the new cells, so the round judges
+again and repeats, up to three passes.
+
+Placement rounds
+~~~~~~~~~~~~~~~~
+
+The func round repeats eco-2's edits, which are deterministic: 656 tie cells
+beside their SRAM pins, slew repair with edges held to 1 ns, setup repair
+to -0.32 ns by its own (estimated) report, and 7 hold buffers; 3,134 cells
+changed. In the view of the extracted wires it then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Func round, flow constraints (scan enable free)
+     - Setup
+     - Hold
+     - Hold TNS
+   * - after repair_timing
+     - +0.26 ns
+     - -0.47 ns
+     - (not printed)
+   * - after hold pass 1 (413 delay cells), legalized and judged again
+     - +0.26 ns
+     - -0.142 ns
+     - -3.389 ns
+   * - after hold pass 2 (164 more)
+     - +0.26 ns
+     - -0.109 ns
+     - -0.458 ns
+   * - after hold pass 3 (18 more)
+     - +0.26 ns
+     - -0.057 ns
+     - -0.134 ns
+
+The worst hold paths before the passes were the scan enable to the scan
+flops' SCE pins (-0.47 ns), the L2 sample inputs to ``sample_l2`` (-0.36 ns)
+and register-to-register paths in the lanes (-0.16 ns and less). Seven
+port-rooted cells took the first two groups (scan enable, the four L2
+sample inputs, two scan inputs). Legalization moves each new cell off its
+endpoint, and the nets that feed it change from extracted to estimated, so
+each pass left some endpoints short again; three passes converged.
+
+The shift round (the constraints of mode shift, hold only, no repair_timing)
+started at -2.20 ns, sign-off's figure for full-1, and ended at -0.057 ns,
+TNS -0.104 ns, with 120 delay cells: four on the scan_in[0] net ahead of
+chain 0's first flop, a sample-domain flop whose clock passes the sample
+clock multiplexer (2.58 ns of insertion at slow), and 116 at endpoint pins.
+
+Both rounds left the same 22 endpoints to the setup guard, all window-close
+integrator D pins of lane 0 with 0.39 to 0.69 ns of setup slack in mode
+func; five of them miss hold, by -0.057 ns (``integrators[63]``) and
+-0.013 ns or less. The ECO changed 3,849 cells and leaves 6,577 nets to
+route.
+
+Routing rounds, and why they never routed a third of the nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three rounds (commit ``f0ea876``, eight threads; held nets released by
+name and, from round 2 on, by place within 1 um of a violation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed afresh
+     - Passes
+     - Violations, first and last pass
+     - Released for the next round
+   * - 1
+     - 6,577 touched
+     - 8
+     - 7,659 to 1,518
+     - 1,105 by name, 2,603 by place
+   * - 2
+     - 6,577 touched, 3,708 released
+     - 8
+     - 12,028 to 642
+     - 423 by name, 1,528 by place
+   * - 3
+     - 6,577 touched, 5,659 released
+     - 20
+     - 13,696 to 383 in pass 16, 459 in pass 20
+     - last round
+
+Of round 3's 459 violations, 262 are Metal2 spacing or shorts between a
+routed net and a held one, mostly in the pin rows of the SRAMs (for example
+``u_core/buf_addr[4]``'s via stack between the held wires of the two
+neighbouring pins of the L2 sample buffer); only 36 of them lie within 3 um
+of a cell that the ECO changed. Another 126 are Metal4 shorts to the SRAMs'
+own supply pins, by nets that cross an SRAM between those pins (for example
+``u_core/ctx_bist_rdata[13]``, which run full-1 took round the west end of
+the context SRAM), with 38 more Metal5 and Via4 markers against the supply
+over the SRAMs. A trial that also released every held net with a Metal1 or
+Metal2 shape over a changed cell (trial cells, 6,282 more nets in round 1)
+ended round 1 at 1,175 violations against 1,518, which does not pay for
+twice the nets.
+
+Round 3 was first run as the last round, with antenna repair: check_antennas
+found 24 nets over their ratio, and the detailed route after the repair,
+which loads the round's own wires, went from 459 to 894 violations in its
+fifth pass. It was stopped there, and no round now repairs antennas unless
+it ends clean (commit ``07eb8c5``). Round 3 again without the repair ended at
+459, as before.
+
+The splice then refused the result on the same net as eco-2's,
+``u_core/g_lane[0].u_lane/u_close/net8828`` ("was not routed"). That net is
+new: the func round's slew repair created it between ``wire8829`` and a
+NAND input 167 um apart. A copy of the splice that lets unrouted nets pass
+(trial t3) counted **2,164** touched nets without a wire. In a scratch
+session (trial grtdiag) the placed database's touched nets had guides on
+4,413 nets, every one an old net that kept run full-1's guides, and none on
+the 2,164 nets that the placement rounds created; after
+``global_route -start_incremental``, the pin taken off and on again, and
+``-end_incremental``, the count was the same. The detailed router routes
+nothing without guides and says nothing about it, so the rounds' violation
+counts above leave out a third of the nets that they had to route, and
+eco-2's counts likewise.
+
+``flow/eco_grt.tcl`` now routes every net globally, with the base run's layer
+adjustments (commit ``5818b7e``). It routes the nets that have no wires, the
+6,577 touched ones (GRT-0014), and all of them get guides, with no overflow. ``flow/eco_freeze.py`` refuses a touched net of several pins that
+has no guides; on the incremental database of eco-3 it refuses 2,164 nets.
+
+Run eco-4: the routing rounds with every touched net guided
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco-4 takes eco-3's placement rounds unchanged (their content stamps
+did not change) through the new global route and the three routing rounds,
+at commit ``5818b7e`` on twelve threads. At the time of this record it is
+still routing; its figures follow once it has run.

@@ -14,8 +14,11 @@ full-1-grt,2026-12-20,782df83,2,global route,0.02,0.00,0.05,0,,,flow estimate af
 full-1-route,2026-12-20,782df83,2,detailed route,,,,0,0,1325435,0 router violations and 0 antenna violations after three antenna rounds; 61% utilization
 full-1-signoff-timing,2026-12-20,782df83,2,sign-off timing,-3.26,-162,-2.20,,,,extracted: 533 setup endpoints (func slow) and reset recovery -1.14 ns; shift hold -2.20 ns at scan_in[0]
 eco-0,2026-12-20,c4ae8ff,2,timing ECO,-2.71,-1497.06,0.04,,,,flow extraction after the ECO; changed nets had been timed with no wire (EST-0027)
-eco-1-func,2026-12-20,46867c1,2,timing ECO,-0.96,-2.60,0.05,,0,,func round on full-1 (fill cells removed after the first timing report, unlike 46867c1); flow extraction; changed nets estimated at 1.25 times the platform's capacitance
+eco-1-func,2026-12-20,46867c1,2,timing ECO,-0.96,-2.60,0.05,,0,,func round on full-1 (fill cells removed after the first timing report; unlike 46867c1); flow extraction; changed nets estimated at 1.25 times the platform's capacitance
 eco-1-signoff,2026-12-20,46867c1,2,sign-off timing,-1.68,-24.68,-1.89,,,,294 clock nets open after the ECO (routing and LVS); hold is mode shift at scan_in[0]
 eco-2-func,2026-12-21,d0398e7,2,timing ECO,-0.32,-1.26,0.05,,,,func placement round on full-1 with extracted wires scaled as at sign-off (start -3.26 ns); changed nets estimated; 3134 cells changed
 eco-2-shift,2026-12-21,d0398e7,2,timing ECO,,,0.05,,,,shift-mode hold round (start -2.20 ns); every placed cell locked; 74 cells; read stale wires on 2546 changed nets (spef_drop name fault)
 eco-2-route,2026-12-21,07437f6,2,timing ECO routing,,,,,866,,three rounds with untouched nets held: 7346 to 1375 / 7532 to 266 / 7517 to 228 violations (167 supply shorts beside SRAM pins); antenna loop then rerouted three times with wires loaded: 866; a touched net lost its wire and the splice refused the result
+eco-3-func,2026-12-21,f0ea876,2,timing ECO,0.26,,-0.06,,,,func round on full-1 judged in the view of the extracted wires (flow constraints); repair_timing's own report -0.32 ns was the placement estimate; hold -0.47 to -0.057 ns (TNS -0.134) with 595 delay cells in three passes; 22 endpoints left by the setup guard
+eco-3-shift,2026-12-21,f0ea876,2,timing ECO,,,-0.06,,,,shift round (mode shift; hold only) in the view of the extracted wires: -2.20 to -0.057 ns (TNS -0.104) with 120 delay cells; same 22 endpoints left by the setup guard
+eco-3-route,2026-12-21,07eb8c5,2,timing ECO routing,,,,,459,,three rounds: 7659 to 1518 / 12028 to 642 / 13696 to 459; 2164 touched nets created by the placement rounds had no global routing guides and were never routed; splice refused

@@ -33,37 +33,42 @@ rows. Every failing item stands in `signoff/pending` with figures and causes,
 and the run's figures are in `runs/signoff.csv`, written by the command. The
 record is `runs/eco.rst`; the routed chip before the ECO is `runs/route.rst`.
 
-Since then (commits `d0398e7` onwards, run eco-2, recorded in
-`runs/eco.rst`):
+Since then (commits `d0398e7` onwards, runs eco-2 and eco-3, recorded in
+`runs/eco.rst`), no ECO result has reached `signoff run`:
 
-- The cause of eco-1's open nets is known and avoided. The detailed router
-  writes every net it loads again, and that rewrite broke clock nets (eco-1)
-  and signal nets (trial eco-clk). The ECO now edits in placement rounds
-  only, then routes the nets it touched with every other net held as fixed
-  wires, in three rounds that release the held nets in the way, and copies
-  the routed nets into the placed database operation for operation
-  (`make test-eco-splice` shows 302 removed wires coming back identical, and
-  each script refusing a faulty input). No net is loaded into the router with
-  its wires, except in the last round's antenna repair.
-- The ECO's timing now matches sign-off's. Sign-off scales the extracted
-  capacitance by 1.12 at the slow corner and 0.88 at the fast one; the flow
-  did not, and read eco-1 0.72 ns better than sign-off. With the same
-  factors, the ECO's func round starts at -3.26 ns, sign-off's figure for
-  full-1, and ends at -0.32 ns with the changed nets estimated; the shift
-  round takes mode shift's hold from -2.20 ns to +0.05 ns.
-- The routing rounds leave 228 router violations, 167 of them shorts to the
-  supply beside the SRAM pins, which releasing held nets by name cannot
-  clear. The last round's antenna repair then routed three more times with
-  the round's own wires loaded: the count rose to 866, and one touched net
-  lost its wire, so the splice refused the result. Run eco-2 therefore has
-  no final database and no sign-off figure.
+- The ECO edits in placement rounds only, then routes the nets it touched
+  with every other net held as fixed wires, in rounds that release the held
+  nets in the way, and copies the routed nets into the placed database
+  operation for operation (`make test-eco-splice`). This avoids eco-1's
+  open clock nets: the detailed router writes every net it loads again.
+- The ECO's timing is judged as sign-off judges it. Sign-off scales the
+  extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one,
+  and `repair_timing` estimates every net from placement again as it starts,
+  so its own reports were the placement estimate. Each round now reads the
+  routed database's SPEF, without the nets touched so far and scaled as at
+  sign-off, and repairs hold in that view by delay cells, guarded by setup
+  slack in mode func (eco-3). In that view the func round ends at setup
+  +0.26 ns and hold -0.057 ns (flow constraints), and the shift round takes
+  mode shift's hold from -2.20 ns, sign-off's figure for full-1, to -0.057 ns.
+  Five window-close integrator endpoints stay short of hold by up to 0.057 ns,
+  where a delay cell would take setup under its margin.
+- The routing rounds of eco-2 and eco-3 never routed the nets that the
+  placement rounds created (2,164 of 6,577 in eco-3): the incremental
+  global route gave them no guides, and the detailed router left them
+  unrouted without a message. The splice refused both results on the first
+  such net. Global routing now routes every unrouted net afresh, and the
+  freeze refuses a touched net without guides (commit `5818b7e`). The
+  violation counts of those rounds (459 after eco-3's third round, most of
+  them at the SRAMs' pin rows and over the SRAMs) leave those nets out.
+- Run eco-4, the routing rounds again on eco-3's placement with the new
+  global route, is recorded in `runs/eco.rst` as far as it has run.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.677 ns, 120 of 12,737 endpoints, -24.7 ns in all (full-1: -3.258 ns, 533) | eco-1, `signoff run` | open: single-size cells on millimetre nets; figure with 294 open clock nets |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.677 ns, 120 of 12,737 endpoints, -24.7 ns in all (full-1: -3.258 ns, 533) | eco-1, `signoff run` | open: figure with 294 open clock nets. Eco-3's func round reads +0.26 ns in the view of the extracted wires (flow constraints); not routed or signed off |
 | Recovery at the slow corner | 0 ns or better | -0.020 ns, 8 endpoints (full-1: -1.135 ns, 92) | eco-1, `signoff run` | open |
 | Hold, mode func | 0 ns or better at every corner | met at every corner (full-1: -0.063 ns at fast) | eco-1, `signoff run` | met on a database with open clock nets |
-| Hold, mode shift | 0 ns or better at every corner | -1.885 ns at slow, scan_in[0] (full-1: -2.203 ns) | eco-1, `signoff run` | open: the shift-mode repair round is written and left out of the chain |
+| Hold, mode shift | 0 ns or better at every corner | -1.885 ns at slow, scan_in[0] (full-1: -2.203 ns) | eco-1, `signoff run` | open. Eco-3's shift round reads -0.057 ns in the view of the extracted wires (from -2.20 ns); not routed or signed off |
 | Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 8 slew and 6 capacitance pins over at slow (full-1: 222 slew pins) | eco-1, `signoff run` | open |
 | Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | eco-1, `signoff run` | met |
 | Routing | Metal1 to Metal5, no router marker, no open or short | full-1: router and trace clean. eco-1: 294 clock nets open, 506 minimum-area markers on clock nets, 4 shorts at two clock pads | full-1 and eco-1, `signoff run`; `make layer-check` | open: the ECO breaks the clock nets. The top-layer row is a tool fault (ports on the bond pads read as TopMetal2); `make layer-check` stands in |
@@ -92,20 +97,17 @@ specification gives no skew target, so these carry no limit.
 
 Open, in order:
 
-- Routing of the ECO: the flow now also releases held nets by place (every
-  held net within 1 um of a violation left by the round before; 657 nets for
-  the 266 violations of eco-2's second round, counted by the freeze script
-  alone), and the antenna loop stops once `check_antennas` finds nothing, as
-  the stock flow's does. Neither has been through a routing round yet. The
-  antenna repair should move before the last round, so that no detailed
-  route loads a wire. Then run the result through `signoff run`.
-- `flow/spef_drop.py` compared the SPEF's unescaped names with the
-  database's escaped ones, so the shift round of eco-2 read old extracted
-  wires on 2,546 nets that the func round had changed. It is corrected (it
-  now leaves out all 4,082 such nets of the SPEF), so the next `make eco`
-  runs again from the shift round.
-- Setup after the func round: repair stops at -0.32 ns (RSZ-0062) on the
-  window-close integrators.
+- Routing of the ECO with every touched net routed (run eco-4), then the
+  splice, the finished GDS and `signoff run`. Eco-3's third round left 262
+  Metal2 markers between routed and held nets at the SRAMs' pin rows and 164
+  markers against the SRAMs' supply pins over the SRAMs; releasing the held
+  nets of whole SRAM pin rows, and keeping the nets that cross an SRAM off
+  Metal4 there, are the next measures. Antennas are not repaired in the ECO
+  unless a round ends clean (eco-3's third round found 24 nets over their
+  ratio), since the repair's detailed route loads the round's own wires.
+- Hold at the five window-close integrator endpoints that the setup guard
+  leaves (-0.057 ns at worst in the flow's view); a smaller delay element
+  than `sg13g2_dlygate4sd1_1` would fit their setup slack of 0.39 to 0.69 ns.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
 - `make signoff` has not yet run in one piece from a clean checkout; its steps
@@ -144,7 +146,8 @@ metal fill and Activ and GatPoly fill), runs
 checks: `scan-sim`, `xcheck-sim`, `em-check`, `trunk-check`, `clock-check`
 and `layer-check`. It takes about six hours on eight to twelve threads
 (routing two hours, the ECO one, the command's DRC two and a half) and runs
-outside CI. The ECO's routing currently leaves router violations (see Status).
+outside CI. The ECO's routing currently leaves router violations, and its
+splice refuses a result with an unrouted net (see Status).
 The tests that show
 the own checks failing on bad inputs are `make test-eco-splice`, `make test-netsim`,
 `make test-layout-checks`, `make test-layer-check`, `make test-gds-finish` and
