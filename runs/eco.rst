@@ -543,5 +543,34 @@ Run eco-4: the routing rounds with every touched net guided
 
 Run eco-4 takes eco-3's placement rounds unchanged (their content stamps
 did not change) through the new global route and the three routing rounds,
-at commit ``5818b7e`` on twelve threads. At the time of this record it is
-still routing; its figures follow once it has run.
+at commit ``5818b7e`` on twelve threads. Global routing gave guides to all
+6,577 touched nets, with no overflow. The rounds so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed afresh
+     - Passes
+     - Violations, first and last pass
+     - Released for the next round
+   * - 1
+     - 6,577 touched
+     - 8
+     - 15,488 to 2,109
+     - 1,163 by name, 3,617 by place
+   * - 2
+     - 6,577 touched, 4,780 released
+     - 8
+     - 20,406 to 716
+     - 558 by name, 1,855 by place
+
+With every touched net routed, the first pass leaves twice eco-3's count.
+Round 1's 2,109 violations are nearly all on Metal2 between a routed net and
+a held one (2,041), and 1,592 of them overlap a cell that the ECO changed:
+held wires run over the new and moved cells' pins. There are no markers
+against the SRAMs' supply pins any more: the new guides keep the nets off
+the SRAMs. Round 2's 716 are again Metal2 markers against held nets (660),
+now away from the changed cells (505 more than 3 um from one) and from the
+SRAMs (655 more than 50 um from one). Round 3 was running at the time of
+this record.
