@@ -63,7 +63,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global and detailed placement
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/setup.tcl flow/scan.tcl flow/place.tcl ; sed '/^# Clock tree/q' flow/config.mk)
+	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/setup.tcl flow/scan.tcl flow/place.tcl flow/layer_rc.tcl ; sed '/^# Clock tree/q' flow/config.mk)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	@echo "[flow] placement"
@@ -270,11 +270,11 @@ include checks.mk
 SIGNOFF_OUT := build/signoff/gouda_trk
 .PHONY: signoff signoff-own
 
-signoff: eco gds-finish
+signoff: final gds-finish
 	@mkdir -p build/signoff
 	@status=0 ; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1 ; \
-	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(ECO_RESULTS)/6_final.v || status=1 ; \
+	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(RESULTS)/6_final.v || status=1 ; \
 	exit $$status
 
 signoff-own: scan-sim xcheck-sim em-check trunk-check clock-check layer-check

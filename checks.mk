@@ -4,8 +4,8 @@ export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= $(shell command -v openroad)
 RESULTS   ?= build/flow/results/ihp-sg13g2/gouda_trk/base
-# The signed-off database is the timing ECO's result
-SIGNED    ?= build/flow/results/ihp-sg13g2/gouda_trk/eco
+# The signed-off database is the main flow's final one
+SIGNED    ?= build/flow/results/ihp-sg13g2/gouda_trk/base
 
 LAYOUT_THREADS ?= 2
 LAYOUT_CHECKS  := build/layoutchk

@@ -5,8 +5,8 @@ GDS_THREADS ?= 4
 GDS_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 GDS_WORK    := build/gds/finish
 GDS_TEST    := build/gds/test
-# The signed-off database is the timing ECO's result
-SIGNED      ?= build/flow/results/ihp-sg13g2/gouda_trk/eco
+# The signed-off database is the main flow's final one; SIGNED=build/flow/results/ihp-sg13g2/gouda_trk/eco finishes the ECO's
+SIGNED      ?= build/flow/results/ihp-sg13g2/gouda_trk/base
 GDS_INPUTS  := $(SIGNED)/6_final.gds $(SIGNED)/6_final.odb
 
 .PHONY: gds-finish test-gds-finish

@@ -1,6 +1,6 @@
 # Gouda-TRK netlist simulations
 
-NETLIST        ?= build/flow/results/ihp-sg13g2/gouda_trk/eco/6_final.v
+NETLIST        ?= build/flow/results/ihp-sg13g2/gouda_trk/base/6_final.v
 NETSIM         := build/netsim
 NETSIM_SCRIPTS := scripts/netsim
 PLACED_ODB     := build/flow/results/ihp-sg13g2/gouda_trk/base/3_place.odb

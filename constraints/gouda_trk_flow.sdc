@@ -9,3 +9,8 @@ source constraints/gouda_trk_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
+
+# Edges
+# Edges are held to 1 ns, an eighth of the period. Without it, cells such as sg13g2_a22oi_1 drove a millimetre from a
+# lane to the loop filter with 2.8 ns edges, and the extracted wires took those paths 2 to 3 ns past the estimate.
+set_max_transition 1.0 [current_design]

@@ -52,13 +52,17 @@ set_false_path -hold -to [get_ports {irq tmark}]
 # Clock domain crossings
 # Every crossing passes a synchronizer, a Gray-coded pointer or a handshake with held data. Bound each to the faster clock's period so that pointer bits and held data arrive within one destination cycle, and drop the hold checks.
 set_max_delay 8.145 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 set_max_delay 8.145 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 set_max_delay 8.145 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 set_max_delay 8.145 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
+# The implementation flow keeps these hold checks: in mode shift every register runs on one clock, so the same paths
+# are timed for hold from one tree to another, and the flow repairs them here with the trees' edges aligned.
+if {![info exists ::flow_repairs_shift]} {
+  set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
+  set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
+}
 
 # Scan pins
 # The timer checks each chain's first scan data pin in every mode, but nothing captures the scan inputs here. Bound them like asynchronous inputs and drop their hold checks, except in the flow's SDC, which times them for hold so that shift gets its repair.

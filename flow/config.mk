@@ -53,6 +53,8 @@ export PDN_TCL            = flow/pdn.tcl
 export MAKE_TRACKS        = flow/tracks.tcl
 
 # Placement
+# Wire parasitics for every estimate from placement on, scaled per corner toward sign-off's extraction
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 # Scan chains are stitched by location after global placement.
 export PLACE_DENSITY       = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scan.tcl

@@ -1,5 +1,43 @@
 # Gouda-TRK after detailed placement
 
+# Tie cells beside their macro pins
+# Each tie cell was placed with its lane and would drive one SRAM pin over up to a millimetre of Metal2, which broke the
+# SRAM pins' slew limit in the first full run. Each leaves its lane and moves 12 um outside the macro edge nearest the
+# pin, where the legalizer below finds it a site.
+set block [ord::get_db_block]
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set box [$load getBBox]
+        set macro [[$load getInst] getBBox]
+        if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+          set y [expr {[$macro yMin] - [gouda::dbu 12]}]
+        } else {
+          set y [expr {[$macro yMax] + [gouda::dbu 12]}]
+        }
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $inst setLocation [$box xMin] $y
+        $inst setPlacementStatus PLACED
+        incr moved_ties
+        break
+      }
+    }
+  }
+}
+puts "\[place\] $moved_ties tie cells moved beside their macro pins"
+detailed_placement
+
 # Repair setup at the slow corner, so that placed timing shows what the RTL allows
 # Hold waits for the clock tree, whose insertion delays decide it.
 estimate_parasitics -placement

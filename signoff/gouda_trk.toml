@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/gouda_trk/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/gouda_trk/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/gouda_trk/eco/6_final_filled.gds"
+odb = "build/flow/results/ihp-sg13g2/gouda_trk/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/gouda_trk/base/6_final_filled.gds"
 
 [[mode]]
 name = "func"
