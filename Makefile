@@ -16,6 +16,8 @@ SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) VERILOG_FILES="$(VERILOG_FILES)"
+# From the clock tree on, the wires are estimated at sign-off's factors (flow/layer_rc_tree.tcl)
+ORFS_TREE = $(ORFS) LAYER_PARASITICS_FILE=flow/layer_rc_tree.tcl
 
 .PHONY: all synth floorplan place cts grt route final eco check-floorplan test-check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -73,11 +75,11 @@ place: $(RESULTS)/3_place.odb check-floorplan
 
 # Clock trees, with the SDC read again once they are built
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,cts,sha256sum $(STAMPS)/place.hash flow/setup.tcl flow/clock.tcl $(SDC_FILES) ; sed '/^# Routing/q' flow/config.mk)
+	$(call stamp,cts,sha256sum $(STAMPS)/place.hash flow/setup.tcl flow/clock.tcl flow/layer_rc.tcl flow/layer_rc_tree.tcl $(SDC_FILES) ; sed '/^# Routing/q' flow/config.mk)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	@echo "[flow] clock tree"
-	$(ORFS) do-cts
+	$(ORFS_TREE) do-cts
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -87,11 +89,11 @@ $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 	@echo "[flow] global route"
-	$(ORFS) do-grt
+	$(ORFS_TREE) do-grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	@echo "[flow] detailed route"
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TREE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
@@ -102,13 +104,13 @@ $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 	@echo "[flow] final database and GDS"
-	$(ORFS) do-finish do-gds
+	$(ORFS_TREE) do-finish do-gds
 
 final: $(RESULTS)/6_final.gds
 
 # Timing ECO on the routed database, against its extracted wires: placement rounds in modes func and shift (flow/eco.tcl), routing of the touched nets with all others held (flow/eco_freeze.py, flow/eco_route.tcl), the splice into the placed database (flow/eco_splice.py, flow/eco_finish.tcl), then the final database and GDS of that variant
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/eco
-ECO_RUN      = $(ORFS) FLOW_VARIANT=eco run
+ECO_RUN      = $(ORFS_TREE) FLOW_VARIANT=eco run
 # Capacitance of the extracted wires at the slow and fast corners, as sign-off scales it (the C_UNIT of its corner SPEF files)
 export ECO_CAP_SLOW := 1.12
 export ECO_CAP_FAST := 0.88
@@ -233,7 +235,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_finish.hash
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	@echo "[flow] final database and GDS after the ECO"
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(ORFS_TREE) FLOW_VARIANT=eco do-finish do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
 

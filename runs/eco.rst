@@ -572,5 +572,15 @@ held wires run over the new and moved cells' pins. There are no markers
 against the SRAMs' supply pins any more: the new guides keep the nets off
 the SRAMs. Round 2's 716 are again Metal2 markers against held nets (660),
 now away from the changed cells (505 more than 3 um from one) and from the
-SRAMs (655 more than 50 um from one). Round 3 was running at the time of
-this record.
+SRAMs (655 more than 50 um from one). Round 3 (13,770 nets, 20 passes)
+read 22,109, 7,717, 7,659, 876, 468, 405, 371, 351, 341, 335 and 326
+violations in its first eleven passes, about five minutes a pass. The machine
+was replaced during its twelfth pass, and the build folder went with it, so
+round 3 has no final count, and the splice, the final database and sign-off
+never ran on run eco-4.
+
+After eco-4 the flow changed course: the main flow now closes timing before
+detailed routing, against the same wire factors that sign-off uses, with edges
+held to 1 ns and the cross-tree hold paths of mode shift repaired (see the
+record of run full-2). The ECO stays in the Makefile for the last few misses
+of a routed database; it is not part of ``make signoff``.
