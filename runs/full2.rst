@@ -109,3 +109,91 @@ runs east and west four times between ``sums[20]`` at x = 1,428 um and
 database). Global placement is wirelength-driven here (timing-driven placement
 stops in its buffering inside the lane fences, RSZ-2008), so nothing keeps
 the chain together. This is listed as an open weakness of the floorplan.
+
+Detailed routing
+----------------
+
+Detailed routing of run full-2 took 1 h 25 min on 14 threads, antenna
+rounds included. The first route went from 21,598 violations to 0 in nine
+passes; the antenna repair then took two rounds, of 34 nets (799 violations
+in the reroute's first pass, 0 after seven) and of 3 nets (128, then 0 after
+four), and check_antennas found no violation after that. The wire length is
+4,334,046 um, and cells and macros take 62.2% of the core (59.5% of the free
+row area; ``make clock-check``). The layout picture is ``runs/route.png``.
+
+Sign-off
+--------
+
+``make signoff`` then finished the GDS (seal ring, metal fill, metal gap fill,
+Activ and GatPoly fill) and started ``signoff run`` at 15:57 on eight
+threads. Its lines for timing, routing and electrical checks::
+
+   FAIL  slack        32 of 37 items passed, 777 s
+           fail setup/func/slow_1p08V_125C: -1.0631 ns (at least 0), u_core/g_lane[0].u_lane/u_corr_l1/sums[24]$_DFFE_PN0P_/Q to u_core/g_lane[0].u_lane/u_close/integrators[9]$_DFFE_PN0P_/D; 77 of 12731 endpoints miss, by 15.18 ns in all
+           fail hold/shift/slow_1p08V_125C: -0.012473 ns (at least 0), scan_in[0] to u_core/u_capture/buf_l1_data[2]$_DFFE_PN0P_/SCD; 1 of 18667 endpoints miss, by 0.01247 ns in all
+           fail hold/shift/typ_1p20V_25C: -0.063693 ns (at least 0), scan_in[0] to u_core/u_capture/buf_l1_data[2]$_DFFE_PN0P_/SCD; 1 of 18667 endpoints miss, by 0.06369 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.07526 ns (at least 0), scan_in[0] to u_core/u_capture/buf_l1_data[2]$_DFFE_PN0P_/SCD; 1 of 18667 endpoints miss, by 0.07526 ns in all
+   OPEN  electrical   11 of 19 items passed, 774 s
+           fail slew/func/slow_1p08V_125C: 11 pins over; worst u_core/g_lane[1].u_lane/u_ctx/u_sram/u_macro/A_BIST_ADDR[1] 0.9634 ns (at most 0.5952), u_pad_test_mode/p2c 1.565 ns (at most 1.2)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/g_lane[1].u_lane/u_ctx/u_sram/u_macro/A_DOUT[49] 69.4 fF (at most 64)
+   FAIL  routing      5 of 8 items passed, 882 s
+           fail top_layer: 31 nets above Metal5: core_clk on TopMetal2 at 972.000 2128.000 um, ...
+
+The other failing items of those three lines were pending rows of run eco-1
+under which nothing failed any more (recovery, routing opens and rules,
+parasitics); those rows are removed. Against run full-1 (sign-off figures of
+the same RTL, no ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run full-1
+     - Run full-2
+   * - Setup, func, slow
+     - -3.258 ns, 533 endpoints, -162 ns
+     - -1.063 ns, 77 endpoints, -15.18 ns
+   * - Recovery, func, slow
+     - -1.135 ns, 92 endpoints
+     - met
+   * - Hold, func, all corners
+     - -0.063 ns at fast, 6 endpoints
+     - met
+   * - Hold, shift
+     - -2.203 ns at slow, 31 endpoints
+     - -0.075 ns at fast, 1 endpoint
+   * - Slew pins at slow
+     - 222
+     - 11
+   * - Routing opens, shorts, rule markers
+     - none
+     - none
+
+Of the 77 setup endpoints, 26 are lane 0's window-close integrators and
+saturation flags (from -1.063 ns), 26 the loop filter's record word and state
+(from -0.333 ns), and the rest NCO phases, correlator sums and three data pins
+of a context SRAM; 66 lie in or are fed from lane 0. The shift-mode hold miss is
+the one path that the cross-tree hold check cannot see exactly: the flow times
+chain 0's first flop against the sample clock's tree from its own pad (1.48
+to 1.64 ns of insertion at slow), while in mode shift its clock comes from
+``core_clk`` through the sample clock multiplexer (2.63 ns). The slew misses
+are seven BIST pins of lane 1's context SRAM, driven from the BIST engine
+across the core, three SRAM pins within 20 ps, and the ``test_mode`` pad's
+core-side pin: ``test_mode`` is held by case analysis in both modes, so the
+flow's repair leaves its net alone.
+
+Own checks on run full-2 (``make scan-sim xcheck-sim trunk-check clock-check
+layer-check``, beside the sign-off run):
+
+* scan-sim: PASS, 6 chains of 993 flops, 12,306 bits checked through the
+  routed netlist.
+* xcheck-sim: PASS, spi_miso, irq and tmark known in 1,337 samples after
+  reset.
+* layer-check: PASS, 63,284 routed nets and 1,059,349 segments, all on Metal1
+  to Metal5.
+* trunk-check: FAIL on the pin tapers only: 603 trunk nets, 10,238 segments,
+  7,917 at double width, 2,321 tapers of at most 3.78 um at pins, none
+  narrow away from a pin.
+* clock-check (flow extraction, slow): core_clk registers on the rising edge
+  2.196 to 2.585 ns of insertion, 0.389 ns of skew; smp_clk 1.476 to 1.641 ns,
+  0.165 ns; spi_sck 0.988 to 1.007 ns, 0.019 ns. No target is given.

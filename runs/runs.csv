@@ -22,3 +22,10 @@ eco-2-route,2026-12-21,07437f6,2,timing ECO routing,,,,,866,,three rounds with u
 eco-3-func,2026-12-21,f0ea876,2,timing ECO,0.26,,-0.06,,,,func round on full-1 judged in the view of the extracted wires (flow constraints); repair_timing's own report -0.32 ns was the placement estimate; hold -0.47 to -0.057 ns (TNS -0.134) with 595 delay cells in three passes; 22 endpoints left by the setup guard
 eco-3-shift,2026-12-21,f0ea876,2,timing ECO,,,-0.06,,,,shift round (mode shift; hold only) in the view of the extracted wires: -2.20 to -0.057 ns (TNS -0.104) with 120 delay cells; same 22 endpoints left by the setup guard
 eco-3-route,2026-12-21,07eb8c5,2,timing ECO routing,,,,,459,,three rounds: 7659 to 1518 / 12028 to 642 / 13696 to 459; 2164 touched nets created by the placement rounds had no global routing guides and were never routed; splice refused
+full-2a-place,2026-12-21,6576d23,2,placement,-0.50,-1.24,-0.60,,,,wires at 1.4 times the platform's capacitance (slow); edges held to 1 ns; 656 tie cells beside their SRAM pins; 12 threads; this placement is also run full-2's
+full-2a-cts,2026-12-21,6576d23,2,clock tree,-2.02,-435.39,0.00,,,,1.4 kept through the tree; 852 endpoints after repair; 740 hold buffers with the cross-tree hold checks
+full-2a-grt,2026-12-21,6576d23,2,global route,-1.00,-34.5,,0,,,stopped after repair: GRT-0232 in the incremental global route; 112 setup endpoints and 1340 hold endpoints at the time
+full-2-cts,2026-12-21,91ff90a,2,clock tree,-1.16,-7.22,0.00,,,,sign-off's factors (1.12 slow; 0.88 fast) from the tree on; 28 endpoints; 707 hold buffers; 14 threads
+full-2-grt,2026-12-21,91ff90a,2,global route,-0.14,-0.2,0.06,0,,,2 setup endpoints left (window-close integrators); 4 hold buffers; antenna violations 16 to 0
+full-2-route,2026-12-21,91ff90a,2,detailed route,,,,0,0,1358314,21598 to 0 violations in 9 passes; antenna rounds of 34 and 3 nets each back to 0; 0 antenna violations; 1 h 25 min on 14 threads; 62.2% utilization (cells and macros over the core)
+full-2-signoff-timing,2026-12-21,8187c93,2,sign-off timing,-1.06,-15.18,-0.08,,,,signoff run: 77 setup endpoints (func slow; 26 window close of lane 0; 26 loop filter); recovery met; func hold met; shift hold one endpoint at scan_in[0]; 11 slew pins at slow

@@ -10,9 +10,10 @@ controls the chip and reads one measurement page per epoch over SPI.
 
 ![Routed layout](runs/route.png)
 
-The routed chip from run full-1 (commit `782df83`): the pad ring, the six SRAMs
-with their pins facing their logic, the two lanes, the east column with the
-loop filter and SPI, and the empty northeast keep-out.
+The routed chip from run full-2 (RTL of commit `782df83`, flow of `91ff90a`):
+the pad ring, the six SRAMs with their pins facing their logic, the two lanes,
+the east column with the loop filter and SPI, and the empty northeast
+keep-out.
 
 The documents are in `doc/`: the specification, the interface (ports,
 registers, SPI, resets, pages), the unit ports and the design review. Run
@@ -22,103 +23,96 @@ records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 
 The design is **not signed off**.
 
-The latest full `signoff run` (run eco-1, configuration and flow of commit
-`46867c1`) judged the timing ECO's result on the routed chip of run full-1
-(RTL and flow of commit `782df83`). The ECO repaired most of the timing
-and electrical misses, but it left **294 clock nets open**, which the
-routing, parasitics and LVS checks find. Run full-1's own routed database had
-passed those checks. The run ended `SIGNOFF FAIL`: 23 checks passed; routing,
-LVS, parasitics and slack failed; drc and electrical are open under their
-rows. Every failing item stands in `signoff/pending` with figures and causes,
-and the run's figures are in `runs/signoff.csv`, written by the command. The
-record is `runs/eco.rst`; the routed chip before the ECO is `runs/route.rst`.
+The latest `signoff run` is on run full-2 (flow of commit `91ff90a`, RTL of
+the freeze at `782df83`), started by `make signoff` at 15:57 on 2026-12-21
+after a build from an empty build folder on a new machine. Its checks up to
+IR had reported when the figures below were written; LVS, DRC and the
+mutation check were still running, so the run has no verdict line yet. The
+record is `runs/full2.rst`, the failing items stand in `signoff/pending`
+with figures and causes, and the per-run figures are in `runs/runs.csv`.
 
-Since then (commits `d0398e7` onwards, runs eco-2 and eco-3, recorded in
-`runs/eco.rst`), no ECO result has reached `signoff run`:
-
-- The ECO edits in placement rounds only, then routes the nets it touched
-  with every other net held as fixed wires, in rounds that release the held
-  nets in the way, and copies the routed nets into the placed database
-  operation for operation (`make test-eco-splice`). This avoids eco-1's
-  open clock nets: the detailed router writes every net it loads again.
-- The ECO's timing is judged as sign-off judges it. Sign-off scales the
-  extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one,
-  and `repair_timing` estimates every net from placement again as it starts,
-  so its own reports were the placement estimate. Each round now reads the
-  routed database's SPEF, without the nets touched so far and scaled as at
-  sign-off, and repairs hold in that view by delay cells, guarded by setup
-  slack in mode func (eco-3). In that view the func round ends at setup
-  +0.26 ns and hold -0.057 ns (flow constraints), and the shift round takes
-  mode shift's hold from -2.20 ns, sign-off's figure for full-1, to -0.057 ns.
-  Five window-close integrator endpoints stay short of hold by up to 0.057 ns,
-  where a delay cell would take setup under its margin.
-- The routing rounds of eco-2 and eco-3 never routed the nets that the
-  placement rounds created (2,164 of 6,577 in eco-3): the incremental
-  global route gave them no guides, and the detailed router left them
-  unrouted without a message. The splice refused both results on the first
-  such net. Global routing now routes every unrouted net afresh, and the
-  freeze refuses a touched net without guides (commit `5818b7e`). The
-  violation counts of those rounds (459 after eco-3's third round, most of
-  them at the SRAMs' pin rows and over the SRAMs) leave those nets out.
-- Run eco-4, the routing rounds again on eco-3's placement with the new
-  global route, is recorded in `runs/eco.rst` as far as it has run.
+Run full-2 closes timing in the main flow, before detailed routing, instead
+of in an ECO on a routed database (the ECO's routing rounds never converged,
+runs eco-2 to eco-4 in `runs/eco.rst`). Against run full-1, sign-off timing
+on the same RTL went from -3.258 ns on 533 endpoints to -1.063 ns on 77,
+recovery and hold in mode func are met, hold in mode shift went from
+-2.203 ns to -0.075 ns on one endpoint, slew pins at slow from 222 to 11,
+and routing is clean. The changes: wires estimated per corner toward
+sign-off's extraction (1.4 times the platform's capacitance at placement,
+sign-off's 1.12 and 0.88 from the clock tree on), edges held to 1 ns, the
+cross-tree hold paths of mode shift repaired in the flow, and tie cells
+beside their SRAM pins.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.677 ns, 120 of 12,737 endpoints, -24.7 ns in all (full-1: -3.258 ns, 533) | eco-1, `signoff run` | open: figure with 294 open clock nets. Eco-3's func round reads +0.26 ns in the view of the extracted wires (flow constraints); not routed or signed off |
-| Recovery at the slow corner | 0 ns or better | -0.020 ns, 8 endpoints (full-1: -1.135 ns, 92) | eco-1, `signoff run` | open |
-| Hold, mode func | 0 ns or better at every corner | met at every corner (full-1: -0.063 ns at fast) | eco-1, `signoff run` | met on a database with open clock nets |
-| Hold, mode shift | 0 ns or better at every corner | -1.885 ns at slow, scan_in[0] (full-1: -2.203 ns) | eco-1, `signoff run` | open. Eco-3's shift round reads -0.057 ns in the view of the extracted wires (from -2.20 ns); not routed or signed off |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 8 slew and 6 capacitance pins over at slow (full-1: 222 slew pins) | eco-1, `signoff run` | open |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | eco-1, `signoff run` | met |
-| Routing | Metal1 to Metal5, no router marker, no open or short | full-1: router and trace clean. eco-1: 294 clock nets open, 506 minimum-area markers on clock nets, 4 shorts at two clock pads | full-1 and eco-1, `signoff run`; `make layer-check` | open: the ECO breaks the clock nets. The top-layer row is a tool fault (ports on the bond pads read as TopMetal2); `make layer-check` stands in |
-| Antennas | none | 0 | eco-1, `signoff run` | met |
-| LVS | clean | full-1: 27 of 27. eco-1: 26 of 27, the 294 open clock nets | full-1 and eco-1, `signoff run` | open in eco-1 |
-| DRC with density, seal ring and fill | clean | density, front-end and well decks clean (the metal gap fill closed full-1's 19 density windows); back end 2 Metal2 spacing markers besides the kit's bond pads (Pad.fR, not counted); extra rules 506 minimum-area markers on the broken clock nets | eco-1, `signoff run` | open: the ECO's clock nets |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.45% VDD, 0.41% VSS at the workload's power | eco-1, `signoff run` | met |
-| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 81.7% of that limit (Metal1 rail, VDD); vias at most 23.5% (TopVia1); VDD pads west 19.08, east 18.13, north 5.70, south 3.04 and 5.29 mA, 51.23 mA in all | eco-1, `make em-check` | met |
-| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 1,385 pin tapers at default width (full-1: 2,312) | eco-1, `make trunk-check` | open: the check holds every segment |
-| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | eco-1, `make scan-sim` | met |
-| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | eco-1, `make xcheck-sim` | met |
-| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | eco-1, `signoff run` | met |
-| Equivalence, structure, crossings | pass | pass | eco-1, `signoff run` | met |
-| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | eco-1, `signoff run` (bench) | met |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.063 ns, 77 of 12,731 endpoints, -15.18 ns in all (full-1: -3.258 ns, 533) | full-2, `signoff run` | open: lane 0's window close (26 endpoints) and the loop filter's record word (26) |
+| Setup, other modes and corners | 0 ns or better | met | full-2, `signoff run` | met |
+| Recovery at the slow corner | 0 ns or better | met (full-1: -1.135 ns, 92 endpoints) | full-2, `signoff run` | met |
+| Hold, mode func | 0 ns or better at every corner | met at every corner (full-1: -0.063 ns at fast) | full-2, `signoff run` | met |
+| Hold, mode shift | 0 ns or better at every corner | -0.0125 ns at slow, -0.064 ns at typical, -0.075 ns at fast, one endpoint at scan_in[0] (full-1: -2.203 ns, 31 endpoints) | full-2, `signoff run` | open |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 11 slew pins and 1 capacitance pin over at slow; 6 and 7 slew pins at typical and fast (full-1: 222 slew pins at slow) | full-2, `signoff run` | open: BIST pins of one context SRAM, the test_mode pad |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-2, `signoff run` | met |
+| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-2, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2); `make layer-check` stands in and passes |
+| Antennas | none | 0 | full-2, `signoff run` | met |
+| Parasitics | every loaded net annotated | all nets | full-2, `signoff run` | met |
+| LVS | clean | running at the time of this table (full-1: 27 of 27) | full-2, `signoff run` | not yet judged |
+| DRC with density, seal ring and fill | clean | running at the time of this table; on eco-1's GDS the density, front-end and well decks were clean and the back end showed 2 Metal2 spacing markers | full-2, `signoff run` | not yet judged |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-2, `signoff run` | met |
+| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
+| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,321 pin tapers of at most 3.78 um at default width | full-2, `make trunk-check` | open: the check holds every segment |
+| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-2, `make scan-sim` | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-2, `make xcheck-sim` | met |
+| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-2, `signoff run` | met |
+| Equivalence, structure, crossings | pass | pass | full-2, `signoff run` | met |
+| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 | eco-1, `signoff run`; CI | met; seven survivors listed |
-| Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 62,703 after the ECO | full-1, eco-1 | within the ceiling; over the plan |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 (eco-1; full-2's run was still running) | eco-1, `signoff run`; CI | met; seven survivors listed |
+| Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 63,872 routed | full-1, full-2 | within the ceiling; over the plan |
 | Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open |
-| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 61.0% after the ECO (cells and macros) | `make place` floorplan check, `make clock-check` | met |
+| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 62.2% routed (cells and macros) | `make place` floorplan check, `make clock-check` | met |
 
-Clock figures of run eco-1 at the slow corner (`make clock-check`, the
-flow's extraction, which the open clock nets also touch): core_clk registers
-on the rising edge 1.901 to 2.184 ns of insertion, 0.283 ns of skew; smp_clk
-1.369 to 1.536 ns, 0.167 ns; spi_sck 0.766 to 0.804 ns, 0.038 ns. The
-specification gives no skew target, so these carry no limit.
+Clock figures of run full-2 at the slow corner (`make clock-check`, the
+flow's extraction): core_clk registers on the rising edge 2.196 to 2.585 ns
+of insertion, 0.389 ns of skew; smp_clk 1.476 to 1.641 ns, 0.165 ns; spi_sck
+0.988 to 1.007 ns, 0.019 ns. The specification gives no skew target, so these
+carry no limit.
 
 Open, in order:
 
-- Routing of the ECO with every touched net routed (run eco-4), then the
-  splice, the finished GDS and `signoff run`. Eco-3's third round left 262
-  Metal2 markers between routed and held nets at the SRAMs' pin rows and 164
-  markers against the SRAMs' supply pins over the SRAMs; releasing the held
-  nets of whole SRAM pin rows, and keeping the nets that cross an SRAM off
-  Metal4 there, are the next measures. Antennas are not repaired in the ECO
-  unless a round ends clean (eco-3's third round found 24 nets over their
-  ratio), since the repair's detailed route loads the round's own wires.
-- Hold at the five window-close integrator endpoints that the setup guard
-  leaves (-0.057 ns at worst in the flow's view); a smaller delay element
-  than `sg13g2_dlygate4sd1_1` would fit their setup slack of 0.39 to 0.69 ns.
+- Setup on lane 0's window close: its cells are spread across the whole lane,
+  and the worst path crosses it four times with 1.8 ns of wire buffers.
+  Global placement is wirelength-driven (timing-driven placement stops in its
+  buffering inside the lane fences), so nothing keeps a window close
+  together. Next: a region or cluster for each window close, then repair.
+  The loop filter's record-word endpoints (to -0.333 ns) come from the lanes
+  across the core.
+- Hold in mode shift at scan_in[0]: the flow times chain 0's first flop
+  against the sample clock's own tree (1.48 to 1.64 ns of insertion at slow),
+  but in mode shift its clock passes the sample clock multiplexer from
+  core_clk (2.63 ns).
+- Slew on seven BIST pins of lane 1's context SRAM and on the test_mode pad's
+  core-side net, which the flow's repair leaves alone because case analysis
+  holds it in both modes.
+- LVS, DRC and the mutation check of run full-2's sign-off run, which had not
+  reported when this was written.
+- The last misses by a scripted ECO on the routed database. `make eco`
+  (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
+  but its routing rounds never converged on thousands of touched nets; for a
+  handful of cells it is untried.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
-- `make signoff` has not yet run in one piece from a clean checkout; its steps
-  ran separately on one build.
+- `make signoff` has run from an empty build folder on this machine only in
+  parts: `make final` (placement at commit `6576d23`, the tree and routing at
+  `91ff90a`, whose stamps kept the placement), then `make signoff` on that
+  build, whose sign-off run was still running.
 
 ## RTL freeze
 
 The RTL is frozen at commit `782df83` (the RTL has not changed since). The
 outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
 1855.98 um, 1,477.92 by 1,477.98 um, which gives 53.9% utilization after
-synthesis and scan replacement and 60.7% routed. A change to the RTL after
+synthesis and scan replacement, 60.7% routed in run full-1 and 62.2% in run
+full-2. A change to the RTL after
 this needs a reason from a report, a review or a failing test. The first
 such candidate is design review R16.
 
@@ -136,18 +130,20 @@ check failing on wrong settings), and runs `signoff run --early` on the placed
 database. A clean-clone run of `.ci/run` at commit `d1c449d` passed in 32
 minutes, beside a routing run and a DRC run on the same machine.
 
-`make signoff` rebuilds the chip from a clean checkout through routing and
-the timing ECO (`make eco`: `flow/eco.tcl` for the placement rounds,
-`flow/eco_grt.tcl`, `flow/eco_freeze.py`, `flow/eco_route.tcl` and
-`flow/eco_release.py` for the routing rounds, `flow/eco_splice.py` and
-`flow/eco_finish.tcl` for the result) to the finished GDS (seal ring,
-metal fill and Activ and GatPoly fill), runs
-`signoff run signoff/gouda_trk.toml --record`, and then the project's own
-checks: `scan-sim`, `xcheck-sim`, `em-check`, `trunk-check`, `clock-check`
-and `layer-check`. It takes about six hours on eight to twelve threads
-(routing two hours, the ECO one, the command's DRC two and a half) and runs
-outside CI. The ECO's routing currently leaves router violations, and its
-splice refuses a result with an unrouted net (see Status).
+`make signoff` rebuilds the chip from a clean checkout through the main flow
+(synthesis, floorplan, placement, clock trees, global and detailed routing
+with antenna repair, final database) to the finished GDS (seal ring, metal
+fill and Activ and GatPoly fill), runs `signoff run signoff/gouda_trk.toml
+--record`, and then the project's own checks: `scan-sim`, `xcheck-sim`,
+`em-check`, `trunk-check`, `clock-check` and `layer-check`. On 14 threads the
+flow takes about three hours (placement 32 minutes, the tree 12, global
+routing 18, detailed routing 85) and the command's DRC two and a half more,
+so it runs outside CI. The timing ECO on a routed database (`make eco`:
+`flow/eco.tcl` for the placement rounds, `flow/eco_grt.tcl`,
+`flow/eco_freeze.py`, `flow/eco_route.tcl` and `flow/eco_release.py` for the
+routing rounds, `flow/eco_splice.py` and `flow/eco_finish.tcl` for the
+result) is not part of it; its routing rounds have not converged
+(`runs/eco.rst`).
 The tests that show
 the own checks failing on bad inputs are `make test-eco-splice`, `make test-netsim`,
 `make test-layout-checks`, `make test-layer-check`, `make test-gds-finish` and
