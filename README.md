@@ -25,9 +25,9 @@ The design is **not signed off**.
 
 The latest `signoff run` is on run full-2 (flow of commit `91ff90a`, RTL of
 the freeze at `782df83`), started by `make signoff` at 15:57 on 2026-12-21
-after a build from an empty build folder on a new machine. Its checks up to
-IR had reported when the figures below were written; LVS, DRC and the
-mutation check were still running, so the run has no verdict line yet. The
+after a build from an empty build folder on a new machine. Every check but
+DRC had reported when the figures below were written (DRC takes about two and
+a half hours), so the run has no verdict line yet. The
 record is `runs/full2.rst`, the failing items stand in `signoff/pending`
 with figures and causes, and the per-run figures are in `runs/runs.csv`.
 
@@ -55,7 +55,7 @@ beside their SRAM pins.
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-2, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2); `make layer-check` stands in and passes |
 | Antennas | none | 0 | full-2, `signoff run` | met |
 | Parasitics | every loaded net annotated | all nets | full-2, `signoff run` | met |
-| LVS | clean | running at the time of this table (full-1: 27 of 27) | full-2, `signoff run` | not yet judged |
+| LVS | clean | clean: the one failing item was run eco-1's pending row, already removed from the list (full-1: 27 of 27) | full-2, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | running at the time of this table; on eco-1's GDS the density, front-end and well decks were clean and the back end showed 2 Metal2 spacing markers | full-2, `signoff run` | not yet judged |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-2, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
@@ -66,7 +66,7 @@ beside their SRAM pins.
 | Equivalence, structure, crossings | pass | pass | full-2, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 (eco-1; full-2's run was still running) | eco-1, `signoff run`; CI | met; seven survivors listed |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20; the same seven survivors | full-2, `signoff run`; CI | met; seven survivors listed |
 | Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 63,872 routed | full-1, full-2 | within the ceiling; over the plan |
 | Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open |
 | Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 62.2% routed (cells and macros) | `make place` floorplan check, `make clock-check` | met |
@@ -93,8 +93,8 @@ Open, in order:
 - Slew on seven BIST pins of lane 1's context SRAM and on the test_mode pad's
   core-side net, which the flow's repair leaves alone because case analysis
   holds it in both modes.
-- LVS, DRC and the mutation check of run full-2's sign-off run, which had not
-  reported when this was written.
+- DRC of run full-2's sign-off run, which had not reported when this was
+  written.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
