@@ -110,6 +110,15 @@ database). Global placement is wirelength-driven here (timing-driven placement
 stops in its buffering inside the lane fences, RSZ-2008), so nothing keeps
 the chain together. This is listed as an open weakness of the floorplan.
 
+Trial tdtrial ran global placement again on run full-2's floorplan with
+``GPL_TIMING_DRIVEN=1`` (four threads, FLOW_VARIANT tdtrial, not kept). It
+stopped in the same place as before, after 3 min 35 s::
+
+   [CRITICAL RSZ-2008] buffering pin u_core/g_lane\[1\].u_lane/_3848_/Y: wire step options empty
+
+so timing-driven placement is still not a way to keep the window close
+together in this OpenROAD build.
+
 Detailed routing
 ----------------
 
