@@ -83,7 +83,9 @@ Open, in order:
   and the worst path crosses it four times with 1.8 ns of wire buffers.
   Global placement is wirelength-driven (timing-driven placement stops in its
   buffering inside the lane fences), so nothing keeps a window close
-  together. Next: a region or cluster for each window close, then repair.
+  together; a trial with timing-driven placement (tdtrial, `runs/full2.rst`)
+  still stops with RSZ-2008. Next: keep each lane's correlators and window
+  close together by a region or cluster, then repair.
   The loop filter's record-word endpoints (to -0.333 ns) come from the lanes
   across the core.
 - Hold in mode shift at scan_in[0]: the flow times chain 0's first flop
