@@ -129,8 +129,9 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `d1c449d` passed in 32
-minutes, beside a routing run and a DRC run on the same machine.
+database. A clean-clone run of `.ci/run` at commit `8187c93`, with an empty
+HOME, passed in 37 minutes, beside the sign-off run of run full-2 on the same
+machine; the commits after it change only records and documents.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
