@@ -215,5 +215,13 @@ memory BIST among the runs), macros, ir (0.44% on VDD, 0.40% on VSS), mutants
 items; the failing one was run eco-1's pending row, which nothing failed
 under). ``make em-check`` on the command's currents: worst 80.5% of the 60%
 limit on a VDD Metal1 rail, vias at most 23.8% (TopVia1), 52.33 mA through
-the five VDD pads at 1.25 times the workload. DRC was still running when this
-record was written.
+the five VDD pads at 1.25 times the workload.
+
+DRC was still running when this record was written, so the run has no
+verdict line. Its decks' own reports (``build/signoff/gouda_trk/drc``) read
+at 17:20: density 0 markers (the metal gap fill keeps every window above
+its minimum), front end 0, wells 0, extra rule sets 1 to 5 0 each, and the
+back end 626, every one of them Pad.fR on the kit's bond pads (354 on Metal2,
+49 each on Metal3, Metal4, Metal5 and TopMetal1, 76 on TopMetal2), which the
+command notes and does not count. The first extra rule set had not finished.
+These are the decks' reports, not the command's judgement of them.

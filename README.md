@@ -56,7 +56,7 @@ beside their SRAM pins.
 | Antennas | none | 0 | full-2, `signoff run` | met |
 | Parasitics | every loaded net annotated | all nets | full-2, `signoff run` | met |
 | LVS | clean | clean: the one failing item was run eco-1's pending row, already removed from the list (full-1: 27 of 27) | full-2, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | running at the time of this table; on eco-1's GDS the density, front-end and well decks were clean and the back end showed 2 Metal2 spacing markers | full-2, `signoff run` | not yet judged |
+| DRC with density, seal ring and fill | clean | not judged yet: at 17:20 the decks' reports had 0 markers in density, front end, wells and extra rule sets 1 to 5, and only the kit's Pad.fR on the bond pads in the back end (not counted by the command); extra rule set 0 still running | full-2, `signoff run` (deck reports) | open until the command's verdict |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-2, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
 | Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,321 pin tapers of at most 3.78 um at default width | full-2, `make trunk-check` | open: the check holds every segment |
