@@ -27,11 +27,10 @@ The latest `signoff run` is on run full-2 (flow of commit `91ff90a`, RTL of
 the freeze at `782df83`), started by `make signoff` at 15:57 on 2026-12-21
 after a build from an empty build folder on a new machine. Every check but
 DRC had reported when the figures below were written (DRC takes about two and
-a half hours), so the run has no verdict line yet. The
-record is `runs/full2.rst`, the failing items stand in `signoff/pending`
+a half hours), so the run has no verdict line yet. The record is `runs/full2.rst`, the failing items stand in `signoff/pending`
 with figures and causes, and the per-run figures are in `runs/runs.csv`.
 
-Run full-2 closes timing in the main flow, before detailed routing, instead
+Run full-2 repairs timing in the main flow, before detailed routing, instead
 of in an ECO on a routed database (the ECO's routing rounds never converged,
 runs eco-2 to eco-4 in `runs/eco.rst`). Against run full-1, sign-off timing
 on the same RTL went from -3.258 ns on 533 endpoints to -1.063 ns on 77,
