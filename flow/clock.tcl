@@ -3,6 +3,24 @@
 # Read the SDC again and time the built tree
 source $::env(SDC_FLOW_FILE)
 set_propagated_clock [all_clocks]
+
+# Scan inputs for hold against mode shift's clock path
+# Chain 0 begins on a sample-domain register. Here its clock comes from the smp_clk pad through the sample tree (1.5 to
+# 1.6 ns at the slow corner in run full-2); in mode shift it comes from the core_clk pad through the sample clock
+# multiplexer (2.63 ns), so hold repaired here fell 0.075 ns short at sign-off. Taking 1.2 ns off the scan inputs'
+# minimum delay covers that difference and leaves about 0.1 ns. Their setup budget in mode shift (16 ns of 40) absorbs
+# the added delay cells.
+set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[*]}]
+estimate_parasitics -placement
+
+# Edges and loads with margin
+# Sign-off's extraction read edges up to 60% over the estimate on long nets into SRAM pins (the BIST pins of lane 1's
+# context memory, 0.963 ns against 0.595, in run full-2), so the tree's repair keeps 30% of slew and 20% of
+# capacitance in hand. test_mode is held by case analysis, and the repair leaves constant nets alone; its pad drove
+# 1.565 ns edges against 1.2. Its net is repaired with the case analysis lifted, and the case analysis is then restored.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners with margin

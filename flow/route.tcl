@@ -18,3 +18,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Edges and loads with margin
+# The repair at global routing keeps the tree's margins (flow/clock.tcl): 30% of slew and 20% of capacitance. They are
+# set here rather than in the configuration, so that placement, which reads the same variables, is not changed.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
