@@ -225,3 +225,18 @@ back end 626, every one of them Pad.fR on the kit's bond pads (354 on Metal2,
 49 each on Metal3, Metal4, Metal5 and TopMetal1, 76 on TopMetal2), which the
 command notes and does not count. The first extra rule set had not finished.
 These are the decks' reports, not the command's judgement of them.
+
+DRC alone on the same GDS
+-------------------------
+
+That run was stopped before its DRC ended. ``signoff run
+signoff/gouda_trk.toml --only drc -j 4`` on run full-2's filled GDS, which
+no later stage had rewritten, then judged it in 2 h 17 min::
+
+   PASS  drc          3 of 3 items passed, 8247 s
+           note: not counted: 626 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PARTIAL gouda_trk (not signed off): 1 passed; not run: lock, design, ...
+
+A run with ``--only`` is no sign-off, so this is the DRC verdict on run
+full-2's layout, not a sign-off of the chip. Extra rule set 0 was the last
+deck to finish (2 h 10 min).

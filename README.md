@@ -55,7 +55,7 @@ beside their SRAM pins.
 | Antennas | none | 0 | full-2, `signoff run` | met |
 | Parasitics | every loaded net annotated | all nets | full-2, `signoff run` | met |
 | LVS | clean | clean: the one failing item was run eco-1's pending row, already removed from the list (full-1: 27 of 27) | full-2, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | not judged yet: at 17:20 the decks' reports had 0 markers in density, front end, wells and extra rule sets 1 to 5, and only the kit's Pad.fR on the bond pads in the back end (not counted by the command); extra rule set 0 still running | full-2, `signoff run` (deck reports) | open until the command's verdict |
+| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, in 2 h 17 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-2, `signoff run --only drc` on the same GDS | met on run full-2's layout |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-2, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
 | Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,321 pin tapers of at most 3.78 um at default width | full-2, `make trunk-check` | open: the check holds every segment |
@@ -94,8 +94,6 @@ Open, in order:
 - Slew on seven BIST pins of lane 1's context SRAM and on the test_mode pad's
   core-side net, which the flow's repair leaves alone because case analysis
   holds it in both modes.
-- DRC of run full-2's sign-off run, which had not reported when this was
-  written.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
