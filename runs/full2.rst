@@ -240,3 +240,33 @@ no later stage had rewritten, then judged it in 2 h 17 min::
 A run with ``--only`` is no sign-off, so this is the DRC verdict on run
 full-2's layout, not a sign-off of the chip. Extra rule set 0 was the last
 deck to finish (2 h 10 min).
+
+Antennas behind higher metal
+----------------------------
+
+The kit's antenna deck counts a gate as protected when any driver reaches it,
+even one that only a higher metal joins, so it passes nets that break the
+rule while their top layer is still open. A copy of that deck with the
+protection counted only through a diode (a scratch copy in the build folder,
+not kept) read run full-2's filled GDS in 53 min on three threads and found
+two gates over the cumulative ratio of 200 (Ant.b), each reported once per
+layer from where it crosses the limit (18 markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at (um)
+     - Largest share
+     - Cumulative ratio
+   * - 741.44, 498.7 and 500.7 (inside the L1 sample buffer memory)
+     - Metal3 174.9
+     - 214.6
+   * - 1262.16, 1361.4 and 1362.9 (lane 1, east of its context memory)
+     - Metal4 198.6
+     - 200.3
+
+Neither is a failure of ``signoff run``, whose antenna check passed, nor of
+the kit's own deck, whose DRC passed. Both are within a tenth of the limit.
+They are listed as a weakness. The first is a gate behind a pin of the
+sample buffer memory, whose LEF does give its pins gate areas; why the flow's
+antenna repair left both nets as they are has not been traced.
