@@ -29,3 +29,13 @@ full-2-cts,2026-12-21,91ff90a,2,clock tree,-1.16,-7.22,0.00,,,,sign-off's factor
 full-2-grt,2026-12-21,91ff90a,2,global route,-0.14,-0.2,0.06,0,,,2 setup endpoints left (window-close integrators); 4 hold buffers; antenna violations 16 to 0
 full-2-route,2026-12-21,91ff90a,2,detailed route,,,,0,0,1358314,21598 to 0 violations in 9 passes; antenna rounds of 34 and 3 nets each back to 0; 0 antenna violations; 1 h 25 min on 14 threads; 62.2% utilization (cells and macros over the core)
 full-2-signoff-timing,2026-12-21,8187c93,2,sign-off timing,-1.06,-15.18,-0.08,,,,signoff run: 77 setup endpoints (func slow; 26 window close of lane 0; 26 loop filter); recovery met; func hold met; shift hold one endpoint at scan_in[0]; 11 slew pins at slow
+cts-b,2026-12-21,6f72cbe,2,clock tree,-1.02,-7.96,0.00,,,,trial on run full-2's placement: rebuffer chains kept; 736 hold buffers; 4 threads; not kept
+cts-c,2026-12-21,6f72cbe,2,clock tree,-1.04,-9.38,0.00,,,,trial on run full-2's placement: rebuffer chains kept and 0.3 ns setup margin; 754 hold buffers; 4 threads; not kept
+full-3x-cts,2026-12-21,6f72cbe,2,clock tree,-1.15,-7.39,0.00,,,,run full-2's placement with the shift-hold and slew fixes; 736 hold buffers; stopped in detailed routing for run full-3
+close-region,2026-12-21,6f72cbe,2,placement,,,,,,,trial: window close in a region of its own; GPL-0301 at 440 by 300 um (180.857%); DPL-0017 at 640 by 380 um; not kept
+td-nofence,2026-12-21,6f72cbe,2,clock tree,,,,,,,trial: timing-driven global placement without lane fences; placement 0.00 ns; tree repair found no setup violation; 1603 and 1120 lane cells outside their lanes; stopped in hold repair; not kept
+full-3-place,2026-12-21,b8c6340,2,placement,0.00,0.00,-0.61,,,,timing-driven global placement; lane cells join their regions after it (878.2 um max legalization move); floorplan check passed; 6 threads
+full-3-cts,2026-12-21,312a253,2,clock tree,-0.01,-0.08,0.00,,,,no setup violation before the repair; 682 hold buffers; 4 hold buffers legalized with a 1000 um reach; 490 trunk nets; 10 threads
+full-3x-grt,2026-12-21,6f72cbe,2,global route,-0.12,-0.2,0.06,0,,,flow's global-route estimate (read 0.9 ns light on the window-close path in run full-2); 2 setup endpoints; 112 slew violations repaired with the 30% margin; 3 hold buffers; 33 min
+full-3x-route,2026-12-21,6f72cbe,2,detailed route,,,,0,0,,21545 to 0 violations in 8 passes; antenna rounds of 41 and 5 nets back to 0; 0 antenna violations; 1 h 10 min on 14 threads
+full-3x-signoff-timing,2026-12-21,6f72cbe,2,sign-off timing,-2.46,-29.31,0.00,,,,signoff run: 122 setup endpoints (func slow; 5 scan inputs from the shift-hold offset; 117 others from -1.116 ns); shift hold met; 2 slew and 2 capacitance pins at slow; routing clean but the top-layer tool item

@@ -10,7 +10,7 @@ controls the chip and reads one measurement page per epoch over SPI.
 
 ![Routed layout](runs/route.png)
 
-The routed chip from run full-2 (RTL of commit `782df83`, flow of `91ff90a`):
+The routed chip from run full-3x (RTL of commit `782df83`, flow of `6f72cbe`):
 the pad ring, the six SRAMs with their pins facing their logic, the two lanes,
 the east column with the loop filter and SPI, and the empty northeast
 keep-out.
@@ -23,37 +23,48 @@ records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 
 The design is **not signed off**.
 
-The latest `signoff run` is on run full-2 (flow of commit `91ff90a`, RTL of
-the freeze at `782df83`), started by `make signoff` at 15:57 on 2026-12-21
-after a build from an empty build folder on a new machine. Every check but
-DRC had reported when the figures below were written (DRC takes about two and
-a half hours), so the run has no verdict line yet. The record is `runs/full2.rst`, the failing items stand in `signoff/pending`
-with figures and causes, and the per-run figures are in `runs/runs.csv`.
+The latest `signoff run` is on run full-3x (flow of commit `6f72cbe`, RTL of
+the freeze at `782df83`), started by `make signoff` at 23:07 on 2026-12-21.
+Every check but LVS, power, IR drop, the RTL match, mutants and DRC had
+reported when the figures below were written, so the run has no verdict line
+yet; rows that cite run full-2 come from its sign-off run, whose DRC was
+judged alone on the same GDS. The records are `runs/full3.rst` and
+`runs/full2.rst`, the failing items stand in `signoff/pending` with figures
+and causes, and the per-run figures are in `runs/runs.csv`.
 
-Run full-2 repairs timing in the main flow, before detailed routing, instead
-of in an ECO on a routed database (the ECO's routing rounds never converged,
-runs eco-2 to eco-4 in `runs/eco.rst`). Against run full-1, sign-off timing
-on the same RTL went from -3.258 ns on 533 endpoints to -1.063 ns on 77,
-recovery and hold in mode func are met, hold in mode shift went from
--2.203 ns to -0.075 ns on one endpoint, slew pins at slow from 222 to 11,
-and routing is clean. The changes: wires estimated per corner toward
-sign-off's extraction (1.4 times the platform's capacitance at placement,
-sign-off's 1.12 and 0.88 from the clock tree on), edges held to 1 ns, the
-cross-tree hold paths of mode shift repaired in the flow, and tie cells
-beside their SRAM pins.
+Run full-3x keeps run full-2's placement and adds three repairs from the tree
+on: scan inputs timed for hold against mode shift's clock path, the test_mode
+pad's net repaired with its case analysis lifted, and 30% slew and 20%
+capacitance margins. Hold in mode shift is now met (full-2: -0.075 ns at
+`scan_in[0]`) and slew pins at slow fell from 11 to 2. The hold offset went
+onto every scan input, though, and the flow does not see mode func's
+one-period bound on them, so five scan inputs now miss setup in mode func by
+up to 2.459 ns; that is a regression of this flow, and its fix is listed
+below. Without those, setup misses by 1.116 ns, as in run full-2, on lane 0's
+window close.
+
+The setup miss comes from placement. On run full-2's final database the
+placement estimate reads the worst path within 25 ps of sign-off, while the
+flow's global-route estimate had read it 0.9 ns light; no repair after the
+tree mended the spread window close. Timing-driven placement of the same
+netlist (run full-3) met setup through the clock tree (-0.01 ns, TNS
+-0.08 ns, against -1.15 ns), but its global route did not converge: nets with
+every pin on one side of a context memory's east end are routed through the
+memory in the global router's eyes. That flow is on branch `td-place` and
+not on the main line.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.063 ns, 77 of 12,731 endpoints, -15.18 ns in all (full-1: -3.258 ns, 533) | full-2, `signoff run` | open: lane 0's window close (26 endpoints) and the loop filter's record word (26) |
-| Setup, other modes and corners | 0 ns or better | met | full-2, `signoff run` | met |
-| Recovery at the slow corner | 0 ns or better | met (full-1: -1.135 ns, 92 endpoints) | full-2, `signoff run` | met |
-| Hold, mode func | 0 ns or better at every corner | met at every corner (full-1: -0.063 ns at fast) | full-2, `signoff run` | met |
-| Hold, mode shift | 0 ns or better at every corner | -0.0125 ns at slow, -0.064 ns at typical, -0.075 ns at fast, one endpoint at scan_in[0] (full-1: -2.203 ns, 31 endpoints) | full-2, `signoff run` | open |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 11 slew pins and 1 capacitance pin over at slow; 6 and 7 slew pins at typical and fast (full-1: 222 slew pins at slow) | full-2, `signoff run` | open: BIST pins of one context SRAM, the test_mode pad |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-2, `signoff run` | met |
-| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-2, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2); `make layer-check` stands in and passes |
-| Antennas | none | 0 | full-2, `signoff run` | met |
-| Parasitics | every loaded net annotated | all nets | full-2, `signoff run` | met |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -2.459 ns, 122 of 12,731 endpoints, -29.31 ns in all; -1.116 ns without the five scan inputs (full-2: -1.063 ns, 77) | full-3x, `signoff run` | open: scan inputs of chains 1 to 5 (a regression of the shift-hold fix), lane 0's window close (27 endpoints), the P-code generator (27), the loop filter's record word (28) |
+| Setup, other modes and corners | 0 ns or better | met | full-3x, `signoff run` | met |
+| Recovery at the slow corner | 0 ns or better | met (full-1: -1.135 ns, 92 endpoints) | full-3x, `signoff run` | met |
+| Hold, mode func | 0 ns or better at every corner | met at every corner (full-1: -0.063 ns at fast) | full-3x, `signoff run` | met |
+| Hold, mode shift | 0 ns or better at every corner | met at every corner (full-2: -0.075 ns at fast at scan_in[0]; full-1: -2.203 ns, 31 endpoints) | full-3x, `signoff run` | met |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 2 slew pins at every corner, 2 capacitance pins at slow, all on lane 1's context SRAM (full-2: 11 slew pins and 1 capacitance pin at slow; full-1: 222 slew pins) | full-3x, `signoff run` | open: two BIST inputs and two data outputs of that SRAM |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-3x, `signoff run` | met |
+| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-3x, `signoff run`; `make layer-check` on full-2 | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-3x and unchanged; `make layer-check` stands in and passes |
+| Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck finds two gates at ratios of 214.6 and 200.3 against 200 in run full-2's GDS | full-3x, `signoff run`; full-2 | met; the two gates listed as a weakness |
+| Parasitics | every loaded net annotated | all nets | full-3x, `signoff run` | met |
 | LVS | clean | clean: the one failing item was run eco-1's pending row, already removed from the list (full-1: 27 of 27) | full-2, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, in 2 h 17 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-2, `signoff run --only drc` on the same GDS | met on run full-2's layout |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-2, `signoff run` | met |
@@ -61,8 +72,8 @@ beside their SRAM pins.
 | Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,321 pin tapers of at most 3.78 um at default width | full-2, `make trunk-check` | open: the check holds every segment |
 | Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-2, `make scan-sim` | met |
 | Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-2, `make xcheck-sim` | met |
-| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-2, `signoff run` | met |
-| Equivalence, structure, crossings | pass | pass | full-2, `signoff run` | met |
+| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-3x, `signoff run` | met |
+| Equivalence, structure, crossings | pass | pass | full-3x, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20; the same seven survivors | full-2, `signoff run`; CI | met; seven survivors listed |
@@ -78,31 +89,35 @@ carry no limit.
 
 Open, in order:
 
-- Setup on lane 0's window close: its cells are spread across the whole lane,
-  and the worst path crosses it four times with 1.8 ns of wire buffers.
-  Global placement is wirelength-driven (timing-driven placement stops in its
-  buffering inside the lane fences), so nothing keeps a window close
-  together; a trial with timing-driven placement (tdtrial, `runs/full2.rst`)
-  still stops with RSZ-2008. Next: keep each lane's correlators and window
-  close together by a region or cluster, then repair.
-  The loop filter's record-word endpoints (to -0.333 ns) come from the lanes
-  across the core.
-- Hold in mode shift at scan_in[0]: the flow times chain 0's first flop
-  against the sample clock's own tree (1.48 to 1.64 ns of insertion at slow),
-  but in mode shift its clock passes the sample clock multiplexer from
-  core_clk (2.63 ns).
-- Slew on seven BIST pins of lane 1's context SRAM and on the test_mode pad's
-  core-side net, which the flow's repair leaves alone because case analysis
-  holds it in both modes.
+- Setup on the scan inputs of chains 1 to 5 in mode func, a regression of
+  this flow: the flow takes 1.2 ns off every scan input's minimum delay for
+  chain 0's shift hold, and does not see mode func's one-period bound on the
+  scan inputs, so its hold repair padded them past it (nine delay cells on
+  `scan_in[3]`). Next: the offset on chain 0 only, and the bound given to the
+  flow as a maximum delay.
+- Setup on lane 0's window close, the P-code generator and the loop filter's
+  record word. Timing-driven placement (run full-3, branch `td-place`) meets
+  setup through the clock tree; its global route leaves 170 to 560 gcells
+  overflowing, inside the context memories, which nets with every pin west of
+  a memory's east end cross in the global router's eyes (310 such nets on
+  lane 1's memory against 217 in run full-2, 32 of them the SPI bridge's).
+  Next: keep those nets off the far side of the memories, judged at global
+  route.
+- Slew on two BIST inputs and capacitance on two data outputs of lane 1's
+  context SRAM: the repair's margins still read these nets light, so a buffer
+  has to stand at each pin.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
   handful of cells it is untried.
+- Two gates just over the antenna ratio of 200 in a stricter copy of the
+  kit's deck (214.6 and 200.3, run full-2), which the command and the kit's
+  deck pass.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
 - `make signoff` has run from an empty build folder on this machine only in
-  parts: `make final` (placement at commit `6576d23`, the tree and routing at
-  `91ff90a`, whose stamps kept the placement), then `make signoff` on that
+  parts: run full-2's placement (commit `6576d23`) with the tree and routing
+  of `6f72cbe`, whose stamps kept the placement, then `make signoff` on that
   build, whose sign-off run was still running.
 
 ## RTL freeze
@@ -128,7 +143,10 @@ placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
 database. A clean-clone run of `.ci/run` at commit `8187c93`, with an empty
 HOME, passed in 37 minutes, beside the sign-off run of run full-2 on the same
-machine; the commits after it change only records and documents.
+machine. The commits after it on the main line change records, documents and
+the flow's steps from the clock tree on (`flow/clock.tcl`, `flow/route.tcl`),
+which CI does not run. A clean-clone run at commit `312a253` of branch
+`td-place`, whose placement differs, passed in 25 minutes.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
