@@ -25,8 +25,8 @@ The design is **not signed off**.
 
 The latest `signoff run` is on run full-3x (flow of commit `6f72cbe`, RTL of
 the freeze at `782df83`), started by `make signoff` at 23:07 on 2026-12-21.
-Every check but LVS, power, IR drop, the RTL match, mutants and DRC had
-reported when the figures below were written, so the run has no verdict line
+Every check but LVS, the RTL match and DRC had reported when the figures
+below were written, so the run has no verdict line
 yet; rows that cite run full-2 come from its sign-off run, whose DRC was
 judged alone on the same GDS. The records are `runs/full3.rst` and
 `runs/full2.rst`, the failing items stand in `signoff/pending` with figures
@@ -67,7 +67,7 @@ not on the main line.
 | Parasitics | every loaded net annotated | all nets | full-3x, `signoff run` | met |
 | LVS | clean | clean: the one failing item was run eco-1's pending row, already removed from the list (full-1: 27 of 27) | full-2, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, in 2 h 17 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-2, `signoff run --only drc` on the same GDS | met on run full-2's layout |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-2, `signoff run` | met |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-3x, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
 | Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,321 pin tapers of at most 3.78 um at default width | full-2, `make trunk-check` | open: the check holds every segment |
 | Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-2, `make scan-sim` | met |
@@ -76,7 +76,7 @@ not on the main line.
 | Equivalence, structure, crossings | pass | pass | full-3x, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20; the same seven survivors | full-2, `signoff run`; CI | met; seven survivors listed |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; the same seven survivors | full-3x, `signoff run`; CI | met; seven survivors listed |
 | Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 63,872 routed | full-1, full-2 | within the ceiling; over the plan |
 | Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open |
 | Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 62.2% routed (cells and macros) | `make place` floorplan check, `make clock-check` | met |
