@@ -25,8 +25,8 @@ The design is **not signed off**.
 
 The latest `signoff run` is on run full-3x (flow of commit `6f72cbe`, RTL of
 the freeze at `782df83`), started by `make signoff` at 23:07 on 2026-12-21.
-Every check but LVS, the RTL match and DRC had reported when the figures
-below were written, so the run has no verdict line
+Every check but DRC had reported when the figures below were written (DRC
+takes about two and a quarter hours), so the run has no verdict line
 yet; rows that cite run full-2 come from its sign-off run, whose DRC was
 judged alone on the same GDS. The records are `runs/full3.rst` and
 `runs/full2.rst`, the failing items stand in `signoff/pending` with figures
@@ -65,7 +65,7 @@ not on the main line.
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-3x, `signoff run`; `make layer-check` on full-2 | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-3x and unchanged; `make layer-check` stands in and passes |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck finds two gates at ratios of 214.6 and 200.3 against 200 in run full-2's GDS | full-3x, `signoff run`; full-2 | met; the two gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-3x, `signoff run` | met |
-| LVS | clean | clean: the one failing item was run eco-1's pending row, already removed from the list (full-1: 27 of 27) | full-2, `signoff run` | met |
+| LVS | clean | clean, 27 of 27 items | full-3x, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, in 2 h 17 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-2, `signoff run --only drc` on the same GDS | met on run full-2's layout |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-3x, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
@@ -73,7 +73,7 @@ not on the main line.
 | Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-2, `make scan-sim` | met |
 | Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-2, `make xcheck-sim` | met |
 | Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-3x, `signoff run` | met |
-| Equivalence, structure, crossings | pass | pass | full-3x, `signoff run` | met |
+| Equivalence, structure, crossings, RTL match | pass | pass | full-3x, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; the same seven survivors | full-3x, `signoff run`; CI | met; seven survivors listed |
