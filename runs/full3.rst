@@ -292,3 +292,12 @@ passes.
 Routing has no open, short or rule marker; the one failing item is the
 top-layer tool fault of the pending list, tried again with this run and
 unchanged.
+
+The run's other checks, in the order they reported: lock, design, size,
+structure, placement, crossings, equiv, bench, grid, antenna, parasitics,
+corners, coverage, macros, constrained, clocks, sdc, exceptions, gatesim (24
+of 24), mutants (the same seven survivors as listed), power, ir (0.44% on
+VDD, 0.40% on VSS), rtl and lvs (27 of 27) passed. DRC was still running
+when this record was written, so the run has no verdict line, and the
+project's own checks, which ``make signoff`` runs after it, have not run on
+run full-3x.
