@@ -298,6 +298,12 @@ structure, placement, crossings, equiv, bench, grid, antenna, parasitics,
 corners, coverage, macros, constrained, clocks, sdc, exceptions, gatesim (24
 of 24), mutants (the same seven survivors as listed), power, ir (0.44% on
 VDD, 0.40% on VSS), rtl and lvs (27 of 27) passed. DRC was still running
-when this record was written, so the run has no verdict line, and the
-project's own checks, which ``make signoff`` runs after it, have not run on
-run full-3x.
+when this record was written, so the run has no verdict line.
+
+The project's own checks ran beside it (``make -k signoff-own`` on the final
+netlist): scan-sim PASS (6 chains of 993 flops, 12,306 bits), xcheck-sim PASS
+(1,337 samples), em-check PASS (worst 80.6% of the 60% limit on a VDD Metal1
+rail, 52.34 mA through the VDD pads), layer-check PASS (63,472 nets,
+1,063,020 segments on Metal1 to Metal5), clock-check PASS (core_clk registers
+0.400 ns of skew at slow), and trunk-check FAIL on the pin tapers only (603
+trunk nets, 10,126 segments, 2,289 tapers at pins, none narrow elsewhere).

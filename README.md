@@ -62,16 +62,16 @@ not on the main line.
 | Hold, mode shift | 0 ns or better at every corner | met at every corner (full-2: -0.075 ns at fast at scan_in[0]; full-1: -2.203 ns, 31 endpoints) | full-3x, `signoff run` | met |
 | Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 2 slew pins at every corner, 2 capacitance pins at slow, all on lane 1's context SRAM (full-2: 11 slew pins and 1 capacitance pin at slow; full-1: 222 slew pins) | full-3x, `signoff run` | open: two BIST inputs and two data outputs of that SRAM |
 | Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-3x, `signoff run` | met |
-| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-3x, `signoff run`; `make layer-check` on full-2 | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-3x and unchanged; `make layer-check` stands in and passes |
+| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-3x, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-3x and unchanged; `make layer-check` stands in and passes (63,472 nets, 1,063,020 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck finds two gates at ratios of 214.6 and 200.3 against 200 in run full-2's GDS | full-3x, `signoff run`; full-2 | met; the two gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-3x, `signoff run` | met |
 | LVS | clean | clean, 27 of 27 items | full-3x, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, in 2 h 17 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-2, `signoff run --only drc` on the same GDS | met on run full-2's layout |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-3x, `signoff run` | met |
-| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.5% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); VDD pads west 19.48, east 18.56, north 5.82, south 3.08 and 5.40 mA, 52.33 mA in all | full-2, `make em-check` | met |
-| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,321 pin tapers of at most 3.78 um at default width | full-2, `make trunk-check` | open: the check holds every segment |
-| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-2, `make scan-sim` | met |
-| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-2, `make xcheck-sim` | met |
+| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.6% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); 52.34 mA through the five VDD pads | full-3x, `make em-check` | met |
+| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,289 pin tapers at default width | full-3x, `make trunk-check` | open: the check holds every segment |
+| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-3x, `make scan-sim` | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-3x, `make xcheck-sim` | met |
 | Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-3x, `signoff run` | met |
 | Equivalence, structure, crossings, RTL match | pass | pass | full-3x, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
@@ -81,10 +81,10 @@ not on the main line.
 | Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open |
 | Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 62.2% routed (cells and macros) | `make place` floorplan check, `make clock-check` | met |
 
-Clock figures of run full-2 at the slow corner (`make clock-check`, the
-flow's extraction): core_clk registers on the rising edge 2.196 to 2.585 ns
-of insertion, 0.389 ns of skew; smp_clk 1.476 to 1.641 ns, 0.165 ns; spi_sck
-0.988 to 1.007 ns, 0.019 ns. The specification gives no skew target, so these
+Clock figures of run full-3x at the slow corner (`make clock-check`, the
+flow's extraction): core_clk registers on the rising edge 2.177 to 2.577 ns
+of insertion, 0.400 ns of skew; smp_clk 1.460 to 1.618 ns, 0.158 ns; spi_sck
+0.948 to 0.963 ns, 0.015 ns. The specification gives no skew target, so these
 carry no limit.
 
 Open, in order:
