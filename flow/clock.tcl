@@ -7,10 +7,22 @@ set_propagated_clock [all_clocks]
 # Scan inputs for hold against mode shift's clock path
 # Chain 0 begins on a sample-domain register. Here its clock comes from the smp_clk pad through the sample tree (1.5 to
 # 1.6 ns at the slow corner in run full-2); in mode shift it comes from the core_clk pad through the sample clock
-# multiplexer (2.63 ns), so hold repaired here fell 0.075 ns short at sign-off. Taking 1.2 ns off the scan inputs'
-# minimum delay covers that difference and leaves about 0.1 ns. Their setup budget in mode shift (16 ns of 40) absorbs
-# the added delay cells.
-set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[*]}]
+# multiplexer (2.63 ns), so hold repaired here fell 0.075 ns short at sign-off. Taking 1.2 ns off chain 0's minimum
+# input delay covers that difference and leaves about 0.1 ns. Chains 1 to 5 begin on core-clock registers, whose clock
+# path is the same in both modes, so they keep their delay: in run full-3x the offset on all six inputs made the flow
+# string delay cells on chains 1 to 5 that mode func's bound below then failed by up to 2.46 ns.
+set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[0]}]
+# Mode func bounds the scan inputs like asynchronous inputs, one core clock period without clock latency (the SDC's
+# section on scan pins). The flow's SDC times them against the clock instead, which allows the latency on top, so the
+# bound is added here for the repairs; exceptions survive the SDC being read again below.
+set_max_delay 8.145 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+estimate_parasitics -placement
+
+# Buffers beside the SRAM pins whose nets reach far (flow/sram_pins.tcl), ahead of the repair that then sizes the long
+# wires to them. On run full-2's placement a reach of 200 um takes 118 inputs and 20 outputs, among them every SRAM pin
+# over its slew or capacitance limit at sign-off in run full-3x (the nearest at 232 um).
+source [file join [file dirname [info script]] sram_pins.tcl]
+gouda::buffer_sram_pins 200
 estimate_parasitics -placement
 
 # Edges and loads with margin
