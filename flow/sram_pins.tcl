@@ -10,7 +10,7 @@
 # gouda::buffer_sram_pins reach ?apply?
 #   For every pin of a block (macro) instance on a signal net that is not a clock net: an input whose driver lies more
 #   than reach um away (Manhattan, pin to pin) gets a buffer that drives that pin alone; an output with any load more
-#   than reach um away gets a buffer that drives all its loads. Each buffer is placed just outside the macro's halo,
+#   than reach um away gets a buffer that drives all its loads. Each buffer is placed just outside the macro's 10 um halo,
 #   in line with its pin, for the legalizer to settle, and held with set_dont_touch so that timing repair does not take
 #   it out again. With apply 0 it only counts. It returns {inputs outputs} and prints each pin it buffers.
 
@@ -35,8 +35,9 @@ proc ::gouda::bterm_xy {bterm} {
 # The site just outside the macro's halo, in line with the pin, on the side of the edge that holds the pin
 proc ::gouda::beside_pin {inst px py} {
   set box [$inst getBBox]
-  set halo [lindex $::env(MACRO_PLACE_HALO) 1]
-  set gap [gouda::dbu [expr {$halo + 1.0}]]
+  # One micron beyond the halo of 10 um that the floorplan cuts the rows to (MACRO_PLACE_HALO, which the clock-tree
+  # stage's environment does not carry)
+  set gap [gouda::dbu 11.0]
   if {$py - [$box yMin] <= [$box yMax] - $py} {
     set y [expr {[$box yMin] - $gap - [gouda::dbu 3.78]}]
   } else {
