@@ -42,6 +42,8 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+gouda::count_sram_buffers clock
+
 # Legalize the repair buffers
 detailed_placement
 check_placement -verbose

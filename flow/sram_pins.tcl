@@ -11,8 +11,9 @@
 #   For every pin of a block (macro) instance on a signal net that is not a clock net: an input whose driver lies more
 #   than reach um away (Manhattan, pin to pin) gets a buffer that drives that pin alone; an output with any load more
 #   than reach um away gets a buffer that drives all its loads. Each buffer is placed just outside the macro's 10 um halo,
-#   in line with its pin, for the legalizer to settle, and held with set_dont_touch so that timing repair does not take
-#   it out again. With apply 0 it only counts. It returns {inputs outputs} and prints each pin it buffers.
+#   in line with its pin, for the legalizer to settle. They are not held with set_dont_touch, since repair_design then
+#   stops where it would buffer the long wire ahead of one (RSZ-3006); gouda::count_sram_buffers tells how many timing
+#   repair has left. With apply 0 it only counts. It returns {inputs outputs} and prints each pin it buffers.
 
 namespace eval ::gouda {
   variable sram_input_buffer  sg13g2_buf_2
@@ -117,9 +118,14 @@ proc ::gouda::buffer_sram_pins {reach {apply 1}} {
       set buffer [insert_buffer -buffer_cell $sram_output_buffer -net [get_nets -of_objects [get_pins $pin]] \
                     -location $location -buffer_name sram_pin_buf]
     }
-    set_dont_touch $buffer
     incr count
   }
   puts "\[sram\] $inputs input and $outputs output pins reach beyond $reach um; $count buffers inserted"
   return [list $inputs $outputs]
+}
+
+proc ::gouda::count_sram_buffers {stage} {
+  set count [llength [get_cells -quiet -hierarchical sram_pin_buf*]]
+  puts "\[$stage\] $count SRAM pin buffers in place"
+  return $count
 }
