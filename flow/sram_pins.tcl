@@ -125,7 +125,8 @@ proc ::gouda::buffer_sram_pins {reach {apply 1}} {
 }
 
 proc ::gouda::count_sram_buffers {stage} {
-  set count [llength [get_cells -quiet -hierarchical sram_pin_buf*]]
+  # The names carry their module's path (u_core/.../sram_pin_buf9485), so the pattern needs the leading wildcard
+  set count [llength [get_cells -quiet -hierarchical *sram_pin_buf*]]
   puts "\[$stage\] $count SRAM pin buffers in place"
   return $count
 }
