@@ -39,3 +39,10 @@ full-3-cts,2026-12-21,312a253,2,clock tree,-0.01,-0.08,0.00,,,,no setup violatio
 full-3x-grt,2026-12-21,6f72cbe,2,global route,-0.12,-0.2,0.06,0,,,flow's global-route estimate (read 0.9 ns light on the window-close path in run full-2); 2 setup endpoints; 112 slew violations repaired with the 30% margin; 3 hold buffers; 33 min
 full-3x-route,2026-12-21,6f72cbe,2,detailed route,,,,0,0,,21545 to 0 violations in 8 passes; antenna rounds of 41 and 5 nets back to 0; 0 antenna violations; 1 h 10 min on 14 threads
 full-3x-signoff-timing,2026-12-21,6f72cbe,2,sign-off timing,-2.46,-29.31,0.00,,,,signoff run: 122 setup endpoints (func slow; 5 scan inputs from the shift-hold offset; 117 others from -1.116 ns); shift hold met; 2 slew and 2 capacitance pins at slow; routing clean but the top-layer tool item
+sramtry,2026-12-22,736bfc0,2,placement,,,,,,,trial on run full-2's placement: SRAM pins whose nets reach beyond 100/150/200/300 um: 379/246/138/43; 138 buffers inserted and legalized at 200 um; not a flow run
+full-4-place,2026-12-22,e3d76cd,2,placement,-0.50,-1.24,-0.60,,,,run full-2's placement rebuilt from an empty build folder on a new machine; 12 threads; 17 min from the RTL; floorplan check passed
+full-4-cts,2026-12-22,e3d76cd,2,clock tree,-1.15,-7.39,0.00,,,,hold offset on scan_in[0] only; mode func's scan-input bound; 138 SRAM pin buffers at a 200 um reach; 710 hold buffers; 606 trunk nets; 14 threads
+full-4-grt,2026-12-22,e3d76cd,2,global route,-0.29,,0.05,0,,,flow's global-route estimate; 133 slew violations repaired; 7 hold buffers; antenna repair 205 to 0 nets; 138 SRAM pin buffers kept
+full-4-route,2026-12-22,e3d76cd,2,detailed route,,,,0,0,1363666,21998 to 0 violations in 9 passes; antenna rounds of 38/5/1 nets back to 0; 35 min on 14 threads; 62.4% utilization (cells and macros over the core)
+full-4-signoff-timing,2026-12-22,e3d76cd,2,sign-off timing,-1.16,-18.85,0.01,,0,,signoff run: 111 setup endpoints (func slow; lane 0's window close); scan inputs met; hold met in both modes; electrical clean; DRC 3 of 3 in 64 min; LVS 27 of 27; SIGNOFF FAIL on setup and the pending rows
+close-region-2,2026-12-22,fa4c86e,2,placement,-6.15,-871.63,-0.54,,,,trial: each window close in a 560 by 400 um region inside its lane and the lane in four boxes round it; legalization stopped (DPL-0017) at the default reach; with a 1000 um reach the lanes scattered; not kept

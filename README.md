@@ -10,7 +10,7 @@ controls the chip and reads one measurement page per epoch over SPI.
 
 ![Routed layout](runs/route.png)
 
-The routed chip from run full-3x (RTL of commit `782df83`, flow of `6f72cbe`):
+The routed chip from run full-4 (RTL of commit `782df83`, flow of `e3d76cd`):
 the pad ring, the six SRAMs with their pins facing their logic, the two lanes,
 the east column with the loop filter and SPI, and the empty northeast
 keep-out.
@@ -23,25 +23,27 @@ records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 
 The design is **not signed off**.
 
-The latest `signoff run` is on run full-3x (flow of commit `6f72cbe`, RTL of
-the freeze at `782df83`), started by `make signoff` at 23:07 on 2026-12-21.
-Every check but DRC had reported when the figures below were written (DRC
-takes about two and a quarter hours), so the run has no verdict line
-yet; rows that cite run full-2 come from its sign-off run, whose DRC was
-judged alone on the same GDS. The records are `runs/full3.rst` and
+The latest `signoff run` is on run full-4 (flow of commit `e3d76cd`, RTL of
+the freeze at `782df83`), made by `make signoff` from an empty build folder
+on a new machine on 2026-12-22: `make place NUM_CORES=12` first, to rebuild
+run full-2's placement with the thread count it was made with, then `make
+signoff NUM_CORES=14 SIGNOFF_CORES=14 GDS_THREADS=14` on that build. Its
+verdict is `SIGNOFF FAIL gouda_trk (not signed off): 26 passed; failed:
+electrical; open: routing, slack`. The electrical item failed only because
+its pending row had nothing left to cover; the row is removed, and a re-run of
+that item on the same database passes (19 of 19). What stays open is setup in
+mode func at the slow corner (-1.159 ns) and the top-layer tool item. The
+record is `runs/full4.rst`; earlier runs are in `runs/full3.rst` and
 `runs/full2.rst`, the failing items stand in `signoff/pending` with figures
 and causes, and the per-run figures are in `runs/runs.csv`.
 
-Run full-3x keeps run full-2's placement and adds three repairs from the tree
-on: scan inputs timed for hold against mode shift's clock path, the test_mode
-pad's net repaired with its case analysis lifted, and 30% slew and 20%
-capacitance margins. Hold in mode shift is now met (full-2: -0.075 ns at
-`scan_in[0]`) and slew pins at slow fell from 11 to 2. The hold offset went
-onto every scan input, though, and the flow does not see mode func's
-one-period bound on them, so five scan inputs now miss setup in mode func by
-up to 2.459 ns; that is a regression of this flow, and its fix is listed
-below. Without those, setup misses by 1.116 ns, as in run full-2, on lane 0's
-window close.
+Run full-4 keeps run full-2's placement and mends run full-3x's two
+electrical and scan faults from the tree on: the hold offset for mode shift
+sits on chain 0's scan input alone, the flow repairs against mode func's
+one-period bound on the scan inputs, and a buffer stands beside each of the
+138 SRAM pins whose net reaches more than 200 um (`flow/sram_pins.tcl`). The
+scan inputs now pass (+0.562 ns), and no pin breaks a slew, capacitance or
+fanout limit.
 
 The setup miss comes from placement. On run full-2's final database the
 placement estimate reads the worst path within 25 ps of sign-off, while the
@@ -50,83 +52,78 @@ tree mended the spread window close. Timing-driven placement of the same
 netlist (run full-3) met setup through the clock tree (-0.01 ns, TNS
 -0.08 ns, against -1.15 ns), but its global route did not converge: nets with
 every pin on one side of a context memory's east end are routed through the
-memory in the global router's eyes. That flow is on branch `td-place` and
-not on the main line.
+memory in the global router's eyes. That flow is on branch `td-place`; a
+region for each window close (trial close-region-2, branch `close-region`)
+scattered the lanes; neither is on the main line.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -2.459 ns, 122 of 12,731 endpoints, -29.31 ns in all; -1.116 ns without the five scan inputs (full-2: -1.063 ns, 77) | full-3x, `signoff run` | open: scan inputs of chains 1 to 5 (a regression of the shift-hold fix), lane 0's window close (27 endpoints), the P-code generator (27), the loop filter's record word (28) |
-| Setup, other modes and corners | 0 ns or better | met | full-3x, `signoff run` | met |
-| Recovery at the slow corner | 0 ns or better | met (full-1: -1.135 ns, 92 endpoints) | full-3x, `signoff run` | met |
-| Hold, mode func | 0 ns or better at every corner | met at every corner (full-1: -0.063 ns at fast) | full-3x, `signoff run` | met |
-| Hold, mode shift | 0 ns or better at every corner | met at every corner (full-2: -0.075 ns at fast at scan_in[0]; full-1: -2.203 ns, 31 endpoints) | full-3x, `signoff run` | met |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 2 slew pins at every corner, 2 capacitance pins at slow, all on lane 1's context SRAM (full-2: 11 slew pins and 1 capacitance pin at slow; full-1: 222 slew pins) | full-3x, `signoff run` | open: two BIST inputs and two data outputs of that SRAM |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-3x, `signoff run` | met |
-| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-3x, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-3x and unchanged; `make layer-check` stands in and passes (63,472 nets, 1,063,020 segments on Metal1 to Metal5) |
-| Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck finds two gates at ratios of 214.6 and 200.3 against 200 in run full-2's GDS | full-3x, `signoff run`; full-2 | met; the two gates listed as a weakness |
-| Parasitics | every loaded net annotated | all nets | full-3x, `signoff run` | met |
-| LVS | clean | clean, 27 of 27 items | full-3x, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, in 2 h 17 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-2, `signoff run --only drc` on the same GDS | met on run full-2's layout |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-3x, `signoff run` | met |
-| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.6% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); 52.34 mA through the five VDD pads | full-3x, `make em-check` | met |
-| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,289 pin tapers at default width | full-3x, `make trunk-check` | open: the check holds every segment |
-| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-3x, `make scan-sim` | met |
-| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-3x, `make xcheck-sim` | met |
-| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-3x, `signoff run` | met |
-| Equivalence, structure, crossings, RTL match | pass | pass | full-3x, `signoff run` | met |
-| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-2, `signoff run` (bench) | met |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.159 ns, 111 of 12,731 endpoints, -18.85 ns in all (full-3x: -2.459 ns, 122; full-2: -1.063 ns, 77) | full-4, `signoff run` | open: lane 0's window close (31 endpoints), lane 0's P-code generator (22), the loop filter's record word and state (24), lane 0's context memory inputs (11), lane 1's window close (12) |
+| Setup, other modes and corners | 0 ns or better | met; scan inputs +0.562 ns in mode func | full-4, `signoff run` | met |
+| Recovery at the slow corner | 0 ns or better | +1.289 ns (full-1: -1.135 ns, 92 endpoints) | full-4, `signoff run` | met |
+| Hold, mode func | 0 ns or better at every corner | met at every corner, worst +0.011 ns at fast (full-1: -0.063 ns at fast) | full-4, `signoff run` | met |
+| Hold, mode shift | 0 ns or better at every corner | met at every corner, worst +0.011 ns at fast (full-2: -0.075 ns at fast at scan_in[0]; full-1: -2.203 ns, 31 endpoints) | full-4, `signoff run` | met |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | no pin over a limit (full-3x: 2 slew and 2 capacitance pins on lane 1's context SRAM; full-2: 11 slew pins; full-1: 222) | full-4, `signoff run`; `signoff run --only electrical` with the row removed | met |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-4, `signoff run` | met |
+| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
+| Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck finds two gates at ratios of 214.6 and 200.3 against 200 in run full-2's GDS (not run on full-4's) | full-4, `signoff run`; full-2 | met; the two gates listed as a weakness |
+| Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
+| LVS | clean | clean, 27 of 27 items | full-4, `signoff run` | met |
+| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 64 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-4, `signoff run` | met |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-4, `signoff run` | met |
+| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.6% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); 52.37 mA through the five VDD pads | full-4, `make em-check` | met |
+| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,277 pin tapers at default width, all Metal2, at most 3.78 um | full-4, `make trunk-check` | open: the check holds every segment |
+| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-4, `make scan-sim` | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-4, `make xcheck-sim` | met |
+| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-4, `signoff run` | met |
+| Equivalence, structure, crossings, RTL match | pass | pass | full-4, `signoff run` | met |
+| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-4, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; the same seven survivors | full-3x, `signoff run`; CI | met; seven survivors listed |
-| Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 63,872 routed | full-1, full-2 | within the ceiling; over the plan |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; the same seven survivors | full-4, `signoff run`; CI | met; seven survivors listed |
+| Size | about 32,000 logic cells, at most 64,000 | 55,139 cells after synthesis (with scan); 64,203 routed, fillers left out | full-4, `signoff run`; `make clock-check` | within the ceiling; over the plan |
 | Channels | 15 | 10 (two lanes, chosen by cell count) | *Trial synthesis and lane count* | open |
-| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 62.2% routed (cells and macros) | `make place` floorplan check, `make clock-check` | met |
+| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core, 53.9% start, 62.4% routed (cells and macros) | full-4, `make place` floorplan check, `make clock-check` | met |
 
-Clock figures of run full-3x at the slow corner (`make clock-check`, the
-flow's extraction): core_clk registers on the rising edge 2.177 to 2.577 ns
-of insertion, 0.400 ns of skew; smp_clk 1.460 to 1.618 ns, 0.158 ns; spi_sck
-0.948 to 0.963 ns, 0.015 ns. The specification gives no skew target, so these
+Clock figures of run full-4 at the slow corner (`make clock-check`, the
+flow's extraction): core_clk registers on the rising edge 2.168 to 2.595 ns
+of insertion, 0.427 ns of skew; smp_clk 1.520 to 1.685 ns, 0.164 ns; spi_sck
+0.958 to 0.976 ns, 0.018 ns. The specification gives no skew target, so these
 carry no limit.
 
 Open, in order:
 
-- Setup on the scan inputs of chains 1 to 5 in mode func, a regression of
-  this flow: the flow takes 1.2 ns off every scan input's minimum delay for
-  chain 0's shift hold, and does not see mode func's one-period bound on the
-  scan inputs, so its hold repair padded them past it (nine delay cells on
-  `scan_in[3]`). Next: the offset on chain 0 only, and the bound given to the
-  flow as a maximum delay.
-- Setup on lane 0's window close, the P-code generator and the loop filter's
-  record word. Timing-driven placement (run full-3, branch `td-place`) meets
-  setup through the clock tree; its global route leaves 170 to 560 gcells
-  overflowing, inside the context memories, which nets with every pin west of
-  a memory's east end cross in the global router's eyes (310 such nets on
-  lane 1's memory against 217 in run full-2, 32 of them the SPI bridge's).
-  Next: keep those nets off the far side of the memories, judged at global
-  route.
-- Slew on two BIST inputs and capacitance on two data outputs of lane 1's
-  context SRAM: the repair's margins still read these nets light, so a buffer
-  has to stand at each pin.
+- Setup on lane 0's window close, lane 0's P-code generator and the loop
+  filter's record word (-1.159 ns, 111 endpoints in run full-4).
+  Timing-driven placement (run full-3, branch `td-place`) meets setup through
+  the clock tree; its global route leaves 170 to 560 gcells overflowing,
+  inside the context memories, which nets with every pin west of a memory's
+  east end cross in the global router's eyes (310 such nets on lane 1's
+  memory against 217 in run full-2, 32 of them the SPI bridge's). A region
+  for each window close inside its lane (trial close-region-2) stopped
+  legalization, or with a 1,000 um reach scattered the lanes (placement WNS
+  -6.15 ns). Next: keep those nets off the far side of the memories, or keep
+  the lane's other cells out of a window-close box in global placement too,
+  judged at placement and global route.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
   handful of cells it is untried.
 - Two gates just over the antenna ratio of 200 in a stricter copy of the
   kit's deck (214.6 and 200.3, run full-2), which the command and the kit's
-  deck pass.
+  deck pass; the stricter deck has not been run on run full-4's GDS.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
-- `make signoff` has run from an empty build folder on this machine only in
-  parts: run full-2's placement (commit `6576d23`) with the tree and routing
-  of `6f72cbe`, whose stamps kept the placement, then `make signoff` on that
-  build, whose sign-off run was still running.
+- `make signoff` ran from an empty build folder in two invocations (placement
+  on 12 threads, the rest on 14), on one build folder; it has not been run as
+  one invocation from a clean checkout.
 
 ## RTL freeze
 
 The RTL is frozen at commit `782df83` (the RTL has not changed since). The
 outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
 1855.98 um, 1,477.92 by 1,477.98 um, which gives 53.9% utilization after
-synthesis and scan replacement, 60.7% routed in run full-1 and 62.2% in run
-full-2. A change to the RTL after
+synthesis and scan replacement, 60.7% routed in run full-1, 62.2% in run
+full-2 and 62.4% in run full-4. A change to the RTL after
 this needs a reason from a report, a review or a failing test. The first
 such candidate is design review R16.
 
@@ -153,10 +150,10 @@ which CI does not run. A clean-clone run at commit `312a253` of branch
 with antenna repair, final database) to the finished GDS (seal ring, metal
 fill and Activ and GatPoly fill), runs `signoff run signoff/gouda_trk.toml
 --record`, and then the project's own checks: `scan-sim`, `xcheck-sim`,
-`em-check`, `trunk-check`, `clock-check` and `layer-check`. On 14 threads the
-flow takes about three hours (placement 32 minutes, the tree 12, global
-routing 18, detailed routing 85) and the command's DRC two and a half more,
-so it runs outside CI. The timing ECO on a routed database (`make eco`:
+`em-check`, `trunk-check`, `clock-check` and `layer-check`. In run full-4
+synthesis through placement took 17 minutes on 12 threads, and the rest, to
+the end of the own checks, 2 h 16 min on 14 threads (detailed routing 35
+minutes, the command 72, its DRC 64 of them), so it runs outside CI. The timing ECO on a routed database (`make eco`:
 `flow/eco.tcl` for the placement rounds, `flow/eco_grt.tcl`,
 `flow/eco_freeze.py`, `flow/eco_route.tcl` and `flow/eco_release.py` for the
 routing rounds, `flow/eco_splice.py` and `flow/eco_finish.tcl` for the
