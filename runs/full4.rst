@@ -221,3 +221,14 @@ cells land inside the window close's box and the legalizer has to throw them
 out. Next: keep the lane's cells out of the box in global placement too
 (a placement blockage for the lane over the box, or the window close's cells
 pre-placed as a cluster), judged at placement before the tree.
+
+A second trial, td-virtual (branch ``td-virtual``, six threads), ran the
+main line's fenced placement timing-driven with no resizer change kept
+(``GPL_KEEP_OVERFLOW = 0``), so that the placer's repair would only weight
+the critical nets. Its first timing-driven iteration, a virtual one, stopped
+as the kept mode had (run full-2's record)::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: true.
+   [CRITICAL RSZ-2008] buffering pin u_core/g_lane\[1\].u_lane/_3848_/Y: wire step options empty
+
+The pin drives a 48-load net inside lane 1's fence. Not kept.

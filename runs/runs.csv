@@ -46,3 +46,4 @@ full-4-grt,2026-12-22,e3d76cd,2,global route,-0.29,,0.05,0,,,flow's global-route
 full-4-route,2026-12-22,e3d76cd,2,detailed route,,,,0,0,1363666,21998 to 0 violations in 9 passes; antenna rounds of 38/5/1 nets back to 0; 35 min on 14 threads; 62.4% utilization (cells and macros over the core)
 full-4-signoff-timing,2026-12-22,e3d76cd,2,sign-off timing,-1.16,-18.85,0.01,,0,,signoff run: 111 setup endpoints (func slow; lane 0's window close); scan inputs met; hold met in both modes; electrical clean; DRC 3 of 3 in 64 min; LVS 27 of 27; SIGNOFF FAIL on setup and the pending rows
 close-region-2,2026-12-22,fa4c86e,2,placement,-6.15,-871.63,-0.54,,,,trial: each window close in a 560 by 400 um region inside its lane and the lane in four boxes round it; legalization stopped (DPL-0017) at the default reach; with a 1000 um reach the lanes scattered; not kept
+td-virtual,2026-12-22,faf74ff,2,placement,,,,,,,trial: timing-driven global placement inside the lane fences with no resizer change kept (GPL_KEEP_OVERFLOW = 0); its first iteration (virtual) stopped with RSZ-2008 on a 48-load inverter net of lane 1; not kept

@@ -101,9 +101,11 @@ Open, in order:
   memory against 217 in run full-2, 32 of them the SPI bridge's). A region
   for each window close inside its lane (trial close-region-2) stopped
   legalization, or with a 1,000 um reach scattered the lanes (placement WNS
-  -6.15 ns). Next: keep those nets off the far side of the memories, or keep
-  the lane's other cells out of a window-close box in global placement too,
-  judged at placement and global route.
+  -6.15 ns). Timing-driven placement inside the fences stops with RSZ-2008
+  even when the placer keeps none of its repair (trial td-virtual). Next:
+  keep those nets off the far side of the memories, or keep the lane's other
+  cells out of a window-close box in global placement too, judged at
+  placement and global route.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
@@ -138,12 +140,9 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `8187c93`, with an empty
-HOME, passed in 37 minutes, beside the sign-off run of run full-2 on the same
-machine. The commits after it on the main line change records, documents and
-the flow's steps from the clock tree on (`flow/clock.tcl`, `flow/route.tcl`),
-which CI does not run. A clean-clone run at commit `312a253` of branch
-`td-place`, whose placement differs, passed in 25 minutes.
+database. A clean-clone run of `.ci/run` at commit `faf74ff`, with an empty HOME, on
+the new machine of 2026-12-22, passed in 18 minutes (exit code 0). The
+commits after it change records and documents only.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
