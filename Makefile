@@ -75,7 +75,7 @@ place: $(RESULTS)/3_place.odb check-floorplan
 
 # Clock trees, with the SDC read again once they are built
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,cts,sha256sum $(STAMPS)/place.hash flow/setup.tcl flow/clock.tcl flow/sram_pins.tcl flow/layer_rc.tcl flow/layer_rc_tree.tcl $(SDC_FILES) ; sed '/^# Routing/q' flow/config.mk)
+	$(call stamp,cts,sha256sum $(STAMPS)/place.hash flow/setup.tcl flow/clock.tcl flow/sram_pins.tcl flow/skew.tcl flow/layer_rc.tcl flow/layer_rc_tree.tcl $(SDC_FILES) ; sed '/^# Routing/q' flow/config.mk)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	@echo "[flow] clock tree"

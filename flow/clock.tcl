@@ -39,6 +39,12 @@ estimate_parasitics -placement
 # Placement left rebuffer chains that now lie on critical paths (one added 1.9 ns into a window-close integrator), so strip them before repairing against the built tree.
 gouda::strip_rebuffers clock
 estimate_parasitics -placement
+
+# Useful skew on the window-close registers (flow/skew.tcl): cover each miss plus 0.1 ns, and leave the paths that the
+# register launches 0.25 ns. Then repair setup and hold against the skewed tree.
+source [file join [file dirname [info script]] skew.tcl]
+gouda::skew_window_close 0.10 0.25 sg13g2_dlygate4sd3_1
+estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
