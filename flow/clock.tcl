@@ -40,8 +40,13 @@ estimate_parasitics -placement
 gouda::strip_rebuffers clock
 estimate_parasitics -placement
 
-# Useful skew on the window-close registers (flow/skew.tcl): cover each miss plus 0.1 ns, and leave the paths that the
-# register launches 0.25 ns. Then repair setup and hold against the skewed tree.
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Useful skew on the window-close registers that still miss setup after that repair (flow/skew.tcl): cover each miss
+# plus 0.1 ns, and leave the paths that the register launches 0.25 ns. Then repair setup and hold again against the
+# skewed tree. Taken before the first repair, the misses counted 440 registers and the skew 794 cells, and hold repair
+# then stopped at -1.25 ns; after it, 34 registers and 37 cells (trial skew on run full-4's tree database).
 source [file join [file dirname [info script]] skew.tcl]
 gouda::skew_window_close 0.10 0.25 sg13g2_dlygate4sd3_1
 estimate_parasitics -placement
