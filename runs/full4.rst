@@ -199,6 +199,36 @@ long, none narrow elsewhere).
 The layout picture is ``runs/route.png`` (the flow's final routing image of
 this run).
 
+Antennas behind higher metal
+----------------------------
+
+The copy of the kit's antenna deck that counts protection only through a
+diode (built at run time outside the repository, as in run full-2's record)
+read run full-4's filled GDS in 25 min on four threads and found three gates
+over the cumulative ratio of 200 (Ant.b), each reported on every layer from
+Metal3 up, twice (30 markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at (um)
+     - Largest share
+     - Cumulative ratio
+   * - 741.44, 498.7 to 501.3 (inside the L1 sample buffer memory)
+     - Metal3 180.9
+     - 216.1
+   * - 713.90, 498.7 to 501.3 (inside the L1 sample buffer memory)
+     - Metal3 180.9
+     - 209.3
+   * - 419.86, 1,765.9 to 1,768.4 (lane 1, at the core's west edge)
+     - Metal3 141.2
+     - 200.3
+
+The first of them stood in run full-2's GDS too (214.6); run full-2's gate
+in lane 1 at 200.3 is gone and a new one of the same ratio stands at the
+west edge. Neither the command's antenna check nor the kit's deck fails them.
+They stay listed as a weakness.
+
 A trial on the window close
 ---------------------------
 

@@ -47,3 +47,8 @@ full-4-route,2026-12-22,e3d76cd,2,detailed route,,,,0,0,1363666,21998 to 0 viola
 full-4-signoff-timing,2026-12-22,e3d76cd,2,sign-off timing,-1.16,-18.85,0.01,,0,,signoff run: 111 setup endpoints (func slow; lane 0's window close); scan inputs met; hold met in both modes; electrical clean; DRC 3 of 3 in 64 min; LVS 27 of 27; SIGNOFF FAIL on setup and the pending rows
 close-region-2,2026-12-22,fa4c86e,2,placement,-6.15,-871.63,-0.54,,,,trial: each window close in a 560 by 400 um region inside its lane and the lane in four boxes round it; legalization stopped (DPL-0017) at the default reach; with a 1000 um reach the lanes scattered; not kept
 td-virtual,2026-12-22,faf74ff,2,placement,,,,,,,trial: timing-driven global placement inside the lane fences with no resizer change kept (GPL_KEEP_OVERFLOW = 0); its first iteration (virtual) stopped with RSZ-2008 on a 48-load inverter net of lane 1; not kept
+full-4-antenna-strict,2026-12-22,e3d76cd,2,antenna,,,,,,,stricter copy of the kit's antenna deck (protection through a diode only) on run full-4's filled GDS: 3 gates over 200 (216.1 and 209.3 inside the L1 sample buffer memory; 200.3 in lane 1); 25 min on 4 threads
+skew,2026-12-22,faf74ff,2,clock tree,-0.05,-0.05,0.05,,,,trial on run full-4's tree database: 37 delay cells on the clock pins of 34 window-close registers took setup from -1.15 to -0.10 ns; a repair after them to -0.05 ns with 35 hold buffers; placement estimate at sign-off's factors
+full-5a-cts,2026-12-22,b091341,2,clock tree,-0.76,-4.30,-1.25,,,,useful skew before the first repair: 794 cells on 440 registers; hold repair stopped short (83 hold buffers); stopped in global routing; not kept
+full-5-cts,2026-12-22,8ef9a93,2,clock tree,-0.06,-0.14,0.00,,,,useful skew after the first repair: 31 cells on 28 window-close registers; 31 more hold buffers; 627 trunk nets; run full-4's placement
+full-5-grt,2026-12-22,8ef9a93,2,global route,-0.19,,0.06,0,,,flow's global-route estimate; 109 slew violations repaired; 24 hold buffers; antenna repair 220 to 0 nets

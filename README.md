@@ -45,6 +45,14 @@ one-period bound on the scan inputs, and a buffer stands beside each of the
 scan inputs now pass (+0.562 ns), and no pin breaks a slew, capacitance or
 fanout limit.
 
+The flow at the head of the main line (commit `8ef9a93`) adds useful skew on
+the window-close registers at the clock tree (`flow/skew.tcl`): delay cells
+on each missing register's clock pin, within the slack of the paths it
+launches. On run full-4's placement it took the tree stage from -1.15 ns to
+-0.06 ns (TNS -0.14 ns) with 31 cells on 28 registers (run full-5,
+`runs/full5.rst`); that run was still in detailed routing and sign-off when
+this was written, so the table below is run full-4's.
+
 The setup miss comes from placement. On run full-2's final database the
 placement estimate reads the worst path within 25 ps of sign-off, while the
 flow's global-route estimate had read it 0.9 ns light; no repair after the
@@ -66,7 +74,7 @@ scattered the lanes; neither is on the main line.
 | Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | no pin over a limit (full-3x: 2 slew and 2 capacitance pins on lane 1's context SRAM; full-2: 11 slew pins; full-1: 222) | full-4, `signoff run`; `signoff run --only electrical` with the row removed | met |
 | Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-4, `signoff run` | met |
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
-| Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck finds two gates at ratios of 214.6 and 200.3 against 200 in run full-2's GDS (not run on full-4's) | full-4, `signoff run`; full-2 | met; the two gates listed as a weakness |
+| Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds three gates over the ratio of 200 in run full-4's filled GDS: 216.1 and 209.3 behind pins inside the L1 sample buffer memory, 200.3 in lane 1 at the core's west edge (full-2: 214.6 and 200.3) | full-4, `signoff run`; the stricter deck on full-4's GDS, 25 min on four threads | met; the three gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
 | LVS | clean | clean, 27 of 27 items | full-4, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 64 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-4, `signoff run` | met |
@@ -110,9 +118,9 @@ Open, in order:
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
   handful of cells it is untried.
-- Two gates just over the antenna ratio of 200 in a stricter copy of the
-  kit's deck (214.6 and 200.3, run full-2), which the command and the kit's
-  deck pass; the stricter deck has not been run on run full-4's GDS.
+- Three gates over the antenna ratio of 200 in a stricter copy of the kit's
+  deck on run full-4's GDS (216.1 and 209.3 inside the L1 sample buffer
+  memory, 200.3 in lane 1), which the command and the kit's deck pass.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
 - `make signoff` ran from an empty build folder in two invocations (placement
