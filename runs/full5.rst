@@ -96,5 +96,67 @@ Stages
      - +0.06
      - the flow's global-route estimate; 0 overflow; 109 slew violations repaired; 366 setup endpoints; 24 hold buffers; antenna repair 220 to 0 nets in four rounds; 18 min by its log
 
-Detailed routing, the final database, the GDS finish and ``signoff run``
-were still running when this record was written.
+   * - detailed route
+     - 
+     - 
+     - 
+     - to 0 violations; antenna rounds of 29 and 1 nets, each back to 0
+
+Sign-off
+--------
+
+``make signoff`` (the same invocation as run full-4's, on the same build
+folder, whose placement stamp held) finished the GDS and ran ``signoff run``.
+Its lines for the items that did not pass, as they reported::
+
+   OPEN  slack        35 of 36 items passed, 129 s
+           fail setup/func/slow_1p08V_125C: -0.35975 ns (at least 0), u_core/g_lane[0].u_lane/u_ctx/loading$_DFFE_PN0P_/Q to u_core/g_lane[0].u_lane/u_ctx/u_sram/u_macro/A_DIN[43]; 93 of 12732 endpoints miss, by 11.78 ns in all
+   FAIL  clocks       12 of 13 items passed, 248 s
+           fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.8277 ns (at most 1.2), u_core/g_lane[0].u_lane/u_close/integrators[9]$_DFFE_PN0P_/CLK at 4.324, mean 2.497; 3 of 5958 port registers over
+   OPEN  routing      5 of 6 items passed, 324 s
+           fail top_layer: 31 nets above Metal5: ...
+
+Against run full-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run full-4
+     - Run full-5
+   * - Setup, func, slow
+     - -1.159 ns, 111 endpoints, -18.85 ns
+     - -0.360 ns, 93 endpoints, -11.78 ns
+   * - Lane 0's window close, worst
+     - -1.159 ns (``integrators[9]``)
+     - -0.324 ns (``integrators[12]``)
+   * - Hold, worst of both modes
+     - +0.011 ns (fast)
+     - +0.032 ns (fast)
+   * - Port skew, shift, slow
+     - met
+     - 1.828 ns against 1.2 (three skewed window-close registers)
+   * - Electrical
+     - 0 pins over (row removed)
+     - 19 of 19 items passed
+
+The skew did what the trial showed on the window close, and the largest
+miss is now elsewhere: the loop filter's record word and state (26
+endpoints, worst -0.340 ns), lane 0's context memory data inputs from its
+load select (13, worst -0.360 ns), lane 0's window close (16, worst
+-0.324 ns), lane 0's L1 P-code generator (11, worst -0.251 ns), the carrier
+and code NCOs of both lanes (23, worst -0.192 ns) and four others.
+
+It broke one item that run full-4 passed. Mode shift times every scan
+register as a port register, and the clocks check holds each one's clock
+within 1.2 ns of the mean (2.497 ns at slow). The register with three delay
+cells stands at 4.324 ns, and two of those with two cells at 3.753 and
+3.734 ns; a lockup latch at 3.747 ns is not among the three that the check
+counts (why has not been read). The cap that the flow needs is on each register's clock
+arrival, not only on the slack it launches: at most the mean plus 1.1 ns,
+which allows one ``sg13g2_dlygate4sd3_1`` on ``integrators[9]`` and leaves
+about 0.6 ns of it for the repair or a smaller delay cell. That change has
+not been made or run; the flow at the head of the main line is the one that
+made this run.
+
+DRC, LVS and the project's own checks of this run had not reported when this record was written; run full-4's stand in the README where this run has no figure.

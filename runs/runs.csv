@@ -52,3 +52,5 @@ skew,2026-12-22,faf74ff,2,clock tree,-0.05,-0.05,0.05,,,,trial on run full-4's t
 full-5a-cts,2026-12-22,b091341,2,clock tree,-0.76,-4.30,-1.25,,,,useful skew before the first repair: 794 cells on 440 registers; hold repair stopped short (83 hold buffers); stopped in global routing; not kept
 full-5-cts,2026-12-22,8ef9a93,2,clock tree,-0.06,-0.14,0.00,,,,useful skew after the first repair: 31 cells on 28 window-close registers; 31 more hold buffers; 627 trunk nets; run full-4's placement
 full-5-grt,2026-12-22,8ef9a93,2,global route,-0.19,,0.06,0,,,flow's global-route estimate; 109 slew violations repaired; 24 hold buffers; antenna repair 220 to 0 nets
+full-5-route,2026-12-22,8ef9a93,2,detailed route,,,,0,0,,to 0 violations; antenna rounds of 29 and 1 nets back to 0; 14 threads
+full-5-signoff-timing,2026-12-22,8ef9a93,2,sign-off timing,-0.36,-11.78,0.03,,,,signoff run: 93 setup endpoints (func slow; loop filter record word; lane 0 context inputs; window close -0.324 ns); hold met; electrical 19 of 19; clocks port skew in mode shift 1.828 ns against 1.2 on three skewed registers

@@ -48,10 +48,13 @@ fanout limit.
 The flow at the head of the main line (commit `8ef9a93`) adds useful skew on
 the window-close registers at the clock tree (`flow/skew.tcl`): delay cells
 on each missing register's clock pin, within the slack of the paths it
-launches. On run full-4's placement it took the tree stage from -1.15 ns to
--0.06 ns (TNS -0.14 ns) with 31 cells on 28 registers (run full-5,
-`runs/full5.rst`); that run was still in detailed routing and sign-off when
-this was written, so the table below is run full-4's.
+launches. Its run full-5 (`runs/full5.rst`), on the same build, took setup
+in mode func at slow from -1.159 ns to -0.360 ns (93 endpoints, TNS
+-11.78 ns), with hold, electrical and the other timing items met, but broke
+the clocks item in mode shift: three skewed window-close registers stand more
+than 1.2 ns past the mean clock arrival (worst 1.828 ns). The table names
+each figure's run; where run full-5's DRC, LVS or own checks had not
+reported when this was written, the row keeps run full-4's figure.
 
 The setup miss comes from placement. On run full-2's final database the
 placement estimate reads the worst path within 25 ps of sign-off, while the
@@ -66,13 +69,13 @@ scattered the lanes; neither is on the main line.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -1.159 ns, 111 of 12,731 endpoints, -18.85 ns in all (full-3x: -2.459 ns, 122; full-2: -1.063 ns, 77) | full-4, `signoff run` | open: lane 0's window close (31 endpoints), lane 0's P-code generator (22), the loop filter's record word and state (24), lane 0's context memory inputs (11), lane 1's window close (12) |
-| Setup, other modes and corners | 0 ns or better | met; scan inputs +0.562 ns in mode func | full-4, `signoff run` | met |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -0.360 ns, 93 of 12,732 endpoints, -11.78 ns in all (full-4: -1.159 ns, 111; full-3x: -2.459 ns, 122) | full-5, `signoff run` | open: the loop filter's record word and state (26), lane 0's context memory inputs (13), lane 0's window close (16), lane 0's P-code generator (11), the NCOs (23) |
+| Setup, other modes and corners | 0 ns or better | met; scan inputs +0.550 ns in mode func | full-5, `signoff run` | met |
 | Recovery at the slow corner | 0 ns or better | +1.289 ns (full-1: -1.135 ns, 92 endpoints) | full-4, `signoff run` | met |
-| Hold, mode func | 0 ns or better at every corner | met at every corner, worst +0.011 ns at fast (full-1: -0.063 ns at fast) | full-4, `signoff run` | met |
-| Hold, mode shift | 0 ns or better at every corner | met at every corner, worst +0.011 ns at fast (full-2: -0.075 ns at fast at scan_in[0]; full-1: -2.203 ns, 31 endpoints) | full-4, `signoff run` | met |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | no pin over a limit (full-3x: 2 slew and 2 capacitance pins on lane 1's context SRAM; full-2: 11 slew pins; full-1: 222) | full-4, `signoff run`; `signoff run --only electrical` with the row removed | met |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, clocks, constrained, exceptions pass | full-4, `signoff run` | met |
+| Hold, mode func | 0 ns or better at every corner | met at every corner, worst +0.032 ns at fast (full-4: +0.011 ns) | full-5, `signoff run` | met |
+| Hold, mode shift | 0 ns or better at every corner | met at every corner, worst +0.032 ns at fast (full-2: -0.075 ns at scan_in[0]; full-1: -2.203 ns) | full-5, `signoff run` | met |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | no pin over a limit, 19 of 19 items (full-3x: 2 slew and 2 capacitance pins on lane 1's context SRAM; full-1: 222 slew pins) | full-5, full-4, `signoff run` | met |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions pass; clocks fails on port skew in mode shift at slow: 1.828 ns against 1.2 at a skewed window-close register, 3 of 5,958 registers (full-4: pass) | full-5, `signoff run` | open: cap the skew at the mean plus 1.1 ns |
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds three gates over the ratio of 200 in run full-4's filled GDS: 216.1 and 209.3 behind pins inside the L1 sample buffer memory, 200.3 in lane 1 at the core's west edge (full-2: 214.6 and 200.3) | full-4, `signoff run`; the stricter deck on full-4's GDS, 25 min on four threads | met; the three gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
@@ -100,8 +103,13 @@ carry no limit.
 
 Open, in order:
 
-- Setup on lane 0's window close, lane 0's P-code generator and the loop
-  filter's record word (-1.159 ns, 111 endpoints in run full-4).
+- Setup in mode func at slow: -0.360 ns, 93 endpoints in run full-5 (the
+  loop filter's record word, lane 0's context memory inputs, window close and
+  P-code generator), after useful skew on the window close took it from
+  -1.159 ns (run full-4). The skew must be capped so that no scan register's
+  clock stands more than 1.2 ns past the mean (run full-5 fails the clocks
+  item by 0.628 ns on three registers); the remainder then falls to repair or
+  placement.
   Timing-driven placement (run full-3, branch `td-place`) meets setup through
   the clock tree; its global route leaves 170 to 560 gcells overflowing,
   inside the context memories, which nets with every pin west of a memory's
