@@ -159,4 +159,10 @@ about 0.6 ns of it for the repair or a smaller delay cell. That change has
 not been made or run; the flow at the head of the main line is the one that
 made this run.
 
-DRC, LVS and the project's own checks of this run had not reported when this record was written; run full-4's stand in the README where this run has no figure.
+LVS passed (27 of 27 items), as did rtl, ir, power, mutants, gatesim (24 of
+24), electrical and every other item that had reported. With the two new
+pending rows, ``signoff run --only clocks,slack --out build/signoff/recheck5``
+on the same database reads both items as OPEN, each failing item under its
+row. DRC and the project's own checks of this run had not reported when this
+record was written; run full-4's stand in the README where this run has no
+figure.

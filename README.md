@@ -79,7 +79,7 @@ scattered the lanes; neither is on the main line.
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds three gates over the ratio of 200 in run full-4's filled GDS: 216.1 and 209.3 behind pins inside the L1 sample buffer memory, 200.3 in lane 1 at the core's west edge (full-2: 214.6 and 200.3) | full-4, `signoff run`; the stricter deck on full-4's GDS, 25 min on four threads | met; the three gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
-| LVS | clean | clean, 27 of 27 items | full-4, `signoff run` | met |
+| LVS | clean | clean, 27 of 27 items | full-5, full-4, `signoff run` | met |
 | DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 64 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-4, `signoff run` | met |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-4, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.6% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); 52.37 mA through the five VDD pads | full-4, `make em-check` | met |
