@@ -40,15 +40,22 @@ estimate_parasitics -placement
 gouda::strip_rebuffers clock
 estimate_parasitics -placement
 
+# Setup margin. Sign-off's extracted wires come out heavier than both estimates: on run full-5's final netlist, the 93
+# endpoints that missed setup at sign-off had 0.49 to 0.66 ns more slack in the placement estimate, and the global-route
+# repair had closed to +0.001 ns on its own estimate where sign-off read -0.360 ns. The repairs here and after global
+# routing (flow/route.tcl) therefore work to 0.35 ns of setup slack; hold keeps its own margin.
+set ::env(SETUP_SLACK_MARGIN) 0.35
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Useful skew on the window-close registers that still miss setup after that repair (flow/skew.tcl): cover each miss
-# plus 0.1 ns, and leave the paths that the register launches 0.25 ns. Then repair setup and hold again against the
-# skewed tree. Taken before the first repair, the misses counted 440 registers and the skew 794 cells, and hold repair
-# then stopped at -1.25 ns; after it, 34 registers and 37 cells (trial skew on run full-4's tree database).
+# Useful skew on the window-close registers still short of the setup margin after that repair (flow/skew.tcl): bring
+# each to the margin, leave the paths that the register launches the same margin, and keep its clock within 1.0 ns of
+# the mean register arrival, for mode shift's port-skew limit of 1.2 ns (run full-5 reached 1.828 ns without that cap).
+# Then repair setup and hold again against the skewed tree. Taken before the first repair, the misses counted 440
+# registers and the skew 794 cells, and hold repair then stopped at -1.25 ns; after it, 34 registers and 37 cells
+# (trial skew on run full-4's tree database).
 source [file join [file dirname [info script]] skew.tcl]
-gouda::skew_window_close 0.10 0.25 sg13g2_dlygate4sd3_1
+gouda::skew_window_close 0.35 0.35 1.0
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -71,6 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
+# (up to placement; the tree and global-route repairs set 0.35 ns in flow/clock.tcl and flow/route.tcl)
 
 # Routing
 # Signals route on Metal2 to Metal5 and reach Metal1 only at pins. Supplies go up to TopMetal2.
