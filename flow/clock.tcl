@@ -20,9 +20,11 @@ estimate_parasitics -placement
 
 # Buffers beside the SRAM pins whose nets reach far (flow/sram_pins.tcl), ahead of the repair that then sizes the long
 # wires to them. On run full-2's placement a reach of 200 um takes 118 inputs and 20 outputs, among them every SRAM pin
-# over its slew or capacitance limit at sign-off in run full-3x (the nearest at 232 um).
+# over its slew or capacitance limit at sign-off in run full-3x (the nearest at 232 um). Run full-6 then read 67 fF
+# against 64 on lane 0's context memory output A_DOUT[59], whose one load lies 122 um away (a detour along the pin
+# edge), so the reach is 100 um.
 source [file join [file dirname [info script]] sram_pins.tcl]
-gouda::buffer_sram_pins 200
+gouda::buffer_sram_pins 100
 estimate_parasitics -placement
 
 # Edges and loads with margin
@@ -48,14 +50,20 @@ set ::env(SETUP_SLACK_MARGIN) 0.35
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Useful skew on the window-close registers still short of the setup margin after that repair (flow/skew.tcl): bring
-# each to the margin, leave the paths that the register launches the same margin, and keep its clock within 1.0 ns of
-# the mean register arrival, for mode shift's port-skew limit of 1.2 ns (run full-5 reached 1.828 ns without that cap).
-# Then repair setup and hold again against the skewed tree. Taken before the first repair, the misses counted 440
-# registers and the skew 794 cells, and hold repair then stopped at -1.25 ns; after it, 34 registers and 37 cells
-# (trial skew on run full-4's tree database).
+# Useful skew on the window-close registers still short of 1.0 ns of setup slack after that repair (flow/skew.tcl):
+# bring each to 1.0 ns, leave the paths that the register launches 0.35 ns, keep its clock within 1.1 ns of the mean
+# register arrival, for mode shift's port-skew limit of 1.2 ns, and keep 0.15 ns of hold slack at its data pin. Then
+# repair setup and hold again against the skewed tree.
+# - Taken before the first repair, the misses counted 440 registers and the skew 794 cells, and hold repair then
+#   stopped at -1.25 ns; after it, 34 registers and 37 cells (trial skew on run full-4's tree database).
+# - Run full-5, uncapped, reached 1.828 ns of port skew. Run full-6, capped at the mean plus 1.0 ns, read 0.956 to
+#   0.991 ns at sign-off on the three capped registers, so the estimate's offset carries over and 1.1 ns leaves 0.1.
+# - In run full-6 the skew brought each register to 0.35 ns in the estimate, and sign-off read lane 0's window close
+#   0.6 to 0.95 ns lower (saturated_q[0] at -0.605 ns, 31 endpoints); its other paths met. Hence the target of 1.0 ns
+#   for this logic alone, with the launch slack and the cap as the real limits.
+# - In run full-6 one skewed register missed hold by 0.017 ns (integrators[14], from the context load); hence the floor.
 source [file join [file dirname [info script]] skew.tcl]
-gouda::skew_window_close 0.35 0.35 1.0
+gouda::skew_window_close 1.0 0.35 1.1 0.15
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -14,13 +14,18 @@
 # estimate put that register 1.854 ns past the mean and sign-off 1.827 ns, so the estimate's offset from the mean
 # carries over.
 #
-# gouda::skew_window_close margin_capture margin_launch max_late
+# A later clock also takes hold slack from the paths that the register captures: in run full-6 the context load into
+# lane 0's integrators[14], skewed by 0.96 ns, missed hold by 0.017 ns at the fast corner. So a cell that leaves the
+# data pin less than hold_floor of hold slack in the estimate is taken out again.
+#
+# gouda::skew_window_close margin_capture margin_launch max_late hold_floor
 #   For every window-close register (u_close integrators and saturation flags) whose data pin has less setup slack than
 #   margin_capture, it adds delay cells on the clock pin to bring that slack up to margin_capture, but never more than
-#   the slack of the paths that the register launches less margin_launch, and never past the cap on clock arrival.
-#   The largest of sg13g2_dlygate4sd3_1, sd2_1 and sd1_1 that fits what is left goes in first; the delay of each cell is
-#   measured as it goes in, and a cell that overshoots the cap is taken out again. It returns the number of cells
-#   inserted and prints each register with its cells and its clock arrival.
+#   the slack of the paths that the register launches less margin_launch, never past the cap on clock arrival, and
+#   never below hold_floor of hold slack at the data pin. The largest of sg13g2_dlygate4sd3_1, sd2_1 and sd1_1 that
+#   fits what is left goes in first; the delay of each cell is measured as it goes in, and a cell that overshoots the
+#   cap or the hold floor is taken out again. It returns the number of cells inserted and prints each register with its
+#   cells, its clock arrival and its hold slack.
 
 proc ::gouda::skew_registers {margin} {
   set found {}
@@ -62,7 +67,7 @@ proc ::gouda::mean_register_arrival {} {
   return [list [expr {$sum / $n}] $n]
 }
 
-proc ::gouda::skew_window_close {margin_capture margin_launch max_late} {
+proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floor} {
   set registers [gouda::skew_registers $margin_capture]
   if {[llength $registers] == 0} {
     puts "\[skew\] no window-close register is short of $margin_capture ns setup slack"
@@ -102,8 +107,9 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late} {
         utl::error FLW 920 "one $pick on [get_full_name $register]/CLK moved its clock by [format %.3f $step] ns"
       }
       set delay($pick) $step
-      if {$after > $mean + $max_late} {
-        # Overshoot past the cap: take this cell out again and try a smaller one
+      set hold [get_property $d slack_min]
+      if {$after > $mean + $max_late || ($hold ne "" && $hold < $hold_floor)} {
+        # Overshoot past the cap or the hold floor: take this cell out again and try a smaller one
         remove_buffers [list $buffer]
         estimate_parasitics -placement
         set cells [lrange $cells [expr {[lsearch $cells $pick] + 1}] end]
@@ -120,8 +126,9 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late} {
     if {[llength $used] > 0} {
       incr touched
     }
-    puts [format {[skew] %-70s setup %7.3f launch %6.3f clock %6.3f -> %6.3f cells %s} [get_full_name $register] \
-      $capture $launch $start [get_property $ck arrival_max_rise] [expr {[llength $used] ? [join $used ,] : "none"}]]
+    puts [format {[skew] %-70s setup %7.3f launch %6.3f clock %6.3f -> %6.3f hold %6.3f cells %s} [get_full_name $register] \
+      $capture $launch $start [get_property $ck arrival_max_rise] [get_property $d slack_min] \
+      [expr {[llength $used] ? [join $used ,] : "none"}]]
   }
   puts "\[skew\] $inserted cells on $touched of [llength $registers] window-close registers"
   return $inserted
