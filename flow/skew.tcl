@@ -26,6 +26,10 @@
 #   fits what is left goes in first; the delay of each cell is measured as it goes in, and a cell that overshoots the
 #   cap or the hold floor is taken out again. It returns the number of cells inserted and prints each register with its
 #   cells, its clock arrival and its hold slack.
+#   The parasitics are estimated once, at the end: the resizer keeps those of the nets that each insertion changes (on
+#   run full-5's tree database, three registers read the same clock arrival after a cell with and without a full
+#   estimate), and a full estimate takes 9 to 10 s, which after every cell made 16 s a register (a first try of this
+#   change, stopped after 56 registers).
 
 proc ::gouda::skew_registers {margin} {
   set found {}
@@ -100,7 +104,6 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
       }
       set before [get_property $ck arrival_max_rise]
       set buffer [insert_buffer -buffer_cell $pick -load_pins $ck -buffer_name skew_buf]
-      estimate_parasitics -placement
       set after [get_property $ck arrival_max_rise]
       set step [expr {$after - $before}]
       if {$step <= 0.05} {
@@ -111,7 +114,6 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
       if {$after > $mean + $max_late || ($hold ne "" && $hold < $hold_floor)} {
         # Overshoot past the cap or the hold floor: take this cell out again and try a smaller one
         remove_buffers [list $buffer]
-        estimate_parasitics -placement
         set cells [lrange $cells [expr {[lsearch $cells $pick] + 1}] end]
         if {[llength $cells] == 0} {
           break
@@ -130,6 +132,7 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
       $capture $launch $start [get_property $ck arrival_max_rise] [get_property $d slack_min] \
       [expr {[llength $used] ? [join $used ,] : "none"}]]
   }
+  estimate_parasitics -placement
   puts "\[skew\] $inserted cells on $touched of [llength $registers] window-close registers"
   return $inserted
 }
