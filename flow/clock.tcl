@@ -51,9 +51,9 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Useful skew on the window-close registers still short of 1.0 ns of setup slack after that repair (flow/skew.tcl):
-# bring each to 1.0 ns, leave the paths that the register launches 0.35 ns, keep its clock within 1.1 ns of the mean
-# register arrival, for mode shift's port-skew limit of 1.2 ns, and keep 0.15 ns of hold slack at its data pin. Then
-# repair setup and hold again against the skewed tree.
+# bring each to 1.0 ns, leave the paths that the register launches 0.35 ns, and keep its clock within 1.1 ns of the
+# mean register arrival, for mode shift's port-skew limit of 1.2 ns. Then repair setup again against the skewed tree,
+# and hold with 0.12 ns of margin.
 # - Taken before the first repair, the misses counted 440 registers and the skew 794 cells, and hold repair then
 #   stopped at -1.25 ns; after it, 34 registers and 37 cells (trial skew on run full-4's tree database).
 # - Run full-5, uncapped, reached 1.828 ns of port skew. Run full-6, capped at the mean plus 1.0 ns, read 0.956 to
@@ -61,11 +61,15 @@ repair_timing_helper -hold
 # - In run full-6 the skew brought each register to 0.35 ns in the estimate, and sign-off read lane 0's window close
 #   0.6 to 0.95 ns lower (saturated_q[0] at -0.605 ns, 31 endpoints); its other paths met. Hence the target of 1.0 ns
 #   for this logic alone, with the launch slack and the cap as the real limits.
-# - In run full-6 one skewed register missed hold by 0.017 ns (integrators[14], from the context load); hence the floor.
+# - In run full-6 one skewed register missed hold at sign-off by 0.017 ns (integrators[14], from the context load),
+#   0.067 ns below the flow's estimate; hence the hold margin of the repair after the skew. A floor on hold slack
+#   during the skew itself (0.15 ns, a first try of this change) left lane 0's worst registers with one small cell or
+#   none and the tree at -0.85 ns, so the skew only keeps hold slack at or above zero and leaves the rest to the repair.
 source [file join [file dirname [info script]] skew.tcl]
-gouda::skew_window_close 1.0 0.35 1.1 0.15
+gouda::skew_window_close 1.0 0.35 1.1 0.0
 estimate_parasitics -placement
 repair_timing_helper -setup
+set ::env(HOLD_SLACK_MARGIN) 0.12
 repair_timing_helper -hold
 
 gouda::count_sram_buffers clock

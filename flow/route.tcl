@@ -25,5 +25,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The repair after global routing works to the same setup margin as the tree's (flow/clock.tcl): sign-off read
 # -0.360 ns in run full-5 where this repair had closed to +0.001 ns on the global-route estimate.
 set ::env(SETUP_SLACK_MARGIN) 0.35
+# And to the hold margin of the tree's last hold repair (flow/clock.tcl): sign-off read a skewed register 0.067 ns
+# below the flow's estimate in run full-6.
+set ::env(HOLD_SLACK_MARGIN) 0.12
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20

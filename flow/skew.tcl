@@ -16,7 +16,8 @@
 #
 # A later clock also takes hold slack from the paths that the register captures: in run full-6 the context load into
 # lane 0's integrators[14], skewed by 0.96 ns, missed hold by 0.017 ns at the fast corner. So a cell that leaves the
-# data pin less than hold_floor of hold slack in the estimate is taken out again.
+# data pin less than hold_floor of hold slack in the estimate is taken out again; the hold repair that follows the skew
+# restores its own margin.
 #
 # gouda::skew_window_close margin_capture margin_launch max_late hold_floor
 #   For every window-close register (u_close integrators and saturation flags) whose data pin has less setup slack than
