@@ -64,9 +64,12 @@ repair_timing_helper -hold
 # - In run full-6 one skewed register missed hold at sign-off by 0.017 ns (integrators[14], from the context load),
 #   0.067 ns below the flow's estimate; hence the hold margin of the repair after the skew. A floor on hold slack
 #   during the skew itself (0.15 ns, a first try of this change) left lane 0's worst registers with one small cell or
-#   none and the tree at -0.85 ns, so the skew only keeps hold slack at or above zero and leaves the rest to the repair.
+#   none and the tree at -0.85 ns; at 0.0 ns (a second try, stopped after global routing began) it still held
+#   integrators[7] to one sd2_1 (0.29 ns, against 0.89 ns in run full-6) and integrators[9] to 0.80 ns. Run full-6's
+#   hold repair mended every skewed register but one, by 0.067 ns, so the floor here only stops a gross hold miss
+#   (-0.5 ns in the estimate) and the repair with its larger margin does the rest.
 source [file join [file dirname [info script]] skew.tcl]
-gouda::skew_window_close 1.0 0.35 1.1 0.0
+gouda::skew_window_close 1.0 0.35 1.1 -0.5
 estimate_parasitics -placement
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) 0.12
