@@ -54,3 +54,7 @@ full-5-cts,2026-12-22,8ef9a93,2,clock tree,-0.06,-0.14,0.00,,,,useful skew after
 full-5-grt,2026-12-22,8ef9a93,2,global route,-0.19,,0.06,0,,,flow's global-route estimate; 109 slew violations repaired; 24 hold buffers; antenna repair 220 to 0 nets
 full-5-route,2026-12-22,8ef9a93,2,detailed route,,,,0,0,,to 0 violations; antenna rounds of 29 and 1 nets back to 0; 14 threads
 full-5-signoff-timing,2026-12-22,8ef9a93,2,sign-off timing,-0.36,-11.78,0.03,,,,signoff run: 93 setup endpoints (func slow; loop filter record word; lane 0 context inputs; window close -0.324 ns); hold met; electrical 19 of 19; clocks port skew in mode shift 1.828 ns against 1.2 on three skewed registers
+full-6-cts,2026-12-22,097b974,2,clock tree,-0.25,-1.71,0.00,,,,repairs to 0.35 ns of setup slack; first repair 971 endpoints under the margin; skew capped at the mean arrival plus 1.0 ns: 23 cells on 19 of 22 registers; 741 hold buffers; 138 SRAM pin buffers; 620 trunk nets; 8 min
+full-6-grt,2026-12-22,097b974,2,global route,-0.10,-0.4,0.06,0,,,flow's global-route estimate; setup repair from -0.612 ns (439 endpoints under the margin) to -0.103 ns in 129 s; 3 hold buffers; antenna repair 209 to 0 nets
+full-6-route,2026-12-22,097b974,2,detailed route,,,,0,0,,to 0 violations; antenna rounds of 5 and 2 nets back to 0; 14 threads
+full-6-signoff-timing,2026-12-22,097b974,2,sign-off timing,-0.61,-9.55,-0.02,,,,signoff run: 33 setup endpoints (func slow; 31 in lane 0's window close; loop filter P-code and NCOs now met); hold -0.017 ns at one skewed register; one SRAM output at 67.03 fF against 64; clocks met (capped registers 0.956 to 0.991 ns past the mean)

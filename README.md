@@ -23,38 +23,29 @@ records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 
 The design is **not signed off**.
 
-The latest `signoff run` is on run full-4 (flow of commit `e3d76cd`, RTL of
-the freeze at `782df83`), made by `make signoff` from an empty build folder
-on a new machine on 2026-12-22: `make place NUM_CORES=12` first, to rebuild
-run full-2's placement with the thread count it was made with, then `make
-signoff NUM_CORES=14 SIGNOFF_CORES=14 GDS_THREADS=14` on that build. Its
-verdict is `SIGNOFF FAIL gouda_trk (not signed off): 26 passed; failed:
-electrical; open: routing, slack`. The electrical item failed only because
-its pending row had nothing left to cover; the row is removed, and a re-run of
-that item on the same database passes (19 of 19). What stays open is setup in
-mode func at the slow corner (-1.159 ns) and the top-layer tool item. The
-record is `runs/full4.rst`; earlier runs are in `runs/full3.rst` and
-`runs/full2.rst`, the failing items stand in `signoff/pending` with figures
-and causes, and the per-run figures are in `runs/runs.csv`.
+The latest `signoff run` is on run full-6 (flow of commit `097b974`, RTL of
+the freeze at `782df83`), made by `make signoff NUM_CORES=14 SIGNOFF_CORES=14
+GDS_THREADS=14` on 2026-12-22 on the build folder of run full-4, whose
+placement stamp held (run full-4 had rebuilt it from an empty build folder
+with `make place NUM_CORES=12`). Its verdict is `SIGNOFF FAIL gouda_trk (not signed off): 25 passed; failed: slack, clocks, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`. The record is
+`runs/full6.rst`; earlier runs are in `runs/full5.rst`, `runs/full4.rst`,
+`runs/full3.rst` and `runs/full2.rst`, the failing items stand in
+`signoff/pending` with figures and causes, and the per-run figures are in
+`runs/runs.csv`.
 
-Run full-4 keeps run full-2's placement and mends run full-3x's two
-electrical and scan faults from the tree on: the hold offset for mode shift
-sits on chain 0's scan input alone, the flow repairs against mode func's
-one-period bound on the scan inputs, and a buffer stands beside each of the
-138 SRAM pins whose net reaches more than 200 um (`flow/sram_pins.tcl`). The
-scan inputs now pass (+0.562 ns), and no pin breaks a slew, capacitance or
-fanout limit.
-
-The flow at the head of the main line (commit `8ef9a93`) adds useful skew on
-the window-close registers at the clock tree (`flow/skew.tcl`): delay cells
-on each missing register's clock pin, within the slack of the paths it
-launches. Its run full-5 (`runs/full5.rst`), on the same build, took setup
-in mode func at slow from -1.159 ns to -0.360 ns (93 endpoints, TNS
--11.78 ns), with hold, electrical and the other timing items met, but broke
-the clocks item in mode shift: three skewed window-close registers stand more
-than 1.2 ns past the mean clock arrival (worst 1.828 ns). The table names
-each figure's run; where run full-5's DRC, LVS or own checks had not
-reported when this was written, the row keeps run full-4's figure.
+Run full-6 answers run full-5's two open items. Sign-off's extraction read
+the paths that missed 0.49 to 0.66 ns slower than the flow's placement
+estimate, and run full-5's global-route repair had closed to +0.001 ns on its
+own estimate where sign-off read -0.360 ns, so the repairs after the tree and
+after global routing now work to 0.35 ns of setup slack. The useful skew on
+the window close (`flow/skew.tcl`) is capped at the mean register clock
+arrival plus 1.0 ns, for mode shift's port-skew limit of 1.2 ns. The loop
+filter, P-code generators, NCOs and nearly all the context inputs now meet
+setup, and the clocks item passes (the capped registers at 0.956 to 0.991 ns
+past the mean). What misses is lane 0's window close: setup -0.605 ns on 31
+of its registers (33 endpoints in all, TNS -9.55 ns against -11.78 ns in run
+full-5), one hold endpoint on a skewed register (-0.017 ns) and one SRAM
+output at 67.03 fF against 64. The table names each figure's run.
 
 The setup miss comes from placement. On run full-2's final database the
 placement estimate reads the worst path within 25 ps of sign-off, while the
@@ -69,24 +60,24 @@ scattered the lanes; neither is on the main line.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -0.360 ns, 93 of 12,732 endpoints, -11.78 ns in all (full-4: -1.159 ns, 111; full-3x: -2.459 ns, 122) | full-5, `signoff run` | open: the loop filter's record word and state (26), lane 0's context memory inputs (13), lane 0's window close (16), lane 0's P-code generator (11), the NCOs (23) |
-| Setup, other modes and corners | 0 ns or better | met; scan inputs +0.550 ns in mode func | full-5, `signoff run` | met |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -0.605 ns, 33 of 12,732 endpoints, -9.55 ns in all (full-5: -0.360 ns, 93, -11.78 ns; full-4: -1.159 ns, 111) | full-6, `signoff run` | open: lane 0's window close (31 endpoints, worst `saturated_q[0]`), one context input in each lane (-0.095 and -0.027 ns) |
+| Setup, other modes and corners | 0 ns or better | met (scan inputs +0.550 ns in mode func in run full-5) | full-6, `signoff run` | met |
 | Recovery at the slow corner | 0 ns or better | +1.289 ns (full-1: -1.135 ns, 92 endpoints) | full-4, `signoff run` | met |
-| Hold, mode func | 0 ns or better at every corner | met at every corner, worst +0.032 ns at fast (full-4: +0.011 ns) | full-5, `signoff run` | met |
-| Hold, mode shift | 0 ns or better at every corner | met at every corner, worst +0.032 ns at fast (full-2: -0.075 ns at scan_in[0]; full-1: -2.203 ns) | full-5, `signoff run` | met |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | no pin over a limit, 19 of 19 items (full-3x: 2 slew and 2 capacitance pins on lane 1's context SRAM; full-1: 222 slew pins) | full-5, full-4, `signoff run` | met |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions pass; clocks fails on port skew in mode shift at slow: 1.828 ns against 1.2 at a skewed window-close register, 3 of 5,958 registers (full-4: pass) | full-5, `signoff run` | open: cap the skew at the mean plus 1.1 ns |
+| Hold, mode func | 0 ns or better at every corner | -0.017 ns at fast, one endpoint: lane 0's `integrators[14]`, skewed by 0.956 ns, from the context load (full-5: +0.032 ns) | full-6, `signoff run` | open |
+| Hold, mode shift | 0 ns or better at every corner | -0.017 ns at fast, the same endpoint (full-5: +0.032 ns; full-1: -2.203 ns) | full-6, `signoff run` | open |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 17 of 19 items: lane 0's context memory output `A_DOUT[59]` at 67.03 fF against 64 at slow, in both modes (full-5: no pin over) | full-6, `signoff run` | open: its one load lies 122 um away, under the 200 um reach of the SRAM pin buffers |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions and clocks pass; in mode shift at slow the skewed window-close registers stand 0.956 to 0.991 ns past the mean (full-5: 1.828 ns) | full-6, `signoff run` | met |
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds three gates over the ratio of 200 in run full-4's filled GDS: 216.1 and 209.3 behind pins inside the L1 sample buffer memory, 200.3 in lane 1 at the core's west edge (full-2: 214.6 and 200.3) | full-4, `signoff run`; the stricter deck on full-4's GDS, 25 min on four threads | met; the three gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
-| LVS | clean | clean, 27 of 27 items | full-5, full-4, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 64 min; the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-4, `signoff run` | met |
+| LVS | clean | clean, 27 of 27 items | full-6, full-5, full-4, `signoff run` | met |
+| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 67 min (full-4: the same in 64 min); the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-6, `signoff run` | met |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-4, `signoff run` | met |
 | Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.6% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); 52.37 mA through the five VDD pads | full-4, `make em-check` | met |
-| Clock trunks | double width above the leaf buffers | 603 trunk nets; every segment away from a pin at double width; 2,277 pin tapers at default width, all Metal2, at most 3.78 um | full-4, `make trunk-check` | open: the check holds every segment |
-| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-4, `make scan-sim` | met |
-| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-4, `make xcheck-sim` | met |
-| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-4, `signoff run` | met |
+| Clock trunks | double width above the leaf buffers | 617 trunk nets, 10,407 segments; every segment away from a pin at double width; 2,406 pin tapers at default width, the longest 3.935 um (full-4: 603 nets, 2,277 tapers) | full-6, `make trunk-check` | open: the check holds every segment |
+| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-6, `make scan-sim` | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-6, `make xcheck-sim` | met |
+| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-6, `signoff run` | met |
 | Equivalence, structure, crossings, RTL match | pass | pass | full-4, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-4, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
@@ -103,13 +94,15 @@ carry no limit.
 
 Open, in order:
 
-- Setup in mode func at slow: -0.360 ns, 93 endpoints in run full-5 (the
-  loop filter's record word, lane 0's context memory inputs, window close and
-  P-code generator), after useful skew on the window close took it from
-  -1.159 ns (run full-4). The skew must be capped so that no scan register's
-  clock stands more than 1.2 ns past the mean (run full-5 fails the clocks
-  item by 0.628 ns on three registers); the remainder then falls to repair or
-  placement.
+- Setup in mode func at slow: -0.605 ns, 33 endpoints in run full-6, 31 of
+  them lane 0's window close, after the repairs' margin mended the loop
+  filter, P-code generators, NCOs and context inputs of run full-5. The
+  window close's ripple is spread along its lane's context memory by
+  wirelength-driven placement, and sign-off reads it 0.6 to 0.95 ns slower
+  than the flow's estimate; the skew that covers it is bounded by mode
+  shift's port-skew limit. Next: aim the skew at that gap within the cap
+  (branch `full7`, run full-7, see `runs/full6.rst`), then a placement that
+  keeps each window close compact and still routes.
   Timing-driven placement (run full-3, branch `td-place`) meets setup through
   the clock tree; its global route leaves 170 to 560 gcells overflowing,
   inside the context memories, which nets with every pin west of a memory's
@@ -118,10 +111,9 @@ Open, in order:
   for each window close inside its lane (trial close-region-2) stopped
   legalization, or with a 1,000 um reach scattered the lanes (placement WNS
   -6.15 ns). Timing-driven placement inside the fences stops with RSZ-2008
-  even when the placer keeps none of its repair (trial td-virtual). Next:
-  keep those nets off the far side of the memories, or keep the lane's other
-  cells out of a window-close box in global placement too, judged at
-  placement and global route.
+  even when the placer keeps none of its repair (trial td-virtual).
+- Hold at one skewed window-close register (-0.017 ns) and one SRAM output
+  over its capacitance limit (67.03 fF), both new in run full-6.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
@@ -131,9 +123,10 @@ Open, in order:
   memory, 200.3 in lane 1), which the command and the kit's deck pass.
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
-- `make signoff` ran from an empty build folder in two invocations (placement
-  on 12 threads, the rest on 14), on one build folder; it has not been run as
-  one invocation from a clean checkout.
+- `make signoff` has run from an empty build folder in two invocations
+  (placement on 12 threads, the rest on 14, run full-4), and runs full-5 and
+  full-6 on that build folder; it has not been run as one invocation from a
+  clean checkout.
 
 ## RTL freeze
 
