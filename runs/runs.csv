@@ -58,3 +58,10 @@ full-6-cts,2026-12-22,097b974,2,clock tree,-0.25,-1.71,0.00,,,,repairs to 0.35 n
 full-6-grt,2026-12-22,097b974,2,global route,-0.10,-0.4,0.06,0,,,flow's global-route estimate; setup repair from -0.612 ns (439 endpoints under the margin) to -0.103 ns in 129 s; 3 hold buffers; antenna repair 209 to 0 nets
 full-6-route,2026-12-22,097b974,2,detailed route,,,,0,0,,to 0 violations; antenna rounds of 5 and 2 nets back to 0; 14 threads
 full-6-signoff-timing,2026-12-22,097b974,2,sign-off timing,-0.61,-9.55,-0.02,,,,signoff run: 33 setup endpoints (func slow; 31 in lane 0's window close; loop filter P-code and NCOs now met); hold -0.017 ns at one skewed register; one SRAM output at 67.03 fF against 64; clocks met (capped registers 0.956 to 0.991 ns past the mean)
+full-7a-cts,2026-12-22,b10e6f9,2,clock tree,,,,,,,skew with a full parasitic estimate after each cell: 16 s a register; stopped after 56 registers; not kept
+full-7b-cts,2026-12-22,e309935,2,clock tree,-0.85,-8.09,0.00,,,,skew aimed at 1.0 ns with a hold floor of 0.15 ns: 472 cells on 385 of 443 registers; the worst registers held to one small cell or none; stopped at global route
+full-7c-cts,2026-12-22,57d0b3a,2,clock tree,-0.37,-1.62,0.00,,,,hold floor 0.0 ns: 502 cells on 392 of 443 registers; integrators[7] one sd2_1; stopped at global route
+full-7-cts,2026-12-22,63f8800,2,clock tree,-0.30,-1.31,0.00,,,,skew aimed at 1.0 ns within the mean arrival plus 1.1 ns and a hold floor of -0.5 ns: 506 cells on 392 of 443 registers; hold repair at 0.12 ns (385 buffers); 377 SRAM pin buffers; 851 trunk nets; 7 min
+full-7-grt,2026-12-22,63f8800,2,global route,0.30,,,0,,,flow's global-route estimate; setup repair from -0.460 ns (157 endpoints under the margin) to +0.299 ns; 48 hold buffers; antenna repair 207 to 0 nets
+full-7-route,2026-12-22,63f8800,2,detailed route,,,,0,0,,to 0 violations; antenna rounds of 776 and 64 violations back to 0; 14 threads
+full-7-signoff-timing,2026-12-22,63f8800,2,sign-off timing,-0.45,-1.55,0.08,,,,signoff run: 9 setup endpoints (func slow; 7 in lane 0's window close at the skew's limits; loop filter word[16]; lane 1 store_data[31]); hold met (+0.085 func +0.076 shift); electrical 19 of 19; clocks 13 of 13

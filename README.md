@@ -23,29 +23,33 @@ records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 
 The design is **not signed off**.
 
-The latest `signoff run` is on run full-6 (flow of commit `097b974`, RTL of
+The latest `signoff run` is on run full-7 (flow of commit `63f8800`, RTL of
 the freeze at `782df83`), made by `make signoff NUM_CORES=14 SIGNOFF_CORES=14
-GDS_THREADS=14` on 2026-12-22 on the build folder of run full-4, whose
-placement stamp held (run full-4 had rebuilt it from an empty build folder
-with `make place NUM_CORES=12`). Its verdict is `SIGNOFF FAIL gouda_trk (not signed off): 25 passed; failed: slack, clocks, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`. The record is
-`runs/full6.rst`; earlier runs are in `runs/full5.rst`, `runs/full4.rst`,
-`runs/full3.rst` and `runs/full2.rst`, the failing items stand in
-`signoff/pending` with figures and causes, and the per-run figures are in
-`runs/runs.csv`.
+GDS_THREADS=14` on 2026-12-22 on a copy of the build folder of runs full-4 to
+full-6 through placement, whose stamps held (run full-4 had rebuilt that
+placement from an empty build folder with `make place NUM_CORES=12`). Every
+item but one passes or stands under a pending row: setup in mode func at the
+slow corner misses by 0.450 ns on 9 endpoints (TNS -1.549 ns), and the
+top-layer item is a tool fault. Run full-7's DRC, LVS and the project's own checks were still running when this was written; the rows of the table that they give keep run full-6's figures until they report. The records are
+`runs/full7.rst` and `runs/full6.rst`; earlier runs are in `runs/full5.rst`,
+`runs/full4.rst`, `runs/full3.rst` and `runs/full2.rst`, the failing items
+stand in `signoff/pending` with figures and causes, and the per-run figures
+are in `runs/runs.csv`.
 
-Run full-6 answers run full-5's two open items. Sign-off's extraction read
-the paths that missed 0.49 to 0.66 ns slower than the flow's placement
-estimate, and run full-5's global-route repair had closed to +0.001 ns on its
-own estimate where sign-off read -0.360 ns, so the repairs after the tree and
-after global routing now work to 0.35 ns of setup slack. The useful skew on
-the window close (`flow/skew.tcl`) is capped at the mean register clock
-arrival plus 1.0 ns, for mode shift's port-skew limit of 1.2 ns. The loop
-filter, P-code generators, NCOs and nearly all the context inputs now meet
-setup, and the clocks item passes (the capped registers at 0.956 to 0.991 ns
-past the mean). What misses is lane 0's window close: setup -0.605 ns on 31
-of its registers (33 endpoints in all, TNS -9.55 ns against -11.78 ns in run
-full-5), one hold endpoint on a skewed register (-0.017 ns) and one SRAM
-output at 67.03 fF against 64. The table names each figure's run.
+Runs full-6 and full-7 followed run full-5's diagnosis. Sign-off's
+extraction read the paths that missed 0.49 to 0.66 ns slower than the flow's
+placement estimate, and run full-5's global-route repair had closed to
++0.001 ns on its own estimate where sign-off read -0.360 ns, so the repairs
+after the tree and after global routing work to 0.35 ns of setup slack. That
+mended the loop filter, P-code generators, NCOs and context inputs. The
+useful skew on the window close (`flow/skew.tcl`) is capped at the mean
+register clock arrival plus 1.1 ns, for mode shift's port-skew limit of
+1.2 ns, and aims at 1.0 ns of estimated slack, since sign-off reads that
+logic 0.6 to 0.95 ns below the estimate (run full-6). The hold repair after
+the skew keeps 0.12 ns, and SRAM pins are buffered from a reach of 100 um.
+What misses is lane 0's window close, at the skew's two limits (the
+port-skew cap and the slack of the paths the registers launch), one loop
+filter word and one context input. The table names each figure's run.
 
 The setup miss comes from placement. On run full-2's final database the
 placement estimate reads the worst path within 25 ps of sign-off, while the
@@ -60,13 +64,13 @@ scattered the lanes; neither is on the main line.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -0.605 ns, 33 of 12,732 endpoints, -9.55 ns in all (full-5: -0.360 ns, 93, -11.78 ns; full-4: -1.159 ns, 111) | full-6, `signoff run` | open: lane 0's window close (31 endpoints, worst `saturated_q[0]`), one context input in each lane (-0.095 and -0.027 ns) |
-| Setup, other modes and corners | 0 ns or better | met (scan inputs +0.550 ns in mode func in run full-5) | full-6, `signoff run` | met |
+| Setup at the slow corner, mode func | 0 ns or better at 8.145 ns | -0.450 ns, 9 of 12,731 endpoints, -1.549 ns in all (full-6: -0.605 ns, 33, -9.55 ns; full-5: -0.360 ns, 93, -11.78 ns; full-4: -1.159 ns, 111) | full-7, `signoff run` | open: lane 0's window close (7 endpoints, worst `integrators[9]`), the loop filter's `word[16]` (-0.137 ns), lane 1's `store_data[31]` (-0.035 ns) |
+| Setup, other modes and corners | 0 ns or better | met (scan inputs +0.550 ns in mode func in run full-5) | full-7, `signoff run` | met |
 | Recovery at the slow corner | 0 ns or better | +1.289 ns (full-1: -1.135 ns, 92 endpoints) | full-4, `signoff run` | met |
-| Hold, mode func | 0 ns or better at every corner | -0.017 ns at fast, one endpoint: lane 0's `integrators[14]`, skewed by 0.956 ns, from the context load (full-5: +0.032 ns) | full-6, `signoff run` | open |
-| Hold, mode shift | 0 ns or better at every corner | -0.017 ns at fast, the same endpoint (full-5: +0.032 ns; full-1: -2.203 ns) | full-6, `signoff run` | open |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 17 of 19 items: lane 0's context memory output `A_DOUT[59]` at 67.03 fF against 64 at slow, in both modes (full-5: no pin over) | full-6, `signoff run` | open: its one load lies 122 um away, under the 200 um reach of the SRAM pin buffers |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions and clocks pass; in mode shift at slow the skewed window-close registers stand 0.956 to 0.991 ns past the mean (full-5: 1.828 ns) | full-6, `signoff run` | met |
+| Hold, mode func | 0 ns or better at every corner | met, worst +0.085 ns at fast (full-6: -0.017 ns at one skewed register) | full-7, `signoff run` | met |
+| Hold, mode shift | 0 ns or better at every corner | met, worst +0.076 ns at fast (full-6: -0.017 ns; full-1: -2.203 ns) | full-7, `signoff run` | met |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | no pin over a limit, 19 of 19 items (full-6: one SRAM output at 67.03 fF against 64) | full-7, `signoff run` | met |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions and clocks pass; in mode shift at slow the skewed window-close registers stand at most 0.971 ns past the mean (full-5: 1.828 ns) | full-7, `signoff run` | met |
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds three gates over the ratio of 200 in run full-4's filled GDS: 216.1 and 209.3 behind pins inside the L1 sample buffer memory, 200.3 in lane 1 at the core's west edge (full-2: 214.6 and 200.3) | full-4, `signoff run`; the stricter deck on full-4's GDS, 25 min on four threads | met; the three gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
@@ -94,15 +98,15 @@ carry no limit.
 
 Open, in order:
 
-- Setup in mode func at slow: -0.605 ns, 33 endpoints in run full-6, 31 of
-  them lane 0's window close, after the repairs' margin mended the loop
-  filter, P-code generators, NCOs and context inputs of run full-5. The
-  window close's ripple is spread along its lane's context memory by
-  wirelength-driven placement, and sign-off reads it 0.6 to 0.95 ns slower
-  than the flow's estimate; the skew that covers it is bounded by mode
-  shift's port-skew limit. Next: aim the skew at that gap within the cap
-  (branch `full7`, run full-7, see `runs/full6.rst`), then a placement that
-  keeps each window close compact and still routes.
+- Setup in mode func at slow: -0.450 ns, 9 endpoints in run full-7, 7 of
+  them lane 0's window close. Its ripple is spread along its lane's context
+  memory by wirelength-driven placement, and sign-off reads it 0.6 to 0.95 ns
+  slower than the flow's estimate. The useful skew that covers most of it
+  stops at two limits: `integrators[9]`, `[14]` and `[7]` at the port-skew
+  cap (the smallest delay cell does not fit in the 0.12 ns left below it) and
+  `integrators[8]`, `[12]` and `[11]` at the slack of the paths they launch.
+  Next: a finer delay step at the cap, then a placement that keeps each
+  window close compact and still routes.
   Timing-driven placement (run full-3, branch `td-place`) meets setup through
   the clock tree; its global route leaves 170 to 560 gcells overflowing,
   inside the context memories, which nets with every pin west of a memory's
@@ -112,8 +116,6 @@ Open, in order:
   legalization, or with a 1,000 um reach scattered the lanes (placement WNS
   -6.15 ns). Timing-driven placement inside the fences stops with RSZ-2008
   even when the placer keeps none of its repair (trial td-virtual).
-- Hold at one skewed window-close register (-0.017 ns) and one SRAM output
-  over its capacitance limit (67.03 fF), both new in run full-6.
 - The last misses by a scripted ECO on the routed database. `make eco`
   (`runs/eco.rst`) repairs in placement rounds against the extracted wires,
   but its routing rounds never converged on thousands of touched nets; for a
@@ -124,8 +126,8 @@ Open, in order:
 - The trunk pin tapers, the lane count against the 15 channels, and design
   review R16 (BIST started inside a frame).
 - `make signoff` has run from an empty build folder in two invocations
-  (placement on 12 threads, the rest on 14, run full-4), and runs full-5 and
-  full-6 on that build folder; it has not been run as one invocation from a
+  (placement on 12 threads, the rest on 14, run full-4), and runs full-5 to
+  full-7 from that placement; it has not been run as one invocation from a
   clean checkout.
 
 ## RTL freeze
