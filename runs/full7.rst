@@ -144,3 +144,6 @@ delay cells), which gives the three capped registers up to 0.1 ns; a launch
 margin matched to what sign-off reads on the launched paths; and, for the
 rest, a placement that keeps each window close compact and still routes.
 
+
+The layout picture is ``runs/route.png``, the flow's final routing image of
+this run.

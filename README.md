@@ -10,10 +10,10 @@ controls the chip and reads one measurement page per epoch over SPI.
 
 ![Routed layout](runs/route.png)
 
-The routed chip from run full-4 (RTL of commit `782df83`, flow of `e3d76cd`):
-the pad ring, the six SRAMs with their pins facing their logic, the two lanes,
-the east column with the loop filter and SPI, and the empty northeast
-keep-out.
+The routed chip from run full-7 (RTL of commit `782df83`, flow of `63f8800`;
+the flow's final routing image): the pad ring, the six SRAMs with their pins
+facing their logic, the two lanes, the east column with the loop filter and
+SPI, and the empty northeast keep-out.
 
 The documents are in `doc/`: the specification, the interface (ports,
 registers, SPI, resets, pages), the unit ports and the design review. Run
@@ -151,9 +151,10 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `faf74ff`, with an empty HOME, on
-the new machine of 2026-12-22, passed in 18 minutes (exit code 0). The
-commits after it change records and documents only.
+database. A clean-clone run of `.ci/run` at commit `cb42a27`, with an empty HOME, on
+this machine on 2026-12-22, passed in 17 minutes (exit code 0); the flow
+commits after it change the clock-tree and global-route stages, which CI
+does not run.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
