@@ -147,3 +147,26 @@ rest, a placement that keeps each window close compact and still routes.
 
 The layout picture is ``runs/route.png``, the flow's final routing image of
 this run.
+
+The run's verdict and the items that ended after this record was first
+written::
+
+   PASS  lvs          27 of 27 items passed, 860 s
+   PASS  drc          3 of 3 items passed, 3612 s
+   SIGNOFF FAIL gouda_trk (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack and electrical failed only on the four stale rows. With them removed,
+``signoff run signoff/gouda_trk.toml --only slack,electrical -j 8 --out
+build/signoff/recheck7`` on the same database read::
+
+   OPEN  slack        35 of 36 items passed, 80 s
+   PASS  electrical   19 of 19 items passed, 80 s
+
+The project's own checks (``make -k signoff-own`` inside ``make signoff``):
+scan-sim passes (6 chains of 993 flops, 12,306 bits), xcheck-sim passes
+(1,337 samples), em-check passes (worst 81.2% of the 60% limit, VDD Metal1
+rail), clock-check and layer-check pass (64,831 routed nets, 1,081,671
+segments on Metal1 to Metal5), and trunk-check fails as before on pin
+tapers: 848 trunk nets, 13,615 segments, 3,661 tapers at default width, at
+most 3.78 um. The delay cells of the skew make each net from a leaf buffer
+to a delay cell a trunk (848 against 617 in run full-6).

@@ -30,7 +30,7 @@ full-6 through placement, whose stamps held (run full-4 had rebuilt that
 placement from an empty build folder with `make place NUM_CORES=12`). Every
 item but one passes or stands under a pending row: setup in mode func at the
 slow corner misses by 0.450 ns on 9 endpoints (TNS -1.549 ns), and the
-top-layer item is a tool fault. Run full-7's DRC, LVS and the project's own checks were still running when this was written; the rows of the table that they give keep run full-6's figures until they report. The records are
+top-layer item is a tool fault. Its verdict was `SIGNOFF FAIL gouda_trk (not signed off): 26 passed; failed: slack, electrical; open: routing`; slack and electrical failed only on four pending rows of run full-6 (hold and capacitance) that had nothing left to cover. The rows are removed, and `signoff run --only slack,electrical` on the same database then reads slack OPEN (35 of 36) and electrical PASS (19 of 19). The records are
 `runs/full7.rst` and `runs/full6.rst`; earlier runs are in `runs/full5.rst`,
 `runs/full4.rst`, `runs/full3.rst` and `runs/full2.rst`, the failing items
 stand in `signoff/pending` with figures and causes, and the per-run figures
@@ -74,14 +74,14 @@ scattered the lanes; neither is on the main line.
 | Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-4, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-4 and unchanged; `make layer-check` stands in and passes (63,620 nets, 1,067,259 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds three gates over the ratio of 200 in run full-4's filled GDS: 216.1 and 209.3 behind pins inside the L1 sample buffer memory, 200.3 in lane 1 at the core's west edge (full-2: 214.6 and 200.3) | full-4, `signoff run`; the stricter deck on full-4's GDS, 25 min on four threads | met; the three gates listed as a weakness |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
-| LVS | clean | clean, 27 of 27 items | full-6, full-5, full-4, `signoff run` | met |
-| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 67 min (full-4: the same in 64 min); the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-6, `signoff run` | met |
+| LVS | clean | clean, 27 of 27 items | full-7, full-6, full-5, `signoff run` | met |
+| DRC with density, seal ring and fill | clean | PASS, 3 of 3 items, 0 violations, in 60 min (full-6: the same in 67 min); the 626 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by the command | full-7, `signoff run` | met |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.44% VDD, 0.40% VSS at the workload's power | full-4, `signoff run` | met |
-| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 80.6% of that limit (Metal1 rail, VDD); vias at most 23.8% (TopVia1); 52.37 mA through the five VDD pads | full-4, `make em-check` | met |
-| Clock trunks | double width above the leaf buffers | 617 trunk nets, 10,407 segments; every segment away from a pin at double width; 2,406 pin tapers at default width, the longest 3.935 um (full-4: 603 nets, 2,277 tapers) | full-6, `make trunk-check` | open: the check holds every segment |
-| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-6, `make scan-sim` | met |
-| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-6, `make xcheck-sim` | met |
-| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-6, `signoff run` | met |
+| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 81.2% of that limit (Metal1 rail, VDD; full-4: 80.6%); vias at most 23.8% (TopVia1); 52.37 mA through the five VDD pads | full-7 for the worst wire, full-4 for the vias and pads, `make em-check` | met |
+| Clock trunks | double width above the leaf buffers | 848 trunk nets (the nets from leaf buffers to skew delay cells count as trunks), 13,615 segments; every segment away from a pin at double width; 3,661 pin tapers at default width, at most 3.78 um (full-6: 617 nets, 2,406 tapers) | full-7, `make trunk-check` | open: the check holds every segment |
+| Scan | six chains at 25 MHz | 6 chains of 993 flops, 12,306 bits shifted through the routed netlist | full-7, `make scan-sim` | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq, tmark known in 1,337 samples | full-7, `make xcheck-sim` | met |
+| Memory BIST on the final netlist | passes | gatesim 24 of 24 (bench run mbist included) | full-7, `signoff run` | met |
 | Equivalence, structure, crossings, RTL match | pass | pass | full-4, `signoff run` | met |
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 | full-4, `signoff run` (bench) | met |
 | Coverage | 90% of lines and branches | passes (99.87% lines, 99.41% branches in the bench run of commit `76773a1`) | `make bench`, CI | met |
