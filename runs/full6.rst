@@ -134,7 +134,7 @@ miss is on a context-memory output whose one load lies 122 um away, under
 the 200 um reach of the SRAM pin buffers; its route detours along the pin
 edge.
 
-Fix that followed: run full-7 (commit ``b10e6f9`` on the branch that made
-it) aims the window close's skew at 1.0 ns of estimated slack within the
-same launch margin, a cap of 1.1 ns and a hold floor of 0.15 ns at the data
-pin, and buffers SRAM pins from 100 um.
+Fix that followed: run full-7 (commits ``b10e6f9`` to ``63f8800``,
+``runs/full7.rst``) aims the window close's skew at 1.0 ns of estimated slack
+within the same launch margin and a cap of 1.1 ns, repairs hold to 0.12 ns
+after the skew, and buffers SRAM pins from 100 um.
