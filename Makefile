@@ -10,6 +10,11 @@ WORK    := build/flow
 STAMPS  := $(WORK)/stamps
 RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/base
 
+# The variant that make signoff signs: base, the main flow's final database, or eco, the timing ECO on the base
+# variant's routed database (make eco)
+VARIANT ?= base
+SIGNED  ?= build/flow/results/ihp-sg13g2/gouda_trk/$(VARIANT)
+
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 
@@ -114,6 +119,9 @@ ECO_RUN      = $(ORFS_TREE) FLOW_VARIANT=eco run
 # Capacitance of the extracted wires at the slow and fast corners, as sign-off scales it (the C_UNIT of its corner SPEF files)
 export ECO_CAP_SLOW := 1.12
 export ECO_CAP_FAST := 0.88
+# Setup repair of the func round: exact (flow/eco_setup.tcl, each edit judged in the view of the extracted wires) or
+# resizer (repair_design and repair_timing, which judge the placement estimate; runs eco-1 to eco-4)
+export ECO_REPAIR ?= exact
 
 $(STAMPS)/eco_extract.hash: $(RESULTS)/6_final.gds FORCE
 	$(call stamp,eco_extract,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
@@ -128,7 +136,7 @@ $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_fast.spef $(ECO_CAP_FAST)
 
 $(STAMPS)/eco_func.hash: $(ECO_RESULTS)/5_route_base.spef FORCE
-	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
+	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/eco_setup.tcl flow/skew.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST) $(ECO_REPAIR))
 
 $(ECO_RESULTS)/5_eco_func.odb: $(STAMPS)/eco_func.hash
 	@echo "[flow] timing ECO, placement round in mode func"
@@ -268,15 +276,31 @@ include sim.mk
 include gds.mk
 include checks.mk
 
-# Sign-off, outside CI: the whole flow from a clean checkout to the finished GDS, the command, then the project's own checks
-SIGNOFF_OUT := build/signoff/gouda_trk
-.PHONY: signoff signoff-own
+# Sign-off, outside CI: the whole flow from a clean checkout to the finished GDS of the variant, the command, then the
+# project's own checks. The eco variant is judged by a copy of the configuration whose database and GDS are the
+# variant's (written into build/, the synthesis netlist stays the base one).
+ifeq ($(VARIANT),base)
+SIGNOFF_OUT        := build/signoff/gouda_trk
+SIGNOFF_RUN_CONFIG := $(SIGNOFF_CONFIG)
+else
+SIGNOFF_OUT        := build/signoff/gouda_trk_$(VARIANT)
+SIGNOFF_RUN_CONFIG := build/signed_$(VARIANT)/gouda_trk.toml
+endif
+.PHONY: signoff signoff-own signoff-config
 
-signoff: final gds-finish
+signoff-config:
+ifneq ($(VARIANT),base)
+	@mkdir -p $(dir $(SIGNOFF_RUN_CONFIG))
+	sed -e '/^\(odb\|gds\) = /s#/gouda_trk/base/#/gouda_trk/$(VARIANT)/#' $(SIGNOFF_CONFIG) > $(SIGNOFF_RUN_CONFIG)
+	@grep -q '^odb = "$(SIGNED)/6_final.odb"' $(SIGNOFF_RUN_CONFIG) || { echo "[signoff] $(SIGNOFF_RUN_CONFIG) does not name $(SIGNED)/6_final.odb" ; exit 1 ; }
+	@grep -q '^gds = "$(SIGNED)/6_final_filled.gds"' $(SIGNOFF_RUN_CONFIG) || { echo "[signoff] $(SIGNOFF_RUN_CONFIG) does not name $(SIGNED)/6_final_filled.gds" ; exit 1 ; }
+endif
+
+signoff: $(SIGNED)/6_final.gds gds-finish signoff-config
 	@mkdir -p build/signoff
 	@status=0 ; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1 ; \
-	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(RESULTS)/6_final.v || status=1 ; \
+	signoff run $(SIGNOFF_RUN_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1 ; \
+	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(SIGNED)/6_final.v SIGNED=$(SIGNED) SIGNOFF_IR=$(SIGNOFF_OUT)/ir || status=1 ; \
 	exit $$status
 
 signoff-own: scan-sim xcheck-sim em-check trunk-check clock-check layer-check

@@ -1,6 +1,6 @@
 # Gouda-TRK timing ECO on the routed database: the placement rounds, one a mode
 #
-# ECO_ROUND=func: tie cells beside their macro pins, slew and capacitance, setup and hold, under the flow's constraints (mode func with the scan enable free).
+# ECO_ROUND=func: setup and hold under the flow's constraints (mode func with the scan enable free). With ECO_REPAIR=exact, setup by cells resized, buffers and useful skew, each judged in the view of the extracted wires (flow/eco_setup.tcl); with ECO_REPAIR=resizer, tie cells beside their macro pins, slew and capacitance, and repair_timing.
 # ECO_ROUND=shift: hold only, by delay cells, under the constraints of mode shift, where every tree runs from the core clock pad. Mode func cuts hold between the clock domains, so these paths get no other repair.
 # A round edits and legalizes cells and removes the wires of every net it touched; it routes nothing. Nets that it leaves alone keep the routed database's wires and their extracted parasitics.
 # Routing follows in flow/eco_route.tcl, with every untouched net held as a fixed obstacle, since the detailed router writes every net it loads again and that rewrite left clock nets open (294 in run eco-1).
@@ -70,49 +70,6 @@ foreach net [$block getNets] {
 }
 
 
-if {$round eq "func"} {
-  # Move the tie cells of macro pins next to their pins
-  # Each tie cell was placed with its lane and drives one SRAM pin over up to a millimetre of Metal2, which breaks the SRAM pin's slew limit.
-  set moved_ties 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-          set box [$load getBBox]
-          set macro [[$load getInst] getBBox]
-          if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
-            set y [expr {[$macro yMin] - [gouda::dbu 12]}]
-          } else {
-            set y [expr {[$macro yMax] + [gouda::dbu 12]}]
-          }
-          $inst setLocation [$box xMin] $y
-          $inst setPlacementStatus PLACED
-          incr moved_ties
-          break
-        }
-      }
-    }
-  }
-  puts "\[eco\] $moved_ties tie cells moved beside their macro pins"
-
-  # Slew, capacitance and fanout, with the slow corner's extra capacitance as margin
-  # Edges are held to 1 ns, an eighth of the period, inside this round. Without that, 573 outputs still switched slower at the slow corner after the round (run eco-1), most of them single-size cells such as sg13g2_a22oi_1 driving a millimetre from a lane to the loop filter, whose nets setup repair could not buffer (RSZ-0075). With it, the round read -0.03 ns of setup instead of -0.96 ns (trial eco-trial).
-  set_max_transition 1.0 [current_design]
-  repair_design -slew_margin 15 -cap_margin 15
-  # Setup and recovery. The unchanged nets are timed as at sign-off; the margin stands for the estimate of the changed ones.
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-} else {
-  # Hold only, and all of it in the view of the extracted wires below: repair_timing would judge it on the placement
-  # estimate (see there).
-}
 
 # Legalize the new and changed cells with every other cell locked, then drop the wires of every net whose pins were
 # added, resized or moved. Returns the number of cells that differ from the round's input.
@@ -208,6 +165,64 @@ proc gouda_view {} {
   foreach corner {slow fast} {
     read_spef -corner $corner ${base}_$corner.spef
   }
+}
+
+# The edits of the round (the procedures above legalize and judge them)
+if {$round eq "func" && $::env(ECO_REPAIR) eq "resizer"} {
+  # Move the tie cells of macro pins next to their pins
+  # Each tie cell was placed with its lane and drives one SRAM pin over up to a millimetre of Metal2, which breaks the SRAM pin's slew limit.
+  set moved_ties 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set box [$load getBBox]
+          set macro [[$load getInst] getBBox]
+          if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+            set y [expr {[$macro yMin] - [gouda::dbu 12]}]
+          } else {
+            set y [expr {[$macro yMax] + [gouda::dbu 12]}]
+          }
+          $inst setLocation [$box xMin] $y
+          $inst setPlacementStatus PLACED
+          incr moved_ties
+          break
+        }
+      }
+    }
+  }
+  puts "\[eco\] $moved_ties tie cells moved beside their macro pins"
+
+  # Slew, capacitance and fanout, with the slow corner's extra capacitance as margin
+  # Edges are held to 1 ns, an eighth of the period, inside this round. Without that, 573 outputs still switched slower at the slow corner after the round (run eco-1), most of them single-size cells such as sg13g2_a22oi_1 driving a millimetre from a lane to the loop filter, whose nets setup repair could not buffer (RSZ-0075). With it, the round read -0.03 ns of setup instead of -0.96 ns (trial eco-trial).
+  set_max_transition 1.0 [current_design]
+  repair_design -slew_margin 15 -cap_margin 15
+  # Setup and recovery. The unchanged nets are timed as at sign-off; the margin stands for the estimate of the changed ones.
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+} elseif {$round eq "func"} {
+  # Setup in the view of the extracted wires (flow/eco_setup.tcl): cells resized, then buffers beside weak outputs,
+  # then useful skew on window-close registers that are still short (flow/skew.tcl, capped as in the clock-tree stage).
+  # The parasitics are set again between the two kinds of edit. The target is 0.1 ns, for the estimate of the nets
+  # that the edits create or change. On run full-7's database with sign-off's SPEF files, 34 cells resized and 9
+  # buffers took setup from -0.450 ns to +0.051 ns against a target of 0.05 ns, with hold unchanged at +0.085 ns.
+  source $flow_dir/eco_setup.tcl
+  source $flow_dir/skew.tcl
+  set setup_target 0.1
+  gouda::eco_setup_repair size $setup_target 3
+  gouda_view
+  gouda::eco_setup_repair buffer $setup_target 2
+  gouda::skew_window_close $setup_target 0.15 1.15 0.05
+} else {
+  # Hold only, and all of it in the view of the extracted wires below: repair_timing would judge it on the placement
+  # estimate (see there).
 }
 
 gouda_commit
