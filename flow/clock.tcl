@@ -51,16 +51,13 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Useful skew on the window-close registers still short of 1.0 ns of setup slack after that repair (flow/skew.tcl):
-# bring each to 1.0 ns, leave the paths that the register launches 0.35 ns, and keep its clock within 1.15 ns of the
+# bring each to 1.0 ns, leave the paths that the register launches 0.35 ns, and keep its clock within 1.1 ns of the
 # mean register arrival, for mode shift's port-skew limit of 1.2 ns. Then repair setup again against the skewed tree,
 # and hold with 0.12 ns of margin.
 # - Taken before the first repair, the misses counted 440 registers and the skew 794 cells, and hold repair then
 #   stopped at -1.25 ns; after it, 34 registers and 37 cells (trial skew on run full-4's tree database).
 # - Run full-5, uncapped, reached 1.828 ns of port skew. Run full-6, capped at the mean plus 1.0 ns, read 0.956 to
-#   0.991 ns at sign-off on the three capped registers, so the estimate's offset carries over. Run full-7, capped at
-#   1.1 ns, read its capped registers at most 0.971 ns past the mean at sign-off (the estimate 0.974 ns), 0.23 ns
-#   inside the limit, because no delay cell fitted the last 0.12 ns; with a fine step (sg13g2_buf_1) the cap goes to
-#   1.15 ns, which leaves 0.05 ns.
+#   0.991 ns at sign-off on the three capped registers, so the estimate's offset carries over and 1.1 ns leaves 0.1.
 # - In run full-6 the skew brought each register to 0.35 ns in the estimate, and sign-off read lane 0's window close
 #   0.6 to 0.95 ns lower (saturated_q[0] at -0.605 ns, 31 endpoints); its other paths met. Hence the target of 1.0 ns
 #   for this logic alone, with the launch slack and the cap as the real limits.
@@ -72,7 +69,7 @@ repair_timing_helper -hold
 #   hold repair mended every skewed register but one, by 0.067 ns, so the floor here only stops a gross hold miss
 #   (-0.5 ns in the estimate) and the repair with its larger margin does the rest.
 source [file join [file dirname [info script]] skew.tcl]
-gouda::skew_window_close 1.0 0.35 1.15 -0.5
+gouda::skew_window_close 1.0 0.35 1.1 -0.5
 estimate_parasitics -placement
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) 0.12

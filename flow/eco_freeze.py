@@ -4,7 +4,8 @@
 # removed, one a line), ECO_RELEASE (optional: untouched nets to route afresh as well, one a line), ECO_OUT (database
 # written for the detailed routing session), ECO_RELEASE_NEAR (optional: the previous round's report of the violations
 # that the router could not clear; every held net with a wire within ECO_RELEASE_MARGIN_UM of one is released too, and
-# appended to ECO_RELEASE).
+# appended to ECO_RELEASE), ECO_RELEASE_PIN_MARGIN_UM (optional: every held net with a wire within this margin of a
+# cell that has a pin on a touched net is released too, and appended to ECO_RELEASE).
 #
 # The detailed router writes every net it loads again, and that rewrite left clock nets open in run eco-1 (294; 89 with
 # the trunk rule taken off) and, with only the clock nets held, broke signal nets (trial eco-clk: DRT's connectivity
@@ -106,10 +107,12 @@ def main():
         near_boxes = violation_boxes(os.environ["ECO_RELEASE_NEAR"], float(os.environ.get("ECO_RELEASE_MARGIN_UM", "2")))
     grid = {}
     step = 20000
-    for box in near_boxes:
-        for gx in range(box[0] // step, box[2] // step + 1):
-            for gy in range(box[1] // step, box[3] // step + 1):
-                grid.setdefault((gx, gy), []).append(box)
+    def add_boxes(boxes):
+        for box in boxes:
+            for gx in range(box[0] // step, box[2] // step + 1):
+                for gy in range(box[1] // step, box[3] // step + 1):
+                    grid.setdefault((gx, gy), []).append(box)
+    add_boxes(near_boxes)
 
     def near_violation(wire):
         itr = odb.dbWirePathItr()
@@ -136,6 +139,26 @@ def main():
 
     def tech_layers_of_via(via):
         return via.getBottomLayer(), via.getTopLayer()
+    # A held net whose wire runs over or beside a pin that a touched net must reach blocks that pin: in run full-7's
+    # ECO (39 touched nets), three rounds that released only near the markers of the round before ended at 5, 6 and 17
+    # Metal2 spacing and short markers.
+    pin_boxes = []
+    pin_margin = float(os.environ.get("ECO_RELEASE_PIN_MARGIN_UM", "0"))
+    if pin_margin > 0:
+        grow = int(pin_margin * 1000)
+        cells = set()
+        for name in touched:
+            net = block.findNet(name)
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if inst.getName() in cells or inst.getMaster().isBlock():
+                    continue
+                cells.add(inst.getName())
+                box = inst.getBBox()
+                pin_boxes.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+        add_boxes(pin_boxes)
 
     held = segments = vias = patches_total = freed = 0
     unrouted = []
@@ -166,7 +189,7 @@ def main():
                 unrouted.append(name)
             continue
         if grid and near_violation(wire):
-            # Released by place: near a violation of the previous round
+            # Released by place: near a violation of the previous round, or beside a pin of a touched net
             odb.dbWire_destroy(wire)
             near.append(name)
             freed += 1
@@ -215,7 +238,7 @@ def main():
     if near:
         with open(os.environ["ECO_RELEASE"], "a") as fh:
             fh.write("\n".join(near) + "\n")
-        print(f"[eco_freeze] {len(near)} held nets released by place, near {len(near_boxes)} violations")
+        print(f"[eco_freeze] {len(near)} held nets released by place, near {len(near_boxes)} violations and {len(pin_boxes)} cells with pins on touched nets")
     with open(dst + ".pins", "w") as fh:
         fh.write("\n".join(pins) + "\n")
     odb.write_db(db, dst)

@@ -23,8 +23,8 @@
 #   For every window-close register (u_close integrators and saturation flags) whose data pin has less setup slack than
 #   margin_capture, it adds delay cells on the clock pin to bring that slack up to margin_capture, but never more than
 #   the slack of the paths that the register launches less margin_launch, never past the cap on clock arrival, and
-#   never below hold_floor of hold slack at the data pin. The largest of sg13g2_dlygate4sd3_1, sd2_1, sd1_1 and
-#   sg13g2_buf_1 that fits what is left goes in first; the delay of each cell is measured as it goes in, and a cell that overshoots the
+#   never below hold_floor of hold slack at the data pin. The largest of sg13g2_dlygate4sd3_1, sd2_1 and sd1_1 that
+#   fits what is left goes in first; the delay of each cell is measured as it goes in, and a cell that overshoots the
 #   cap or the hold floor is taken out again. It returns the number of cells inserted and prints each register with its
 #   cells, its clock arrival and its hold slack.
 #   The parasitics are estimated once, at the end: the resizer keeps those of the nets that each insertion changes (on
@@ -82,11 +82,8 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
   puts [format {[skew] mean clock arrival of %d core_clk registers %.3f ns; cap %.3f ns} $count $mean [expr {$mean + $max_late}]]
   # Cells from the longest delay down, with the slow-corner delay at light load from the kit's Liberty as the first
   # guess; each guess is replaced by the delay measured when the cell goes in.
-  # The last, sg13g2_buf_1, is the fine step at the cap: in run full-7 integrators[9], [14] and [7] stopped 0.12 ns
-  # below it, where sd1_1 (0.18 ns) does not fit.
-  set all_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-  set cells $all_cells
-  array set delay {sg13g2_dlygate4sd3_1 0.538 sg13g2_dlygate4sd2_1 0.257 sg13g2_dlygate4sd1_1 0.180 sg13g2_buf_1 0.08}
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  array set delay {sg13g2_dlygate4sd3_1 0.538 sg13g2_dlygate4sd2_1 0.257 sg13g2_dlygate4sd1_1 0.180}
   set inserted 0
   set touched 0
   foreach item $registers {
@@ -95,7 +92,7 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
     set budget [expr {min($margin_capture - $capture, $launch - $margin_launch, $mean + $max_late - $arrival)}]
     set used {}
     set start $arrival
-    while {$budget > 0.03} {
+    while {$budget > 0.05} {
       set pick ""
       foreach cell $cells {
         if {$delay($cell) <= $budget + 0.02} {
@@ -110,7 +107,7 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
       set buffer [insert_buffer -buffer_cell $pick -load_pins $ck -buffer_name skew_buf]
       set after [get_property $ck arrival_max_rise]
       set step [expr {$after - $before}]
-      if {$step <= 0.02} {
+      if {$step <= 0.05} {
         utl::error FLW 920 "one $pick on [get_full_name $register]/CLK moved its clock by [format %.3f $step] ns"
       }
       set delay($pick) $step
@@ -128,7 +125,7 @@ proc ::gouda::skew_window_close {margin_capture margin_launch max_late hold_floo
       incr inserted
       set budget [expr {$budget - $step}]
     }
-    set cells $all_cells
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
     if {[llength $used] > 0} {
       incr touched
     }
