@@ -176,13 +176,11 @@ $(ECO_RESULTS)/5_eco_grt.odb: $(STAMPS)/eco_grt.hash
 # that blocks the way to a pin shows up only as the short to the supply that the router chose instead (run eco-2:
 # 167 of 228 violations left).
 ECO_RELEASE_MARGIN_UM := 1
-# Held nets within this margin of a cell with a pin on a touched net are released in every round: run full-7's ECO
-# (39 touched nets), releasing only near the markers of the round before, ended its three rounds at 5, 6 and 17 Metal2
-# spacing and short markers.
-ECO_RELEASE_PIN_MARGIN_UM := 1
+# Held nets within this margin of a cell that the ECO added, resized or moved are released in every round (flow/eco_freeze.py)
+ECO_RELEASE_PIN_MARGIN_UM := 0.5
 define eco_round
 	ECO_IN=$(ECO_RESULTS)/5_eco_grt.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched ECO_RELEASE=$(ECO_RESULTS)/5_eco_release_$(1).txt \
-	  ECO_RELEASE_NEAR=$(4) ECO_RELEASE_MARGIN_UM=$(ECO_RELEASE_MARGIN_UM) ECO_RELEASE_PIN_MARGIN_UM=$(ECO_RELEASE_PIN_MARGIN_UM) \
+	  ECO_RELEASE_NEAR=$(4) ECO_RELEASE_MARGIN_UM=$(ECO_RELEASE_MARGIN_UM) ECO_RELEASE_PIN_MARGIN_UM=$(ECO_RELEASE_PIN_MARGIN_UM) ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_eco_placed.cells \
 	  ECO_OUT=$(ECO_RESULTS)/5_eco_frozen_$(1).odb $(OPENROAD) -python -exit flow/eco_freeze.py
 	ECO_FROZEN_NAME=5_eco_frozen_$(1).odb ECO_ROUTED_NAME=5_eco_routed_$(1).odb ECO_LAST_ROUND=$(3) ECO_DRT_ITERATIONS=$(2) \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$(1)

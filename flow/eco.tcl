@@ -40,6 +40,18 @@ if {[dict get $in touched] ne ""} {
 }
 puts "\[eco\] [dict size $touched] nets without wires from earlier rounds"
 
+# Cells that this and earlier rounds added, resized or moved; the routing rounds free the held wires beside them
+set changed [dict create]
+if {$round eq "shift"} {
+  set fh [open $::env(RESULTS_DIR)/5_eco_func.cells]
+  foreach name [split [string trim [read $fh]] "\n"] {
+    if {$name ne ""} {
+      dict set changed $name 1
+    }
+  }
+  close $fh
+}
+
 # Parasitics
 # Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it: 1.12 at the slow corner, 0.88 at the fast one (flow/spef_scale.py).
 # Unscaled, the flow read run eco-1 at -0.96 ns where sign-off read -1.68 ns; with sign-off's own SPEF in the same session it read -1.68 (trial cal).
@@ -74,7 +86,7 @@ foreach net [$block getNets] {
 # Legalize the new and changed cells with every other cell locked, then drop the wires of every net whose pins were
 # added, resized or moved. Returns the number of cells that differ from the round's input.
 proc gouda_commit {} {
-  global block before_cells before_nets touched
+  global block before_cells before_nets touched changed
   # Only new and resized cells move: the rest are locked while they are legalized
   set locked {}
   foreach inst [$block getInsts] {
@@ -109,6 +121,7 @@ proc gouda_commit {} {
       continue
     }
     incr changed_cells
+    dict set changed $name 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -350,6 +363,13 @@ if {$round eq "func"} {
 set fh [open $::env(RESULTS_DIR)/$out.touched w]
 foreach name [lsort [dict keys $touched]] {
   puts $fh $name
+}
+close $fh
+set fh [open $::env(RESULTS_DIR)/$out.cells w]
+foreach name [lsort [dict keys $changed]] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $fh $name
+  }
 }
 close $fh
 if {$round eq "func"} {

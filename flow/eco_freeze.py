@@ -4,8 +4,9 @@
 # removed, one a line), ECO_RELEASE (optional: untouched nets to route afresh as well, one a line), ECO_OUT (database
 # written for the detailed routing session), ECO_RELEASE_NEAR (optional: the previous round's report of the violations
 # that the router could not clear; every held net with a wire within ECO_RELEASE_MARGIN_UM of one is released too, and
-# appended to ECO_RELEASE), ECO_RELEASE_PIN_MARGIN_UM (optional: every held net with a wire within this margin of a
-# cell that has a pin on a touched net is released too, and appended to ECO_RELEASE).
+# appended to ECO_RELEASE), ECO_CHANGED_CELLS and ECO_RELEASE_PIN_MARGIN_UM (optional: the cells that the placement
+# rounds added, resized or moved, one a line; every held net with a wire within the margin of one is released too, and
+# appended to ECO_RELEASE).
 #
 # The detailed router writes every net it loads again, and that rewrite left clock nets open in run eco-1 (294; 89 with
 # the trunk rule taken off) and, with only the clock nets held, broke signal nets (trial eco-clk: DRT's connectivity
@@ -139,25 +140,24 @@ def main():
 
     def tech_layers_of_via(via):
         return via.getBottomLayer(), via.getTopLayer()
-    # A held net whose wire runs over or beside a pin that a touched net must reach blocks that pin: in run full-7's
-    # ECO (39 touched nets), three rounds that released only near the markers of the round before ended at 5, 6 and 17
-    # Metal2 spacing and short markers.
+    # A held net whose wire runs over or beside a pin that moved blocks it: in run full-7's ECO (39 touched nets), three
+    # rounds that released only near the markers of the round before ended at 5, 6 and 17 Metal2 spacing and short
+    # markers. Releasing beside every cell with a pin on a touched net (109 cells, 1,349 nets) was too much: the first
+    # round ended at 217. So only the cells that the ECO changed count.
     pin_boxes = []
     pin_margin = float(os.environ.get("ECO_RELEASE_PIN_MARGIN_UM", "0"))
     if pin_margin > 0:
+        if not os.environ.get("ECO_CHANGED_CELLS"):
+            fail("ECO_RELEASE_PIN_MARGIN_UM is set without ECO_CHANGED_CELLS")
         grow = int(pin_margin * 1000)
-        cells = set()
-        for name in touched:
-            net = block.findNet(name)
-            if net is None:
-                continue
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                if inst.getName() in cells or inst.getMaster().isBlock():
-                    continue
-                cells.add(inst.getName())
-                box = inst.getBBox()
-                pin_boxes.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+        with open(os.environ["ECO_CHANGED_CELLS"]) as fh:
+            names = [line.strip() for line in fh if line.strip()]
+        for name in names:
+            inst = block.findInst(name)
+            if inst is None:
+                fail(f"changed cell {name} is not in the database")
+            box = inst.getBBox()
+            pin_boxes.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
         add_boxes(pin_boxes)
 
     held = segments = vias = patches_total = freed = 0
@@ -238,7 +238,7 @@ def main():
     if near:
         with open(os.environ["ECO_RELEASE"], "a") as fh:
             fh.write("\n".join(near) + "\n")
-        print(f"[eco_freeze] {len(near)} held nets released by place, near {len(near_boxes)} violations and {len(pin_boxes)} cells with pins on touched nets")
+        print(f"[eco_freeze] {len(near)} held nets released by place, near {len(near_boxes)} violations and {len(pin_boxes)} changed cells")
     with open(dst + ".pins", "w") as fh:
         fh.write("\n".join(pins) + "\n")
     odb.write_db(db, dst)
