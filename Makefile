@@ -231,6 +231,11 @@ $(STAMPS)/eco_route3.hash: $(ECO_RESULTS)/5_eco_routed_2.odb FORCE
 $(ECO_RESULTS)/5_eco_routed_3.odb: $(STAMPS)/eco_route3.hash
 	$(call eco_next_round,3,$(ECO_DRT_LAST),0,2)
 
+# The ECO's routing: reroute (default) routes every signal net again on the ECO's placement with the main flow's steps
+# (flow/eco_reroute.tcl, then the variant's detailed routing, antenna repair and fill); rounds routes the touched nets
+# around the held ones (the rounds above, then the splice). On run full-7's ECO the rounds ended at 5 to 40 markers.
+ECO_ROUTE ?= reroute
+ifeq ($(ECO_ROUTE),rounds)
 $(ECO_RESULTS)/5_eco_routed.odb: $(ECO_RESULTS)/5_eco_routed_3.odb
 	cp $(ECO_RESULTS)/5_eco_routed_3.odb $@
 
@@ -242,6 +247,19 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_finish.hash
 	ECO_PLACED=$(ECO_RESULTS)/5_eco_placed.odb ECO_ROUTED=$(ECO_RESULTS)/5_eco_routed.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched \
 	  ECO_OUT=$(ECO_RESULTS)/5_eco_spliced.odb $(OPENROAD) -python -exit flow/eco_splice.py
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish
+
+else
+$(STAMPS)/eco_reroute.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
+	$(call stamp,eco_reroute,sha256sum $(STAMPS)/eco_grt.hash flow/eco_reroute.tcl ; sed '/^# Finishing/q' flow/config.mk)
+
+$(ECO_RESULTS)/5_1_grt.odb: $(STAMPS)/eco_reroute.hash
+	@echo "[flow] timing ECO, global routing of every net on the ECO's placement"
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_eco_reroute
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
+	@echo "[flow] timing ECO, detailed routing of every net"
+	$(ORFS_TREE) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	@echo "[flow] final database and GDS after the ECO"
