@@ -65,3 +65,13 @@ full-7-cts,2026-12-22,63f8800,2,clock tree,-0.30,-1.31,0.00,,,,skew aimed at 1.0
 full-7-grt,2026-12-22,63f8800,2,global route,0.30,,,0,,,flow's global-route estimate; setup repair from -0.460 ns (157 endpoints under the margin) to +0.299 ns; 48 hold buffers; antenna repair 207 to 0 nets
 full-7-route,2026-12-22,63f8800,2,detailed route,,,,0,0,,to 0 violations; antenna rounds of 776 and 64 violations back to 0; 14 threads
 full-7-signoff-timing,2026-12-22,63f8800,2,sign-off timing,-0.45,-1.55,0.08,,,,signoff run: 9 setup endpoints (func slow; 7 in lane 0's window close at the skew's limits; loop filter word[16]; lane 1 store_data[31]); hold met (+0.085 func +0.076 shift); electrical 19 of 19; clocks 13 of 13
+full-8-cts,2026-12-23,2c809ec,2,clock tree,,-0.37,0.00,,,,clean checkout; fine skew step (sg13g2_buf_1) and cap at the mean plus 1.15 ns: 706 delay cells on 427 of 443 window-close registers; 393 hold buffers; placement as run full-4 (mean arrival 2.956 ns)
+full-8-grt,2026-12-23,2c809ec,2,global route,,,,,,,GRT-0232 (routing congestion too high) during the hold repair after the setup repair; run stopped and the fine step backed out
+eco-5,2026-12-23,b95823a,2,timing ECO,0.12,0.00,0.08,,18,,run full-7's routed database; func round in the view of the extracted wires: 15 cells resized and 3 buffers; 39 nets touched; routing rounds around held nets ended at 5/6/18 markers; spliced and extracted again: setup +0.12 ns and hold +0.08 ns (flow constraints)
+eco-6,2026-12-23,4c0cad9,2,timing ECO,,,,,217,,as eco-5 with every held net within 1 um of a cell on a touched net released (1349 nets); 217 markers after round 1; stopped
+eco-7,2026-12-23,bccff9b,2,timing ECO,,,,,40,,as eco-5 with every held net within 0.5 um of a changed cell released (249 nets); 40 markers after round 1; stopped
+full-9-place,2026-12-23,4c0cad9,2,placement,,-1.24,,,,,clean checkout with make signoff VARIANT=eco; 12 threads; same placement as run full-4
+full-9-cts,2026-12-23,4c0cad9,2,clock tree,,-1.31,0.00,,,,as run full-7: 506 skew cells on 392 of 443 window-close registers; 385 hold buffers at 0.12 ns
+full-9-grt,2026-12-23,4c0cad9,2,global route,,,,0,,,157 endpoints repaired; 48 hold buffers; antenna repair 207 to 0 nets; 13 min
+full-9-route,2026-12-23,4c0cad9,2,detailed route,,,,0,0,,0 violations; 31 min on 12 threads
+full-9-eco,2026-12-23,bccff9b,2,timing ECO,0.12,0.00,0.08,,,,func round on the routed database: 15 cells resized and 3 buffers; +0.12 ns setup and +0.08 ns hold in the view of the extracted wires (flow constraints); shift round nothing to repair
