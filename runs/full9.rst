@@ -110,4 +110,89 @@ stage with 971 setup endpoints repaired, 728 hold buffers, 506 skew cells on
 392 of 443 window-close registers, 385 hold buffers at 0.12 ns, TNS
 -1.31 ns; global routing with no overflow, 157 endpoints repaired, 48 hold
 buffers, antenna repair 207 to 0; detailed routing in 31 minutes on 12
-threads to 0 violations.
+threads to 0 violations. Its routed database is byte for byte the same file
+as run full-7's ``5_route.odb`` (``cmp``), which run full-7 had built on 14
+threads from a copy of run full-4's build folder.
+
+The ECO in run full-9
+---------------------
+
+The func round repeated eco-5's edits exactly (15 cells resized, 3 buffers,
+17 cells changed, 39 nets touched; +0.12 ns setup and +0.08 ns hold in the
+view of the extracted wires under the flow's constraints); the shift round
+found nothing to repair. The reroute's global route had no overflow
+(5,791,348 um) and gave every net of several pins guides; detailed routing
+went 22,304, 5,655, 5,304, 293, 42, 22, 6, 6, 0 violations, and the antenna
+rounds 3,608 to 0, 348 to 0 and 4 to 0, with no antenna violation at the end.
+
+Sign-off
+--------
+
+The command's verdict on the ECO's database::
+
+   SIGNOFF FAIL gouda_trk (not signed off): 25 passed; failed: slack, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and the items that did not pass::
+
+   FAIL  electrical   17 of 19 items passed, 151 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core/g_lane[1].u_lane/u_ctx/_1848_/A 2.611 ns (at most 2.507), u_core/g_lane[1].u_lane/u_ctx/_1982_/A 2.61 ns (at most 2.507)
+           fail slew/shift/slow_1p08V_125C: 2 pins over; (the same two pins)
+   FAIL  slack        36 of 37 items passed, 159 s
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row gouda_trk:slack:setup/func/slow_1p08V_125C: remove the row
+   OPEN  routing      5 of 6 items passed, 368 s
+           fail top_layer: 31 nets above Metal5 (the 'tool:' row)
+   PASS  drc          3 of 3 items passed, 3942 s
+   PASS  lvs          27 of 27 items passed, 952 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run full-7
+     - Run full-9 (the ECO's database)
+   * - Setup, func, slow
+     - -0.450 ns, 9 endpoints, -1.549 ns
+     - +0.077 ns
+   * - Hold, worst
+     - +0.085 ns (func, fast), +0.076 ns (shift, fast)
+     - +0.076 ns (func, fast), +0.073 ns (shift, fast)
+   * - Electrical
+     - 19 of 19 items
+     - 17 of 19: two loads of ``u_core/net7330`` at 2.611 ns against 2.507 ns (slew, slow, both modes)
+   * - Port skew, shift
+     - met
+     - met, 0.967 ns
+   * - DRC, LVS
+     - PASS (60 min), 27 of 27
+     - PASS (66 min), 27 of 27
+   * - Utilization (cells and macros over the core)
+     - 62.4% (run full-4)
+     - 63.3%
+
+The project's own checks on the same database: scan-sim (6 chains of 993
+flops), xcheck-sim (1,337 samples), em-check (worst 81.3% of the limit, on a
+VDD Metal1 rail; TopVia1 24.1%), clock-check and layer-check (64,834 nets,
+1,086,215 segments on Metal1 to Metal5) pass; trunk-check fails on 3,690 pin
+tapers (longest 3.780 um), as in every run.
+
+Diagnosis
+---------
+
+The ECO closed setup: the worst path, lane 0's correlator sum into its
+window close, went from -0.450 ns to above +0.077 ns with larger buffers on
+its fanout, and three buffers beside single-size gates that drove long wires
+at 0.36 to 0.67 ns edges. Sign-off's figure (+0.077 ns) is 0.043 ns below
+the ECO's own view (+0.12 ns): the reroute changed every wire.
+
+The reroute also caused the one new miss. ``u_core/net7330`` runs from the
+wire buffer ``u_core/wire7331`` (``sg13g2_buf_8``, 0.18 ns at its output) to
+four loads in lane 1's context; its extracted capacitance went from 0.370 pF
+in run full-7 (the same main-flow routing) to 0.701 pF after the reroute
+(times 1.12 at the slow corner: 0.415 and 0.785 pF), and the edge at its far
+loads from within the limit to 2.611 ns. The ECO changed no cell on this net.
+The two electrical items stand in ``signoff/pending`` with this cause, and the
+setup row is removed as the command asks.
+
+Next: repair slew and capacitance after the ECO's reroute, in the view of its
+own extraction, or give the reroute the main flow's guides for every net that
+the ECO did not touch, so that only the touched nets can move.

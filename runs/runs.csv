@@ -75,3 +75,5 @@ full-9-cts,2026-12-23,4c0cad9,2,clock tree,,-1.31,0.00,,,,as run full-7: 506 ske
 full-9-grt,2026-12-23,4c0cad9,2,global route,,,,0,,,157 endpoints repaired; 48 hold buffers; antenna repair 207 to 0 nets; 13 min
 full-9-route,2026-12-23,4c0cad9,2,detailed route,,,,0,0,,0 violations; 31 min on 12 threads
 full-9-eco,2026-12-23,bccff9b,2,timing ECO,0.12,0.00,0.08,,,,func round on the routed database: 15 cells resized and 3 buffers; +0.12 ns setup and +0.08 ns hold in the view of the extracted wires (flow constraints); shift round nothing to repair
+full-9-eco-route,2026-12-23,e6b83ac,2,timing ECO routing,,,,0,0,,every signal net routed again on the ECO's placement (flow/eco_reroute.tcl and the main flow's detailed routing); 0 violations; antenna rounds back to 0
+full-9-signoff-timing,2026-12-23,e6b83ac,2,sign-off timing,0.08,0.00,0.07,,0,,signoff run on the ECO's database: setup met (+0.077 ns func slow); hold +0.076 func fast and +0.073 shift fast; electrical 17 of 19 (two loads of u_core/net7330 over the slew limit at slow after the reroute); DRC 3 of 3 in 66 min; LVS 27 of 27; verdict SIGNOFF FAIL (slack on the stale setup row; electrical; routing open on the tool row)
