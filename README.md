@@ -115,7 +115,7 @@ The RTL is frozen at commit `782df83` (the RTL has not changed since). The
 outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
 1855.98 um, 1,477.92 by 1,477.98 um, which gives 53.9% utilization after
 synthesis and scan replacement, 60.7% routed in run full-1, 62.2% in run
-full-2 and 62.4% in run full-4. A change to the RTL after
+full-2, 62.4% in run full-4 and 63.3% in run full-9 (after the timing ECO). A change to the RTL after
 this needs a reason from a report, a review or a failing test. The first
 such candidate is design review R16.
 
@@ -130,9 +130,9 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `e6b83ac`, with an empty HOME, on
-this machine on 2026-12-23, passed in 18 minutes (exit code 0); the commits
-after it are run records and documents.
+database. A clean-clone run of `.ci/run` at commit `4159d5b` (the run full-9 record), with an empty HOME, on
+this machine on 2026-12-23, passed in 17 minutes (exit code 0), as did one at
+`e6b83ac`, the last flow commit (18 minutes); the commits after `4159d5b` are documents.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
