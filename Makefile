@@ -10,9 +10,9 @@ WORK    := build/flow
 STAMPS  := $(WORK)/stamps
 RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/base
 
-# The variant that make signoff signs: base, the main flow's final database, or eco, the timing ECO on the base
-# variant's routed database (make eco)
-VARIANT ?= base
+# The variant that make signoff signs: eco (default), the timing ECO on the base variant's routed database (make eco),
+# or base, the main flow's final database
+VARIANT ?= eco
 SIGNED  ?= build/flow/results/ihp-sg13g2/gouda_trk/$(VARIANT)
 
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -235,6 +235,8 @@ $(ECO_RESULTS)/5_eco_routed_3.odb: $(STAMPS)/eco_route3.hash
 # (flow/eco_reroute.tcl, then the variant's detailed routing, antenna repair and fill); rounds routes the touched nets
 # around the held ones (the rounds above, then the splice). On run full-7's ECO the rounds ended at 5 to 40 markers.
 ECO_ROUTE ?= reroute
+# Guides of the reroute (flow/eco_reroute.tcl): keep, the main flow's for every net the ECO left alone, or fresh
+export ECO_GUIDES ?= keep
 ifeq ($(ECO_ROUTE),rounds)
 $(ECO_RESULTS)/5_eco_routed.odb: $(ECO_RESULTS)/5_eco_routed_3.odb
 	cp $(ECO_RESULTS)/5_eco_routed_3.odb $@
@@ -250,10 +252,10 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_finish.hash
 
 else
 $(STAMPS)/eco_reroute.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
-	$(call stamp,eco_reroute,sha256sum $(STAMPS)/eco_grt.hash flow/eco_reroute.tcl ; sed '/^# Finishing/q' flow/config.mk)
+	$(call stamp,eco_reroute,sha256sum $(STAMPS)/eco_grt.hash flow/eco_reroute.tcl ; sed '/^# Finishing/q' flow/config.mk ; echo $(ECO_GUIDES))
 
 $(ECO_RESULTS)/5_1_grt.odb: $(STAMPS)/eco_reroute.hash
-	@echo "[flow] timing ECO, global routing of every net on the ECO's placement"
+	@echo "[flow] timing ECO, every signal wire removed, guides: $(ECO_GUIDES)"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_eco_reroute
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
