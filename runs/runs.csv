@@ -77,3 +77,7 @@ full-9-route,2026-12-23,4c0cad9,2,detailed route,,,,0,0,,0 violations; 31 min on
 full-9-eco,2026-12-23,bccff9b,2,timing ECO,0.12,0.00,0.08,,,,func round on the routed database: 15 cells resized and 3 buffers; +0.12 ns setup and +0.08 ns hold in the view of the extracted wires (flow constraints); shift round nothing to repair
 full-9-eco-route,2026-12-23,e6b83ac,2,timing ECO routing,,,,0,0,,every signal net routed again on the ECO's placement (flow/eco_reroute.tcl and the main flow's detailed routing); 0 violations; antenna rounds back to 0
 full-9-signoff-timing,2026-12-23,e6b83ac,2,sign-off timing,0.08,0.00,0.07,,0,,signoff run on the ECO's database: setup met (+0.077 ns func slow); hold +0.076 func fast and +0.073 shift fast; electrical 17 of 19 (two loads of u_core/net7330 over the slew limit at slow after the reroute); DRC 3 of 3 in 66 min; LVS 27 of 27; verdict SIGNOFF FAIL (slack on the stale setup row; electrical; routing open on the tool row)
+full-10-route,2026-12-23,53756aa,2,detailed route,,,,0,0,,one make signoff from a clean checkout (eco variant by default); main flow the same databases as runs full-7 and full-9 (cmp); 1 h 11 min to its final GDS on 12 threads
+full-10-eco,2026-12-23,53756aa,2,timing ECO,0.10,0.00,0.085,,,,as run full-9: 15 cells resized and 3 buffers; setup and hold in the view of the extracted wires (flow constraints); shift round nothing to repair
+full-10-eco-route,2026-12-23,53756aa,2,timing ECO routing,,,,0,0,,every signal wire removed; main flow's guides kept for untouched nets (ECO_GUIDES=keep); detailed routing 21953 to 0 violations in 31 min; antenna rounds 21 and 2 diodes; 0 antenna violations
+full-10-signoff-timing,2026-12-23,53756aa,2,sign-off timing,0.089,0.00,0.069,,0,,signoff run on the ECO's database: setup +0.089 ns func slow; hold +0.086 func fast and +0.069 shift fast; slew and capacitance met (u_core/net7330 0.407 pF at slow); DRC 3 of 3 in 57 min; LVS 27 of 27; verdict SIGNOFF FAIL only on the two stale slew rows (electrical) and the tool row (routing open)
