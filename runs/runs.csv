@@ -83,3 +83,6 @@ full-10-eco-route,2026-12-23,53756aa,2,timing ECO routing,,,,0,0,,every signal w
 full-10-signoff-timing,2026-12-23,53756aa,2,sign-off timing,0.089,0.00,0.069,,0,,signoff run on the ECO's database: setup +0.089 ns func slow; hold +0.086 func fast and +0.069 shift fast; slew and capacitance met (u_core/net7330 0.407 pF at slow); DRC 3 of 3 in 57 min; LVS 27 of 27; verdict SIGNOFF FAIL only on the two stale slew rows (electrical) and the tool row (routing open)
 full-12-cts,2026-12-23,98e60da,2,clock tree,0.00,0.00,,,,,branch r16-bist-frame (BIST START refused while a frame runs); netlist renamed throughout by the one-line change; 600 skew cells on 436 of 453 window-close registers; the last hold repair stopped on its margin with 18 buffers (RSZ-0064)
 full-12-grt,2026-12-23,98e60da,2,global route,,,,457,,,1225 hold endpoints under the 0.12 ns margin (run full-11: 53); incremental global route after the repair GRT-0232 with 457 tiles over by one track in lane 0; run stopped after 1 h 20 min
+full-11-route,2026-12-23,487d0d4,2,detailed route,,,,0,0,,one make signoff from a clean checkout on a new machine; main flow 1 h 11 min to its final GDS; detailed routing passes as run full-10
+full-11-eco,2026-12-23,487d0d4,2,timing ECO,0.10,0.00,0.085,,,,as run full-10: 15 cells resized and 3 buffers; reroute within the main flow's guides; antenna rounds 21 and 2 diodes; 0 antenna violations
+full-11-signoff-timing,2026-12-23,487d0d4,2,sign-off timing,0.089,0.00,0.069,,0,,signoff run on the ECO's database: record the same as run full-10 line for line; electrical 19 of 19; slack 36 of 36; DRC 3 of 3 in 3546 s; LVS 27 of 27; verdict SIGNOFF OPEN (routing open on the tool row only); trunk-check fails on 3634 pin tapers

@@ -26,28 +26,34 @@ The design is **not signed off**: every sign-off item but one passes, and
 that one, the top-layer routing item, is a fault of the command (a 'tool:'
 row). The project's own clock trunk check fails on pin tapers.
 
-The latest `signoff run` is run full-10, made on 2026-12-23 by one `make
-signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12` at commit `53756aa` in
-a fresh clone with an empty build folder, in 2 h 52 min: the main flow from
-synthesis to its final GDS (1 h 11 min; the same databases as runs full-7
-and full-9), the timing ECO on its routed database, the ECO's routing within
-the main flow's guides, the finishing step, the command on the ECO's
-database and the project's own checks (`runs/full10.rst`). Setup in mode
-func at the slow corner is met at +0.089 ns (the ECO took it from -0.450 ns;
-run full-9's reroute had left +0.077 ns and two slew misses, now gone). Hold,
-slew, capacitance, clocks, constraints, LVS (27 of 27) and DRC with density
-(0 violations) pass. The verdict was `SIGNOFF FAIL gouda_trk (not signed
-off): 26 passed; failed: electrical; open: routing`: electrical failed only
-on run full-9's two slew rows, which had nothing left to cover and are
-removed (commit `487d0d4`); routing is open on the 'tool:' row.
-A second `signoff run` on run full-10's database with that list was
-stopped before it ended, when the machine was replaced, and its results were
-lost with the build folder. The project's own checks: scan-sim,
+The latest `signoff run` is run full-11, made on 2026-12-23 by one `make
+signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12` at commit `487d0d4` in
+a fresh clone with an empty build folder on a new machine, in 2 h 57 min
+(`runs/full11.rst`). Its verdict is `SIGNOFF OPEN gouda_trk (not signed
+off): 27 passed; open: routing`, and routing is open only on the 'tool:'
+row. It repeats run full-10 (commit `53756aa`, the same flow): the same ECO
+edits, the same detailed-routing passes and the same recorded figures, line
+for line. Run full-10 was the first whole `make signoff` of this flow: the
+main flow from synthesis to its final GDS (1 h 11 min), the timing ECO on its
+routed database, the ECO's routing within the main flow's guides, the
+finishing step, the command on the ECO's database and the project's own
+checks (`runs/full10.rst`). Setup in mode func at the slow corner is met at
++0.089 ns (the ECO took it from -0.450 ns; run full-9's reroute had left
++0.077 ns and two slew misses, now gone). Hold, slew, capacitance, clocks,
+constraints, LVS (27 of 27) and DRC with density (0 violations) pass. Run
+full-10's own verdict was `SIGNOFF FAIL`, on run full-9's two slew rows in
+the pending list, which had nothing left to cover and were removed (commit
+`487d0d4`); a second `signoff run` on its database was stopped when its
+machine was replaced, and run full-11 stands in for it.
+
+The project's own checks in runs full-10 and full-11: scan-sim,
 xcheck-sim, em-check (worst 81.2% of the limit), clock-check and layer-check
 pass; trunk-check fails on 3,634 pin tapers. A stricter copy of the kit's
 antenna deck finds nothing in run full-10's GDS. The per-run figures are in
-`runs/runs.csv` and `runs/signoff.csv` (from run full-10's `--record`), the
-records in `runs/full10.rst` and the earlier `runs/full*.rst`.
+`runs/runs.csv` and `runs/signoff.csv` (from run full-10's `--record`, which
+run full-11 wrote again unchanged), the records in `runs/full11.rst`,
+`runs/full10.rst` and the earlier `runs/full*.rst`. The table names run
+full-10 for each figure that run full-11 repeated.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
@@ -58,7 +64,7 @@ records in `runs/full10.rst` and the earlier `runs/full*.rst`.
 | Hold, mode shift | 0 ns or better at every corner | met, worst +0.069 ns at fast (full-1: -2.203 ns) | full-10, `signoff run` | met |
 | Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | met at every corner in both modes (full-9: two loads of `u_core/net7330` at 2.611 ns against 2.507 ns after the ECO's fresh global route; its wire is 0.407 pF at slow in full-10 against 0.785 pF) | full-10, `signoff run` | met |
 | Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions and clocks pass; port skew 0.970 ns in mode shift (limit 1.2 ns) | full-10, `signoff run` | met |
-| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-10, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-10 and unchanged; `make layer-check` stands in and passes (64,834 nets, 1,081,654 segments on Metal1 to Metal5) |
+| Routing | Metal1 to Metal5, no router marker, no open or short | no open, short or rule marker; 0 router violations | full-10, `signoff run`; `make layer-check` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2), tried again on full-10 and full-11 and unchanged; `make layer-check` stands in and passes (64,834 nets, 1,081,654 segments on Metal1 to Metal5) |
 | Antennas | none | 0 by the command and by the kit's deck; a stricter copy of the deck (protection through a diode only) finds nothing in full-10's filled GDS (full-4's GDS: three gates at 216.1, 209.3 and 200.3 against 200) | full-10, `signoff run`; the stricter deck on full-10's GDS, 20 min on three threads | met |
 | Parasitics | every loaded net annotated | all nets | full-4, `signoff run` | met |
 | LVS | clean | clean, 27 of 27 items | full-10, `signoff run` | met |
@@ -88,8 +94,8 @@ carry no limit.
 Open, in order:
 
 - routing:top_layer stays a 'tool:' row (31 bond-pad ports read as
-  TopMetal2 nets; tried again with signoff 1.6d on run full-10 and
-  unchanged); `make layer-check` stands in and passes.
+  TopMetal2 nets; tried again with signoff 1.6d on runs full-10 and
+  full-11 and unchanged); `make layer-check` stands in and passes.
 - The clock trunk pin tapers: `make trunk-check` fails on 3,634 Metal2 stubs
   of at most 3.780 um where the double-width rule meets a cell pin; the
   router's switch for tapers is not in this OpenROAD build.
@@ -100,8 +106,16 @@ Open, in order:
   but did not route; regions for the window close (branches `close-region`,
   `td-virtual`) scattered the lanes or stopped placement. The setup margin
   after the ECO is 0.089 ns.
-- The lane count against the 15 channels (10 channels in two lanes), design
-  review R16 (BIST started inside a frame), and the seven surviving mutants.
+- Design review R16 (BIST started inside a frame) is fixed in the RTL and
+  the bench on branch `r16-bist-frame` (`START` refused while the scheduler
+  runs a frame; bench run mbist fails on main's RTL and passes there). Its
+  run full-12 stopped at global routing: the netlist changed throughout,
+  the tree's last hold repair stopped on its margin, and the hold buffers at
+  global routing overflowed lane 0 (`runs/full12.rst`). Main keeps the
+  frozen RTL and the host's workaround in the interface document until the
+  branch routes.
+- The lane count against the 15 channels (10 channels in two lanes), and the
+  seven surviving mutants.
 
 ## RTL freeze
 
@@ -109,10 +123,10 @@ The RTL is frozen at commit `782df83` (the RTL has not changed since). The
 outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
 1855.98 um, 1,477.92 by 1,477.98 um, which gives 53.9% utilization after
 synthesis and scan replacement, 60.7% routed in run full-1, 62.2% in run
-full-2, 62.4% in run full-4, 63.3% in run full-9 and 63.25% in run full-10
-(after the timing ECO). A change to the RTL after
-this needs a reason from a report, a review or a failing test. The first
-such candidate is design review R16.
+full-2, 62.4% in run full-4, 63.3% in run full-9 and 63.25% in runs full-10
+and full-11 (after the timing ECO). A change to the RTL after this needs a
+reason from a report, a review or a failing test. The first such change is
+design review R16's, on branch `r16-bist-frame`, which has not yet routed.
 
 ## Building and testing
 
@@ -125,9 +139,9 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `4159d5b` (the run full-9 record), with an empty HOME, on
-this machine on 2026-12-23, passed in 17 minutes (exit code 0), as did one at
-`e6b83ac`, the last flow commit (18 minutes); the commits after `4159d5b` are documents.
+database. A clean-clone run of `.ci/run` at commit `06ea67c`, with an empty HOME, on
+this machine on 2026-12-23, passed in 17 minutes (exit code 0); the commits
+after it are documents.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
@@ -151,7 +165,8 @@ run full-9 did). The older routing rounds around held nets stay as
 `ECO_ROUTE=rounds`; they have not converged (`runs/eco.rst`,
 `runs/full9.rst`). In run full-10 the whole command took 2 h 52 min on 12
 threads (main flow 1 h 11 min, ECO and its detailed routing 38 min, the
-command 58 min with DRC the longest part), so `make signoff` runs outside CI.
+command 58 min with DRC the longest part), and run full-11, which shared its
+machine, 2 h 57 min, so `make signoff` runs outside CI.
 The tests that show
 the own checks failing on bad inputs are `make test-eco-splice`, `make test-netsim`,
 `make test-layout-checks`, `make test-layer-check`, `make test-gds-finish` and
