@@ -75,6 +75,10 @@ clock nets to make room (``GRT-0273``) and then stopped::
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
    Error: global_route.tcl, 121 GRT-0232
 
+The branch's two commits are kept beside this record as
+``runs/full12_r16.patch``, written by ``git format-patch db2684e..98e60da``;
+``git am`` applies them onto commit ``db2684e`` or later.
+
 Not run: detailed routing, the timing ECO, the GDS and ``signoff run`` on
 this branch. The fix for R16 stays off main until the layout routes with it.
 The next step is the tree's hold repair: find why it stopped on the margin
