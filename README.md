@@ -107,7 +107,8 @@ Open, in order:
   `td-virtual`) scattered the lanes or stopped placement. The setup margin
   after the ECO is 0.089 ns.
 - Design review R16 (BIST started inside a frame) is fixed in the RTL and
-  the bench on branch `r16-bist-frame` (`START` refused while the scheduler
+  the bench on branch `r16-bist-frame`, kept as `runs/full12_r16.patch`
+  (`START` refused while the scheduler
   runs a frame; bench run mbist fails on main's RTL and passes there). Its
   run full-12 stopped at global routing: the netlist changed throughout,
   the tree's last hold repair stopped on its margin, and the hold buffers at
@@ -139,9 +140,10 @@ test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage
 and the mutation check, takes the chip through synthesis, floorplan and
 placement, holds the placed design to the floorplan targets (and shows that
 check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `06ea67c`, with an empty HOME, on
-this machine on 2026-12-23, passed in 17 minutes (exit code 0); the commits
-after it are documents.
+database. A clean-clone run of `.ci/run` at commit `86cddb5`, with an empty HOME, on
+this machine on 2026-12-23, passed in 16 minutes (exit code 0), as did one at
+`06ea67c` (17 minutes); the commits after `86cddb5` are documents and a run
+record.
 
 `make signoff` rebuilds the chip from a clean checkout through the main flow
 (synthesis, floorplan, placement, clock trees, global and detailed routing
