@@ -839,6 +839,7 @@ task automatic test_mbist();
   page_read(256, words);
   march_state_check(words, "ready page after BIST was stopped");
 
+  bist_frame_check(all_memories);
   test_mode_check();
 endtask
 
@@ -896,6 +897,92 @@ task automatic march_state_check(logic [31:0] words[], string what);
                  words[words.size() - 1], split));
   if (changes != 1)
     fail($sformatf("%s: the background changes %0d times in address order, expected once", what, changes));
+endtask
+
+// With both enables cleared, the scheduler still runs the frame in progress to its end, at most one
+// frame later, and START is refused until then. The clearing write lands early in a frame, so that
+// START lands before the later slots load and store their channels.
+localparam int BIST_FRAME_EPOCH = 24'hFF_FFFF;
+localparam int BIST_CLEAR_CYCLE = 300;
+
+task automatic bist_frame_check(logic [31:0] all_memories);
+  logic [31:0] mask;
+  logic [31:0] value;
+  logic [31:0] busy;
+  logic [31:0] frames;
+  context_t    seen;
+  longint      n;
+  realtime     fetch;
+  realtime     cleared;
+  realtime     started;
+
+  mask = 32'h0000_0088;
+  note("track channels 3 and 7 with no epoch in the run");
+  configure(BIST_FRAME_EPOCH, 32'h0000_0000);
+  capture_start(32'h0);
+  load_channels(mask);
+  wait_aligned();
+  enable_channels(mask, CH_ENABLE);
+  reg_write(REG_CTRL, CTRL_CAPTURE_EN | CTRL_TRK_EN);
+  wait_frames(1.0);
+
+  // Find a frame start from BUSY_COUNT
+  for (int k = 0; k < 4; k++) begin
+    fetch = $realtime + read_fetch_ns();
+    reg_read(REG_BUSY_COUNT, busy);
+    if (busy % FRAME_CYCLES != 0)
+      break;
+    #(1000.0);
+  end
+  if (busy % FRAME_CYCLES == 0) begin
+    fail("BUSY_COUNT showed no frame in progress at 4 reads with tracking enabled");
+    return;
+  end
+
+  // Clear both enables early in a frame, then write START
+  cleared = fetch - real'(busy % FRAME_CYCLES) * core_period_ns + real'(BIST_CLEAR_CYCLE) * core_period_ns;
+  while (cleared - write_land_ns() < $realtime + 20.0)
+    cleared += real'(FRAME_SAMPLES) * smp_period_ns;
+  wait_until(cleared - write_land_ns());
+  note($sformatf("clear CAPTURE_EN and TRK_EN %0d cycles into a frame, then write START", BIST_CLEAR_CYCLE));
+  reg_write(REG_CTRL, 32'h0);
+  started = $realtime + write_land_ns();
+  reg_write(REG_BIST_CTRL, BIST_START);
+
+  // Expect START refused while the frame runs
+  fetch = $realtime + read_fetch_ns();
+  reg_read(REG_BUSY_COUNT, busy);
+  note($sformatf("START landed about %0.0f cycles into the frame, BUSY_COUNT shows cycle %0d of it %0.0f cycles later",
+                 (started - cleared) / core_period_ns + real'(BIST_CLEAR_CYCLE), busy % FRAME_CYCLES,
+                 (fetch - started) / core_period_ns));
+  if (busy % FRAME_CYCLES == 0)
+    fail("the frame had ended before START was checked, so START in a frame was not tried");
+  reg_expect(REG_BIST_CTRL, 32'h0, (32'(1) << BIST_BUSY) | 32'h0000_FF00, "BIST_CTRL BUSY and done bits after START in a frame");
+  reg_expect(REG_STATUS, 32'(1) << ST_BIST_REFUSED, 32'(1) << ST_BIST_REFUSED, "BIST_REFUSED after START in a frame");
+  status_clear(32'(1) << ST_BIST_REFUSED);
+
+  // Let the frame end, at most one frame after the clear
+  wait_until(cleared + real'(FRAME_CYCLES) * core_period_ns);
+  tmark_allowed = 1'b0;
+  counters_check("after START in a frame", frames, busy);
+
+  // Check that each channel ran every processed frame
+  note($sformatf("read the contexts of channels 3 and 7 after %0d frames", frames));
+  for (int ch = 0; ch < channels; ch++)
+    if (mask[ch]) begin
+      ctx_read(ch, seen);
+      ctx_whole_check(base_ctx[ch], seen, ch, "context after START in a frame", n);
+      if (n != longint'(FRAME_SAMPLES) * longint'(frames))
+        fail($sformatf("channel %0d advanced %0d samples in %0d processed frames", ch, n, frames));
+    end
+
+  // Expect START accepted once the frame has ended
+  note("START once the frame has ended");
+  reg_write(REG_BIST_CTRL, BIST_START);
+  reg_expect(REG_BIST_CTRL, 32'(1) << BIST_BUSY, 32'(1) << BIST_BUSY, "BIST_CTRL BUSY after START once the frame has ended");
+  reg_wait(REG_BIST_CTRL, 32'(1) << BIST_BUSY, 32'h0, 100_000.0, "BIST BUSY", value);
+  expect_equal(value & 32'h00FF_FF00, (all_memories << 16) | (all_memories << 8), "BIST_CTRL done and pass after the frame");
+  reg_expect(REG_STATUS, 32'h0, 32'(1) << ST_BIST_REFUSED, "BIST_REFUSED after START once the frame has ended");
 endtask
 
 // ---------------------------------------------------------------------------
