@@ -138,8 +138,6 @@ finding eased a requirement.
        stores, and the loop filter later flips a page built from that data.
        This is also the only way to reach ``RECORD_LOST``.
      - medium
-     - Open in the RTL. Until START is refused while a frame is in progress,
-       the host clears ``CAPTURE_EN`` and ``TRK_EN``, requests ``TRK_RESET``
-       and waits for ``TRK_RESET_DONE`` before it starts BIST.
-     - scratch bench run that starts BIST 3 us into a frame; not yet a listed
-       bench run
+     - ``START`` is also refused while the scheduler runs a frame, with
+       ``BIST_REFUSED`` set, so a march never overlaps a frame.
+     - bench run ``+test=mbist``

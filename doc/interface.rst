@@ -389,9 +389,9 @@ Where requests meet
      - refused, ``BIST_REFUSED`` set, nothing runs
    * - ``BIST_CTRL.START`` after both are cleared but before the frame in
        progress ends
-     - accepted, and the march corrupts the frame's remaining context loads
-       and stores (design review R16); request ``TRK_RESET`` and wait for
-       ``TRK_RESET_DONE`` first
+     - refused, ``BIST_REFUSED`` set, nothing runs; write ``START`` again
+       once the frame has ended, which takes at most one frame (1,460 core
+       cycles)
    * - ``CAPTURE_EN`` or ``TRK_EN`` set while BIST runs
      - BIST completes first; capture and tracking start after ``BUSY`` falls
    * - ``TRK_RESET`` while BIST runs

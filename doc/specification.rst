@@ -494,7 +494,7 @@ trees. No chain ends on a synchronizer's first stage.
 memories in parallel, with solid data backgrounds. The sample buffers are
 written through port A's BIST inputs and read through port B's, both on
 ``core_clk``. BIST is started from ``BIST_CTRL`` and refused while capture or
-tracking is enabled. It keeps one quiet cycle before and after each change of a
+tracking is enabled or a frame is in progress. It keeps one quiet cycle before and after each change of a
 ``*_BIST_EN`` input, and reports done and pass for each memory.
 
 Memories

@@ -172,9 +172,12 @@ module ctrl_regs #(
     end
   end
 
-  // Set STATUS bits on events, clear them by writing 1
-  assign bist_refused = write_bist && (capture_bit || trk_en_bit);
+  // Refuse BIST while capture, tracking or a frame is in progress
+  // The scheduler finishes its frame after both enables clear, and a march in
+  // that time would overwrite the frame's remaining context loads and stores.
+  assign bist_refused = write_bist && (capture_bit || trk_en_bit || busy);
 
+  // Set STATUS bits on events, clear them by writing 1
   always_comb begin
     status_set = '0;
     status_set[PAGE_READY] = page_flip;
@@ -201,7 +204,7 @@ module ctrl_regs #(
 
   assign discont = status[DISCONT];
 
-  // Start BIST unless capture or tracking is enabled
+  // Start BIST unless refused
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_start <= 1'b0;
