@@ -15,7 +15,8 @@ module correlator (
   input  logic        products_valid,
   input  logic        accumulate,
   input  logic        restart,
-  output logic [53:0] sums
+  output logic [53:0] sums,
+  output logic [8:0]  prompt_next
 );
 
   logic [7:0]  samples;
@@ -29,6 +30,7 @@ module correlator (
   logic [23:0] contribution_q;
   logic [53:0] sum_q;
   logic [53:0] sum_next;
+  logic [53:0] sum_d;
 
   // Hold the pair's samples for the wipe-off
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,16 +104,27 @@ module correlator (
     end
   end
 
+  always_comb begin
+    if (load) begin
+      sum_d = (sum_q & ~load_mask) | (load_value & load_mask);
+    end else if (accumulate || restart) begin
+      sum_d = sum_next;
+    end else begin
+      sum_d = sum_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= '0;
-    end else if (load) begin
-      sum_q <= (sum_q & ~load_mask) | (load_value & load_mask);
-    end else if (accumulate || restart) begin
-      sum_q <= sum_next;
+    end else begin
+      sum_q <= sum_d;
     end
   end
 
   assign sums = sum_q;
+
+  // Offer the in-phase prompt sum of the next cycle for the window close's compare
+  assign prompt_next = sum_d[26:18];
 
 endmodule

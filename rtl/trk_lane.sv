@@ -148,6 +148,7 @@ module trk_lane #(
   logic         pcode_l2_chip;
   logic         pcode_l2_chip_stepped;
   logic [53:0]  sums_l1;
+  logic [8:0]   prompt_next_l1;
   logic [53:0]  sums_l2;
   logic         close;
   logic [5:0]   window_counter;
@@ -481,7 +482,8 @@ module trk_lane #(
     .products_valid (valid_products),
     .accumulate     (valid_sums),
     .restart        (close_final),
-    .sums           (sums_l1)
+    .sums           (sums_l1),
+    .prompt_next    (prompt_next_l1)
   );
 
   correlator u_corr_l2 (
@@ -499,7 +501,10 @@ module trk_lane #(
     .products_valid (valid_products),
     .accumulate     (valid_sums),
     .restart        (close_final),
-    .sums           (sums_l2)
+    .sums           (sums_l2),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .prompt_next    ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   window_close u_close (
@@ -517,6 +522,7 @@ module trk_lane #(
     .close                 (close),
     .close_now             (close_final),
     .sums                  ({sums_l2, sums_l1}),
+    .prompt_next           (prompt_next_l1),
     .weight_mode           (weight_mode),
     .w_thresh              (w_thresh),
     .dump_clear            (dump_strobe),

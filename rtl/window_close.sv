@@ -15,6 +15,7 @@ module window_close (
   output logic         close,
   input  logic         close_now,
   input  logic [107:0] sums,
+  input  logic [8:0]   prompt_next,
   input  logic         weight_mode,
   input  logic [23:0]  w_thresh,
   input  logic         dump_clear,
@@ -27,9 +28,8 @@ module window_close (
 
   logic [4:0]   window_count;
   logic         close_pending;
-  logic [23:0]  threshold;
-  logic [26:0]  threshold_complement;
   logic [8:0]   prompt_sum;
+  logic [2:0]   below_next;
   logic [2:0]   below;
   logic         select_zero;
   logic         select_one;
@@ -61,31 +61,31 @@ module window_close (
   assign close = close_pending;
   assign counter = {close_pending, window_count};
 
-  // Register the thresholds and their complements to 256
+  // Compare the prompt sum's magnitude with each threshold. A negative sum is
+  // below T when its low 8 bits exceed 256 - T, so neither compare needs the
+  // magnitude formed. The compare is made on the sum and thresholds of the next
+  // cycle and registered, which keeps it off the path from the sums to the
+  // integrators.
+  for (genvar i = 0; i < 3; i++) begin : g_compare
+    logic [7:0] limit;
+    logic [8:0] complement;
+
+    assign limit = w_thresh[8*i +: 8];
+    assign complement = 9'd256 - {1'b0, limit};
+    assign below_next[i] = prompt_next[8] ? !complement[8] && complement[7:0] < prompt_next[7:0]
+                                          : prompt_next[7:0] < limit;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold <= '0;
-      threshold_complement <= {3{9'd256}};
+      below <= '0;
     end else begin
-      threshold <= w_thresh;
-      threshold_complement <= {9'd256 - {1'b0, w_thresh[23:16]}, 9'd256 - {1'b0, w_thresh[15:8]},
-                               9'd256 - {1'b0, w_thresh[7:0]}};
+      below <= below_next;
     end
   end
 
-  // Compare the prompt sum's magnitude with each threshold. A negative sum is
-  // below T when its low 8 bits exceed 256 - T, so neither compare needs the
-  // magnitude formed.
   assign prompt_sum = sums[26:18];
   assign negate = prompt_sum[8];
-
-  for (genvar i = 0; i < 3; i++) begin : g_compare
-    logic [8:0] complement;
-
-    assign complement = threshold_complement[9*i +: 9];
-    assign below[i] = negate ? !complement[8] && complement[7:0] < prompt_sum[7:0]
-                             : prompt_sum[7:0] < threshold[8*i +: 8];
-  end
 
   // Decode the weight magnitude
   assign select_zero = weight_mode && below[0];
