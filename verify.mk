@@ -13,7 +13,7 @@ LINT_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_s
 LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module gouda_trk \
   $(sort $(wildcard rtl/*.sv)) $(LINT_MODELS)
 
-.PHONY: lint model-test bench mutants early ci
+.PHONY: lint model-test close-proof test-close-proof bench mutants early ci
 
 # Elaborate the chip at every accepted lane count, and show that five lanes are refused
 lint:
@@ -31,6 +31,34 @@ lint:
 model-test:
 	python3 model/gouda_model.py selftest --quick
 
+# Prove the window close's registered compare equal to the frozen RTL's, from reset on, by induction
+FROZEN_RTL  := 782df83
+CLOSE_PROOF := build/formal/close_retime
+define close_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@echo "[formal] frozen correlator and window close from $(FROZEN_RTL)"
+	git show $(FROZEN_RTL):rtl/correlator.sv | sed 's/^module correlator /module correlator_frozen /' > $(1)/correlator_frozen.sv
+	git show $(FROZEN_RTL):rtl/window_close.sv | sed 's/^module window_close /module window_close_frozen /' > $(1)/window_close_frozen.sv
+	@grep -q '^module correlator_frozen ' $(1)/correlator_frozen.sv && grep -q '^module window_close_frozen ' $(1)/window_close_frozen.sv
+	cp rtl/correlator.sv $(1)/correlator.sv
+	$(2) rtl/window_close.sv > $(1)/window_close.sv
+	cp tests/formal/close_retime.sv tests/formal/close_retime.sby $(1)/
+endef
+
+close-proof:
+	$(call close_proof,$(CLOSE_PROOF),cat)
+	cd $(CLOSE_PROOF) && timeout 600 sby -f close_retime.sby > sby.log 2>&1 ; tail -3 sby.log
+	@grep -q 'DONE (PASS' $(CLOSE_PROOF)/close_retime/status 2>/dev/null || grep -q 'DONE (PASS' $(CLOSE_PROOF)/sby.log || { echo "[formal] FAIL: the proof did not pass" ; exit 1 ; }
+	@echo "[formal] window close compare retiming proven equal"
+
+# Show the proof failing on a compare that is off by one
+test-close-proof:
+	$(call close_proof,$(CLOSE_PROOF)_bad,sed 's/: prompt_next\[7:0\] < limit;/: prompt_next[7:0] <= limit;/')
+	@! cmp -s rtl/window_close.sv $(CLOSE_PROOF)_bad/window_close.sv || { echo "[formal] FAIL: the bad compare was not made" ; exit 1 ; }
+	cd $(CLOSE_PROOF)_bad && timeout 600 sby -f close_retime.sby > sby.log 2>&1 ; tail -3 sby.log
+	@grep -q 'DONE (FAIL' $(CLOSE_PROOF)_bad/sby.log || { echo "[formal] FAIL: the proof passed on a wrong compare" ; exit 1 ; }
+	@echo "[formal] the proof refused a compare off by one"
+
 # Run the chip testbench and measure its line and branch coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
@@ -41,4 +69,4 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: lint model-test bench mutants place test-check-floorplan early
+ci: lint model-test close-proof test-close-proof bench mutants place test-check-floorplan early
