@@ -260,6 +260,162 @@ foreach context $contexts {
   verdict "lane $lane cells" [expr {$members > 0 && $outside == 0}] "$members cells, $outside outside the lane"
 }
 
+# Scan chains: six, each from scan_in[i] through its pad to scan_out[i], balanced within one flop
+set chain_count 6
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+
+# Find synchronizer first stages by the register name of sync_bit and reset_sync, since in mode shift their data
+# pins carry nothing that tells them apart
+set first_stages {}
+foreach flop $scan_flops {
+  if {[regexp {(^|[/.])meta(\$|_reg|$)} [$flop getName]]} {
+    lappend first_stages $flop
+  }
+}
+verdict "synchronizer stages" [expr {[llength $first_stages] > 0}] "[llength $first_stages] first stages named meta"
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Scan inputs and scan output pads on a net, looking through buffers and inverters
+proc scan_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq_* $master]) || ($pin eq "c2p" && [string match scan_out* [pad_port $inst]])} {
+      lappend sinks $iterm
+    } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $master]} {
+      lappend sinks {*}[scan_sinks [output_net $inst]]
+    }
+  }
+  return $sinks
+}
+
+# Pad on the net of a port, and the port on the net of a pad
+proc port_pad {bterm} {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return NULL
+}
+proc pad_port {pad} {
+  set net [[$pad findITerm pad] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+    return none
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Trace each chain forward from its input pad
+array set owner {}
+array set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set name "scan chain $chain"
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    verdict $name 0 "no port scan_in\[$chain\]"
+    continue
+  }
+  set pad [port_pad $bterm]
+  if {$pad eq "NULL"} {
+    verdict $name 0 "scan_in\[$chain\] has no pad"
+    continue
+  }
+  set net [[$pad findITerm p2c] getNet]
+  set members {}
+  set lockups 0
+  set fault ""
+  while {$fault eq ""} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] == 0} {
+      set fault "open after [llength $members] flops, net [expr {$net eq "NULL" ? "none" : [$net getName]}] reaches no scan input"
+      break
+    }
+    if {[llength $sinks] > 1} {
+      set fault "forks after [llength $members] flops, net [$net getName] reaches [llength $sinks] scan inputs"
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {[[$inst getMaster] isPad]} {
+      set port [pad_port $inst]
+      if {$port ne "scan_out\[$chain\]"} {
+        set fault "ends at port $port through [$inst getName] after [llength $members] flops"
+      }
+      break
+    }
+    if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+      incr lockups
+    } elseif {[info exists owner($inst)]} {
+      set fault "reaches [$inst getName] again, first seen on chain $owner($inst)"
+      break
+    } else {
+      set owner($inst) $chain
+      lappend members $inst
+    }
+    set net [output_net $inst]
+  }
+  if {$fault eq ""} {
+    set lengths($chain) [llength $members]
+    set last [lindex $members end]
+    if {$last eq ""} {
+      set fault "holds no flop"
+    } elseif {$last in $first_stages} {
+      set fault "ends on synchronizer first stage [$last getName]"
+    }
+  }
+  if {$fault ne ""} {
+    verdict $name 0 $fault
+  } else {
+    verdict $name 1 "[llength $members] flops and $lockups lockup [expr {$lockups == 1 ? "latch" : "latches"}] from scan_in\[$chain\] to scan_out\[$chain\], last [$last getName]"
+  }
+}
+
+# Lengths of the traced chains within one flop of each other
+set traced [lmap chain [lsort -integer [array names lengths]] {set lengths($chain)}]
+if {[llength $traced] < 2} {
+  verdict "scan balance" 0 "[llength $traced] chains traced to their ends"
+} else {
+  set spread [expr {[tcl::mathfunc::max {*}$traced] - [tcl::mathfunc::min {*}$traced]}]
+  verdict "scan balance" [expr {$spread <= 1}] "lengths $traced over [llength $traced] traced chains, spread $spread flops, target at most 1"
+}
+
+# Every flop a scan flop, and every scan flop on a chain
+set unchained {}
+foreach flop $scan_flops {
+  if {![info exists owner($flop)]} {
+    lappend unchained [$flop getName]
+  }
+}
+set plain {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+verdict "scan coverage" [expr {[llength $unchained] == 0 && [llength $plain] == 0}] \
+  "[array size owner] of [llength $scan_flops] scan flops on a chain, [llength $plain] flops without scan[expr {[llength $unchained] ? ", on no chain: [lrange $unchained 0 2]" : ""}]"
+
 if {$failures} {
   puts "\[check\] floorplan check failed: $failures items"
   exit 1
