@@ -274,21 +274,33 @@ check-floorplan: $(RESULTS)/3_place.odb
 	@echo "[check] floorplan targets on the placed database"
 	RESULTS_DIR=$(RESULTS) FLOW_CONFIG=flow/config.mk $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# Show that the floorplan check fails on wrong settings, for the right reasons
+# Show that the floorplan check fails on wrong settings and on broken scan chains, for the right reasons
 test-check-floorplan: $(RESULTS)/3_place.odb
-	@echo "[test] floorplan check on tests/cases/bad_floorplan.mk, which must fail"
-	@if RESULTS_DIR=$(RESULTS) FLOW_CONFIG=tests/cases/bad_floorplan.mk \
+	@echo "[test] floorplan check on tests/cases/bad_floorplan.mk and a placed database that tests/cases/bad_scan.tcl breaks, which must fail"
+	@mkdir -p $(WORK)/bad_scan
+	@ln -sf $(abspath $(RESULTS))/2_floorplan.odb $(WORK)/bad_scan/2_floorplan.odb
+	@PLACED_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(WORK)/bad_scan/3_place.odb $(OPENROAD) -no_init -exit tests/cases/bad_scan.tcl > $(WORK)/bad_scan.log 2>&1 \
+	  || { cat $(WORK)/bad_scan.log ; exit 1 ; }
+	@grep "^\[test\]" $(WORK)/bad_scan.log
+	@if RESULTS_DIR=$(WORK)/bad_scan FLOW_CONFIG=tests/cases/bad_floorplan.mk \
 	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/bad_floorplan.log 2>&1 ; then \
-	  echo "[test] FAIL: the check passed wrong settings" ; exit 1 ; \
+	  echo "[test] FAIL: the check passed wrong settings and broken chains" ; exit 1 ; \
 	fi
-	@for item in "utilization setting" "keep-out setting" "routing layers" "square core setting" "keep-out:" ; do \
+	@for item in "utilization setting" "keep-out setting" "routing layers" "square core setting" "keep-out:" \
+	    "scan chain [0-9]: ends on synchronizer first stage" "scan chain [0-9]: open after" "scan chain [0-9]: ends at port scan_out" \
+	    "scan chain [0-9]: no port scan_in" "scan balance" "scan coverage" ; do \
 	  if grep -q "FAIL $$item" $(WORK)/bad_floorplan.log ; then \
-	    echo "[test] refused: $$item" ; \
+	    echo "[test] refused: $$(grep -m 1 "FAIL $$item" $(WORK)/bad_floorplan.log | cut -c 14- | cut -c -150)" ; \
 	  else \
 	    echo "[test] FAIL: no fault reported for $$item" ; exit 1 ; \
 	  fi ; \
 	done
-	@echo "[test] PASS: the check refused wrong settings"
+	@if grep -q "PASS scan chain [0-9]:" $(WORK)/bad_floorplan.log ; then \
+	  echo "[test] untouched: $$(grep -m 1 "PASS scan chain [0-9]:" $(WORK)/bad_floorplan.log | cut -c 14- | cut -c -150)" ; \
+	else \
+	  echo "[test] FAIL: the chains left intact were refused too" ; exit 1 ; \
+	fi
+	@echo "[test] PASS: the check refused wrong settings and broken chains"
 
 clean-flow:
 	rm -rf $(WORK)

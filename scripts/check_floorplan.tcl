@@ -414,7 +414,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict "scan coverage" [expr {[llength $unchained] == 0 && [llength $plain] == 0}] \
-  "[array size owner] of [llength $scan_flops] scan flops on a chain, [llength $plain] flops without scan[expr {[llength $unchained] ? ", on no chain: [lrange $unchained 0 2]" : ""}]"
+  "[array size owner] of [llength $scan_flops] scan flops on a chain, [llength $plain] flops without scan[expr {[llength $unchained] ? ", on no chain: [join [lrange $unchained 0 2] {, }]" : ""}]"
 
 if {$failures} {
   puts "\[check\] floorplan check failed: $failures items"
