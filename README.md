@@ -138,9 +138,13 @@ The test command, which CI runs, is:
 It elaborates the chip at 2, 3 and 4 lanes, runs the reference model's self
 test, runs `signoff run signoff/gouda_trk.toml --only lock,design,bench,coverage`
 and the mutation check, takes the chip through synthesis, floorplan and
-placement, holds the placed design to the floorplan targets (and shows that
-check failing on wrong settings), and runs `signoff run --early` on the placed
-database. A clean-clone run of `.ci/run` at commit `86cddb5`, with an empty HOME, on
+placement, holds the placed design to the floorplan and scan targets (and
+shows that check failing on wrong settings and on a placed database with
+broken scan chains), and runs `signoff run --early` on the placed database.
+The scan part of that check traces each of the six chains from its `scan_in`
+pad to its `scan_out` pad and fails on a broken chain, lengths more than one
+flop apart, a chain that ends on a synchronizer's first stage, or a scan flop
+on no chain. A clean-clone run of `.ci/run` at commit `86cddb5`, with an empty HOME, on
 this machine on 2026-12-23, passed in 16 minutes (exit code 0), as did one at
 `06ea67c` (17 minutes); the commits after `86cddb5` are documents and a run
 record.
