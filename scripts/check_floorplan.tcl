@@ -269,8 +269,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find synchronizer first stages by the register name of sync_bit and reset_sync, since in mode shift their data
-# pins carry nothing that tells them apart
+# Find synchronizer first stages by their register name (meta in sync_bit and reset_sync), not by their data source
+# as the stitching does, so that a fault in that test cannot hide here
 set first_stages {}
 foreach flop $scan_flops {
   if {[regexp {(^|[/.])meta(\$|_reg|$)} [$flop getName]]} {
