@@ -113,15 +113,15 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 
 final: $(RESULTS)/6_final.gds
 
-# Timing ECO on the routed database, against its extracted wires: placement rounds in modes func and shift (flow/eco.tcl), routing of the touched nets with all others held (flow/eco_freeze.py, flow/eco_route.tcl), the splice into the placed database (flow/eco_splice.py, flow/eco_finish.tcl), then the final database and GDS of that variant
+# Timing ECO on the routed database
+# The placement rounds in modes func and shift edit cells against the extracted wires (flow/eco.tcl). Every signal net
+# is then routed again by the main flow's own detailed routing (flow/eco_reroute.tcl), and the variant gets its own
+# final database and GDS.
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/gouda_trk/eco
 ECO_RUN      = $(ORFS_TREE) FLOW_VARIANT=eco run
 # Capacitance of the extracted wires at the slow and fast corners, as sign-off scales it (the C_UNIT of its corner SPEF files)
 export ECO_CAP_SLOW := 1.12
 export ECO_CAP_FAST := 0.88
-# Setup repair of the func round: exact (flow/eco_setup.tcl, each edit judged in the view of the extracted wires) or
-# resizer (repair_design and repair_timing, which judge the placement estimate; runs eco-1 to eco-4)
-export ECO_REPAIR ?= exact
 
 $(STAMPS)/eco_extract.hash: $(RESULTS)/6_final.gds FORCE
 	$(call stamp,eco_extract,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
@@ -136,7 +136,7 @@ $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_fast.spef $(ECO_CAP_FAST)
 
 $(STAMPS)/eco_func.hash: $(ECO_RESULTS)/5_route_base.spef FORCE
-	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/eco_setup.tcl flow/skew.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST) $(ECO_REPAIR))
+	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/eco_setup.tcl flow/skew.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
 
 $(ECO_RESULTS)/5_eco_func.odb: $(STAMPS)/eco_func.hash
 	@echo "[flow] timing ECO, placement round in mode func"
@@ -154,16 +154,7 @@ $(ECO_RESULTS)/5_eco_placed.odb: $(STAMPS)/eco_shift.hash
 	cp constraints/gouda_trk_shift.sdc $(ECO_RESULTS)/5_route_shift.sdc
 	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_ROUND=shift
 
-# Routing of the touched nets around the held ones, in three rounds, then the splice into the placed database.
-# Global routing runs once, incrementally. Each round holds every net that is neither touched nor released as fixed
-# wires and routes the rest afresh. Held nets that the router names in a violation it could not clear in one round are
-# released for the next (flow/eco_release.py: status 0 clean, 10 nets released, 20 nothing left to release); a clean
-# round is carried on as it is. Only a clean round repairs antennas.
-# The first rounds stop once the router stalls: in the first try of this scheme the count fell from 7,349 to 1,363 in
-# eight passes and only to 1,296 in the next eight. The last round runs longer.
-ECO_DRT_PASSES := 8
-ECO_DRT_LAST   := 20
-
+# Global routing of the touched nets
 $(STAMPS)/eco_grt.hash: $(ECO_RESULTS)/5_eco_placed.odb FORCE
 	$(call stamp,eco_grt,sha256sum $(STAMPS)/eco_shift.hash flow/eco_grt.tcl)
 
@@ -171,97 +162,17 @@ $(ECO_RESULTS)/5_eco_grt.odb: $(STAMPS)/eco_grt.hash
 	@echo "[flow] timing ECO, global routing of the touched nets"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_grt.tcl RUN_LOG_NAME_STEM=5_eco_grt
 
-# One routing round: $(1) round, $(2) passes, $(3) 1 for the last round, $(4) the previous round's report, if any.
-# Held nets with a wire within ECO_RELEASE_MARGIN_UM of a violation in that report are released by place: a held net
-# that blocks the way to a pin shows up only as the short to the supply that the router chose instead (run eco-2:
-# 167 of 228 violations left).
-ECO_RELEASE_MARGIN_UM := 1
-# Held nets within this margin of a cell that the ECO added, resized or moved are released in every round (flow/eco_freeze.py)
-ECO_RELEASE_PIN_MARGIN_UM := 0.5
-define eco_round
-	ECO_IN=$(ECO_RESULTS)/5_eco_grt.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched ECO_RELEASE=$(ECO_RESULTS)/5_eco_release_$(1).txt \
-	  ECO_RELEASE_NEAR=$(4) ECO_RELEASE_MARGIN_UM=$(ECO_RELEASE_MARGIN_UM) ECO_RELEASE_PIN_MARGIN_UM=$(ECO_RELEASE_PIN_MARGIN_UM) ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_eco_placed.cells \
-	  ECO_OUT=$(ECO_RESULTS)/5_eco_frozen_$(1).odb $(OPENROAD) -python -exit flow/eco_freeze.py
-	ECO_FROZEN_NAME=5_eco_frozen_$(1).odb ECO_ROUTED_NAME=5_eco_routed_$(1).odb ECO_LAST_ROUND=$(3) ECO_DRT_ITERATIONS=$(2) \
-	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$(1)
-	cp $(WORK)/reports/ihp-sg13g2/gouda_trk/eco/5_eco_route_drc.rpt $(ECO_RESULTS)/5_eco_route_drc_$(1).rpt
-endef
-
-# A later round: release what blocked the round before, or carry a clean round on
-define eco_next_round
-	cp $(ECO_RESULTS)/5_eco_release_$(4).txt $(ECO_RESULTS)/5_eco_release_$(1).txt
-	@status=0 ; python3 flow/eco_release.py $(ECO_RESULTS)/5_eco_route_drc_$(4).rpt $(ECO_RESULTS)/5_eco_placed.touched \
-	  $(ECO_RESULTS)/5_eco_release_$(1).txt $(ECO_RESULTS)/5_eco_frozen_$(4).odb.pins || status=$$? ; \
-	if [ $$status -ne 0 ] && [ $$status -ne 10 ] && [ $$status -ne 20 ] ; then exit 1 ; fi ; \
-	if [ $$status -eq 0 ] ; then \
-	  echo "[flow] round $(4) is clean and carries on as round $(1)" ; \
-	  cp $(ECO_RESULTS)/5_eco_routed_$(4).odb $(ECO_RESULTS)/5_eco_routed_$(1).odb ; \
-	  cp $(ECO_RESULTS)/5_eco_route_drc_$(4).rpt $(ECO_RESULTS)/5_eco_route_drc_$(1).rpt ; \
-	  cp $(ECO_RESULTS)/5_eco_frozen_$(4).odb.pins $(ECO_RESULTS)/5_eco_frozen_$(1).odb.pins ; \
-	else \
-	  $(MAKE) --no-print-directory eco-round ECO_ROUND_N=$(1) ECO_ROUND_PASSES=$(2) ECO_ROUND_LAST=$(3) \
-	    ECO_ROUND_NEAR=$(ECO_RESULTS)/5_eco_route_drc_$(4).rpt || exit 1 ; \
-	fi
-endef
-
-.PHONY: eco-round
-eco-round:
-	@echo "[flow] timing ECO, detailed routing round $(ECO_ROUND_N)"
-	$(call eco_round,$(ECO_ROUND_N),$(ECO_ROUND_PASSES),$(ECO_ROUND_LAST),$(ECO_ROUND_NEAR))
-
-$(STAMPS)/eco_route1.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
-	$(call stamp,eco_route1,sha256sum $(STAMPS)/eco_grt.hash flow/eco_freeze.py flow/eco_route.tcl ; echo $(ECO_DRT_PASSES) $(ECO_RELEASE_PIN_MARGIN_UM))
-
-$(ECO_RESULTS)/5_eco_routed_1.odb: $(STAMPS)/eco_route1.hash
-	@echo "[flow] timing ECO, detailed routing round 1"
-	: > $(ECO_RESULTS)/5_eco_release_1.txt
-	$(call eco_round,1,$(ECO_DRT_PASSES),0,)
-
-$(STAMPS)/eco_route2.hash: $(ECO_RESULTS)/5_eco_routed_1.odb FORCE
-	$(call stamp,eco_route2,sha256sum $(STAMPS)/eco_route1.hash flow/eco_release.py ; echo $(ECO_RELEASE_MARGIN_UM))
-
-$(ECO_RESULTS)/5_eco_routed_2.odb: $(STAMPS)/eco_route2.hash
-	$(call eco_next_round,2,$(ECO_DRT_PASSES),0,1)
-
-$(STAMPS)/eco_route3.hash: $(ECO_RESULTS)/5_eco_routed_2.odb FORCE
-	$(call stamp,eco_route3,sha256sum $(STAMPS)/eco_route2.hash ; echo $(ECO_DRT_LAST))
-
-# No round repairs antennas unless it ends clean: the repair's detailed route loads the round's own wires, which took
-# the count from 228 to 866 and lost a net in run eco-2, and from 459 to 894 in its first pass in run eco-3.
-$(ECO_RESULTS)/5_eco_routed_3.odb: $(STAMPS)/eco_route3.hash
-	$(call eco_next_round,3,$(ECO_DRT_LAST),0,2)
-
-# The ECO's routing: reroute (default) routes every signal net again on the ECO's placement with the main flow's steps
-# (flow/eco_reroute.tcl, then the variant's detailed routing, antenna repair and fill); rounds routes the touched nets
-# around the held ones (the rounds above, then the splice). On run full-7's ECO the rounds ended at 5 to 40 markers.
-ECO_ROUTE ?= reroute
-# Guides of the reroute (flow/eco_reroute.tcl): keep, the main flow's for every net the ECO left alone, or fresh
-export ECO_GUIDES ?= keep
-ifeq ($(ECO_ROUTE),rounds)
-$(ECO_RESULTS)/5_eco_routed.odb: $(ECO_RESULTS)/5_eco_routed_3.odb
-	cp $(ECO_RESULTS)/5_eco_routed_3.odb $@
-
-$(STAMPS)/eco_finish.hash: $(ECO_RESULTS)/5_eco_routed.odb FORCE
-	$(call stamp,eco_finish,sha256sum $(STAMPS)/eco_route3.hash flow/eco_splice.py flow/eco_finish.tcl flow/spef_scale.py)
-
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_finish.hash
-	@echo "[flow] timing ECO, splice and fill"
-	ECO_PLACED=$(ECO_RESULTS)/5_eco_placed.odb ECO_ROUTED=$(ECO_RESULTS)/5_eco_routed.odb ECO_TOUCHED=$(ECO_RESULTS)/5_eco_placed.touched \
-	  ECO_OUT=$(ECO_RESULTS)/5_eco_spliced.odb $(OPENROAD) -python -exit flow/eco_splice.py
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish
-
-else
+# Every signal net routed again, within the main flow's guides where the ECO left a net alone
 $(STAMPS)/eco_reroute.hash: $(ECO_RESULTS)/5_eco_grt.odb FORCE
-	$(call stamp,eco_reroute,sha256sum $(STAMPS)/eco_grt.hash flow/eco_reroute.tcl ; sed '/^# Finishing/q' flow/config.mk ; echo $(ECO_GUIDES))
+	$(call stamp,eco_reroute,sha256sum $(STAMPS)/eco_grt.hash flow/eco_reroute.tcl ; sed '/^# Finishing/q' flow/config.mk)
 
 $(ECO_RESULTS)/5_1_grt.odb: $(STAMPS)/eco_reroute.hash
-	@echo "[flow] timing ECO, every signal wire removed, guides: $(ECO_GUIDES)"
+	@echo "[flow] timing ECO, every signal wire removed"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_eco_reroute
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
 	@echo "[flow] timing ECO, detailed routing of every net"
 	$(ORFS_TREE) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	@echo "[flow] final database and GDS after the ECO"
@@ -326,25 +237,3 @@ signoff: $(SIGNED)/6_final.gds gds-finish signoff-config
 	exit $$status
 
 signoff-own: scan-sim xcheck-sim em-check trunk-check clock-check layer-check
-
-# The ECO's splice on the routed database of the base run: wires removed from 302 nets come back operation for operation,
-# and the freeze and splice scripts refuse each faulty input for its own reason. Outside CI: it needs a routed database.
-ECO_TEST := build/eco_test
-.PHONY: test-eco-splice
-test-eco-splice: $(RESULTS)/6_final.gds
-	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
-	@CASE=make DB=$(RESULTS)/5_route.odb OUT=$(ECO_TEST) $(OPENROAD) -python -exit tests/cases/eco_splice.py > $(ECO_TEST)/make.log 2>&1 || { tail $(ECO_TEST)/make.log ; exit 1 ; }
-	@ECO_PLACED=$(ECO_TEST)/placed.odb ECO_ROUTED=$(RESULTS)/5_route.odb ECO_TOUCHED=$(ECO_TEST)/touched.txt ECO_OUT=$(ECO_TEST)/spliced.odb \
-	  $(OPENROAD) -python -exit flow/eco_splice.py > $(ECO_TEST)/splice.log 2>&1 || { tail $(ECO_TEST)/splice.log ; exit 1 ; }
-	@CASE=compare DB=$(RESULTS)/5_route.odb OUT=$(ECO_TEST) $(OPENROAD) -python -exit tests/cases/eco_splice.py 2>&1 | grep "\[case\]"
-	@for fault in "routed_bad|was not routed|ECO_ROUTED=$(ECO_TEST)/routed_bad.odb ECO_TOUCHED=$(ECO_TEST)/touched.txt flow/eco_splice.py" \
-	              "touched_bad|already has wires|ECO_ROUTED=$(RESULTS)/5_route.odb ECO_TOUCHED=$(ECO_TEST)/touched_bad.txt flow/eco_splice.py" \
-	              "freeze_bad|still has wires|ECO_IN=$(ECO_TEST)/placed.odb ECO_TOUCHED=$(ECO_TEST)/touched_bad.txt flow/eco_freeze.py" ; do \
-	  name=$${fault%%|*} ; rest=$${fault#*|} ; reason=$${rest%%|*} ; run=$${rest#*|} ; \
-	  if env ECO_PLACED=$(ECO_TEST)/placed.odb ECO_OUT=$(ECO_TEST)/$$name.odb $${run% *} $(OPENROAD) -python -exit $${run##* } > $(ECO_TEST)/$$name.log 2>&1 ; then \
-	    echo "[test] FAIL: $$name passed" ; exit 1 ; \
-	  fi ; \
-	  if grep -q "ERROR.*$$reason" $(ECO_TEST)/$$name.log ; then echo "[test] refused $$name: $$reason" ; \
-	  else echo "[test] FAIL: $$name failed without '$$reason'" ; exit 1 ; fi ; \
-	done
-	@echo "[test] PASS: splice and freeze"

@@ -1,13 +1,9 @@
-# Gouda-TRK timing ECO on the routed database: the placement rounds, one a mode
-#
-# ECO_ROUND=func: setup and hold under the flow's constraints (mode func with the scan enable free). With ECO_REPAIR=exact, setup by cells resized, buffers and useful skew, each judged in the view of the extracted wires (flow/eco_setup.tcl); with ECO_REPAIR=resizer, tie cells beside their macro pins, slew and capacitance, and repair_timing.
-# ECO_ROUND=shift: hold only, by delay cells, under the constraints of mode shift, where every tree runs from the core clock pad. Mode func cuts hold between the clock domains, so these paths get no other repair.
-# A round edits and legalizes cells and removes the wires of every net it touched; it routes nothing. Nets that it leaves alone keep the routed database's wires and their extracted parasitics.
-# Routing follows in flow/eco_route.tcl, with every untouched net held as a fixed obstacle, since the detailed router writes every net it loads again and that rewrite left clock nets open (294 in run eco-1).
-# Each round ends with its hold repaired in the view of the extracted wires (gouda_view), by delay cells, since repair_timing judges on the placement estimate.
-# Outputs: the placed database, its constraints and the list of nets whose wires were removed (one name a line), all rounds so far;
-# the func round also writes 5_eco_func.slack, its setup slack at register data pins, which guards the shift round's delay cells.
+# Gouda-TRK timing ECO placement rounds
 
+# Load the round's database
+# ECO_ROUND=func repairs setup and hold under the flow's constraints, and ECO_ROUND=shift repairs hold under those of
+# mode shift, where every tree runs from the core clock pad. A round routes nothing: it removes the wires of every net
+# it touches, and the other nets keep their routed wires and extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 set inputs [dict create \
@@ -39,18 +35,6 @@ if {[dict get $in touched] ne ""} {
   close $fh
 }
 puts "\[eco\] [dict size $touched] nets without wires from earlier rounds"
-
-# Cells that this and earlier rounds added, resized or moved; the routing rounds free the held wires beside them
-set changed [dict create]
-if {$round eq "shift"} {
-  set fh [open $::env(RESULTS_DIR)/5_eco_func.cells]
-  foreach name [split [string trim [read $fh]] "\n"] {
-    if {$name ne ""} {
-      dict set changed $name 1
-    }
-  }
-  close $fh
-}
 
 # Parasitics
 # Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it: 1.12 at the slow corner, 0.88 at the fast one (flow/spef_scale.py).
@@ -86,7 +70,7 @@ foreach net [$block getNets] {
 # Legalize the new and changed cells with every other cell locked, then drop the wires of every net whose pins were
 # added, resized or moved. Returns the number of cells that differ from the round's input.
 proc gouda_commit {} {
-  global block before_cells before_nets touched changed
+  global block before_cells before_nets touched
   # Only new and resized cells move: the rest are locked while they are legalized
   set locked {}
   foreach inst [$block getInsts] {
@@ -121,7 +105,6 @@ proc gouda_commit {} {
       continue
     }
     incr changed_cells
-    dict set changed $name 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -181,46 +164,7 @@ proc gouda_view {} {
 }
 
 # The edits of the round (the procedures above legalize and judge them)
-if {$round eq "func" && $::env(ECO_REPAIR) eq "resizer"} {
-  # Move the tie cells of macro pins next to their pins
-  # Each tie cell was placed with its lane and drives one SRAM pin over up to a millimetre of Metal2, which breaks the SRAM pin's slew limit.
-  set moved_ties 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-          set box [$load getBBox]
-          set macro [[$load getInst] getBBox]
-          if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
-            set y [expr {[$macro yMin] - [gouda::dbu 12]}]
-          } else {
-            set y [expr {[$macro yMax] + [gouda::dbu 12]}]
-          }
-          $inst setLocation [$box xMin] $y
-          $inst setPlacementStatus PLACED
-          incr moved_ties
-          break
-        }
-      }
-    }
-  }
-  puts "\[eco\] $moved_ties tie cells moved beside their macro pins"
-
-  # Slew, capacitance and fanout, with the slow corner's extra capacitance as margin
-  # Edges are held to 1 ns, an eighth of the period, inside this round. Without that, 573 outputs still switched slower at the slow corner after the round (run eco-1), most of them single-size cells such as sg13g2_a22oi_1 driving a millimetre from a lane to the loop filter, whose nets setup repair could not buffer (RSZ-0075). With it, the round read -0.03 ns of setup instead of -0.96 ns (trial eco-trial).
-  set_max_transition 1.0 [current_design]
-  repair_design -slew_margin 15 -cap_margin 15
-  # Setup and recovery. The unchanged nets are timed as at sign-off; the margin stands for the estimate of the changed ones.
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-} elseif {$round eq "func"} {
+if {$round eq "func"} {
   # Setup in the view of the extracted wires (flow/eco_setup.tcl): cells resized, then buffers beside weak outputs,
   # then useful skew on window-close registers that are still short (flow/skew.tcl, capped as in the clock-tree stage).
   # The parasitics are set again between the two kinds of edit. The target is 0.1 ns, for the estimate of the nets
@@ -363,13 +307,6 @@ if {$round eq "func"} {
 set fh [open $::env(RESULTS_DIR)/$out.touched w]
 foreach name [lsort [dict keys $touched]] {
   puts $fh $name
-}
-close $fh
-set fh [open $::env(RESULTS_DIR)/$out.cells w]
-foreach name [lsort [dict keys $changed]] {
-  if {[$block findInst $name] ne "NULL"} {
-    puts $fh $name
-  }
 }
 close $fh
 if {$round eq "func"} {

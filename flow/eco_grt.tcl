@@ -1,15 +1,9 @@
-# Gouda-TRK timing ECO: global routing of the placed ECO database
-#
-# Input: 5_eco_placed.odb from the placement rounds (flow/eco.tcl) and the list of touched nets, whose wires those
-# rounds removed. Every net is routed globally, with the layer adjustments of the base run (flow/route.tcl), so that
-# every touched net, the new ones included, gets guides. The held nets' guides are dropped again when they are frozen
-# (flow/eco_freeze.py); a released net is routed within its new ones.
-# An incremental global route from the loaded database, with each touched net marked by taking a pin off and on again,
-# gave no guides to any net that the placement rounds had created: 2,164 of the 6,577 touched nets of run eco-3 kept
-# none, and the detailed router left them unrouted without a message (eco-2's and eco-3's splice found the first of them,
-# u_core/g_lane[0].u_lane/u_close/net8828, "not routed"). flow/eco_freeze.py now refuses a touched net without guides.
-# Output: 5_eco_grt.odb.
+# Gouda-TRK timing ECO global routing
 
+# Route every net globally
+# Every net is routed again with the main flow's layer adjustments, so that every touched net, the new ones included,
+# gets guides. An incremental global route of the loaded database gave no guides to the nets that the placement rounds
+# had created, and the detailed router then left them unrouted without a message.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_placed.odb 5_eco_func.sdc
 set block [ord::get_db_block]

@@ -161,17 +161,13 @@ weak outputs, and the clock tree stage's useful skew; its shift round
 repairs hold in mode shift; then every signal wire is removed and every net
 is routed again by the main flow's own detailed routing, antenna repair and
 fill, within the main flow's guides for each net that the ECO left alone
-and new guides for the touched ones (`flow/eco_reroute.tcl`,
-`ECO_GUIDES=keep`; `ECO_GUIDES=fresh` routes every net globally again, as
-run full-9 did). The older routing rounds around held nets stay as
-`ECO_ROUTE=rounds`; they have not converged (`runs/eco.rst`,
-`runs/full9.rst`). In run full-10 the whole command took 2 h 52 min on 12
+and new guides for the touched ones (`flow/eco_reroute.tcl`). In run full-10 the whole command took 2 h 52 min on 12
 threads (main flow 1 h 11 min, ECO and its detailed routing 38 min, the
 command 58 min with DRC the longest part), and run full-11, which shared its
 machine, 2 h 57 min, so `make signoff` runs outside CI.
 The tests that show
-the own checks failing on bad inputs are `make test-eco-splice`, `make test-netsim`,
-`make test-layout-checks`, `make test-layer-check`, `make test-gds-finish` and
+the own checks failing on bad inputs are `make test-netsim`,
+`make test-layout-checks`, `make test-layer-check` and
 `make test-check-floorplan`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
