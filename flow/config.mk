@@ -70,8 +70,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+# Up to placement only, since the tree and global-route repairs set a setup margin of 0.35 ns themselves
 export SETUP_SLACK_MARGIN     = 0.0
-# (up to placement; the tree and global-route repairs set 0.35 ns in flow/clock.tcl and flow/route.tcl)
 
 # Routing
 # Signals route on Metal2 to Metal5 and reach Metal1 only at pins. Supplies go up to TopMetal2.

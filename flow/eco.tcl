@@ -37,11 +37,11 @@ if {[dict get $in touched] ne ""} {
 puts "\[eco\] [dict size $touched] nets without wires from earlier rounds"
 
 # Parasitics
-# Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it: 1.12 at the slow corner, 0.88 at the fast one (flow/spef_scale.py).
-# Unscaled, the flow read run eco-1 at -0.96 ns where sign-off read -1.68 ns; with sign-off's own SPEF in the same session it read -1.68 (trial cal).
-# A net that the repair creates or changes is estimated from placement. The estimate matched the extracted wires at the median, and read 10 to 13% light on nets over 64 fF, with a tenth of those 1.5 to 2 times over it (run full-1).
-# It is therefore taken 25% heavier than the platform's, about the slow corner's 1.12 on top of the 10 to 13%.
-# The SPEF that a later round reads leaves out the nets of earlier rounds (flow/spef_drop.py), so those keep their estimate.
+# Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it (1.12
+# at the slow corner, 0.88 at the fast one). Unscaled, the flow read setup 0.7 ns better than sign-off.
+# A net that the repair creates or changes is estimated from placement at 1.25 times the platform's capacitance, the
+# slow corner's 1.12 on top of the 10 to 13% by which the estimate reads light on nets over 64 fF.
+# The SPEF that a later round reads leaves out the nets of earlier rounds, so those keep their estimate.
 set wire_scale 1.25
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $wire_scale}]
 estimate_parasitics -placement
@@ -140,11 +140,10 @@ proc gouda_commit {} {
   return $changed_cells
 }
 
-# The timing view of the extracted wires. repair_timing estimates every net from placement again as it starts: in
-# trial hdiag, with no cell changed, hold TNS in mode shift went from -87.9 ns with the SPEF read to -0.85 ns inside
-# repair_timing, and back to -87.7 ns when the SPEF was read again. So its results are judged here: the round's input
-# SPEF without the nets touched so far (flow/spef_drop.py), scaled as at sign-off (flow/spef_scale.py), over the
-# placement estimate of the touched nets. insert_buffer keeps this view (trial hdiag).
+# Set the timing view of the extracted wires
+# repair_timing estimates every net from placement again as it starts, which hides nearly all of the hold TNS that
+# the SPEF shows in mode shift. Edits are therefore judged in this view: the round's input SPEF without the nets
+# touched so far, scaled as at sign-off, over the placement estimate of the touched nets. insert_buffer keeps it.
 proc gouda_view {} {
   global touched in flow_dir
   set base $::env(RESULTS_DIR)/[dict get $in out]_view
@@ -165,11 +164,9 @@ proc gouda_view {} {
 
 # The edits of the round (the procedures above legalize and judge them)
 if {$round eq "func"} {
-  # Setup in the view of the extracted wires (flow/eco_setup.tcl): cells resized, then buffers beside weak outputs,
-  # then useful skew on window-close registers that are still short (flow/skew.tcl, capped as in the clock-tree stage).
-  # The parasitics are set again between the two kinds of edit. The target is 0.1 ns, for the estimate of the nets
-  # that the edits create or change. On run full-7's database with sign-off's SPEF files, 34 cells resized and 9
-  # buffers took setup from -0.450 ns to +0.051 ns against a target of 0.05 ns, with hold unchanged at +0.085 ns.
+  # Resize, buffer, then skew the window close
+  # The parasitics are set again between the two kinds of edit. The target of 0.1 ns covers the estimate of the nets
+  # that the edits create or change, and the useful skew is capped as in the clock-tree stage.
   source $flow_dir/eco_setup.tcl
   source $flow_dir/skew.tcl
   set setup_target 0.1

@@ -1,12 +1,9 @@
-# Gouda-TRK timing ECO: setup repair in the view of the extracted wires
-#
-# repair_timing estimates every net from placement again as it starts (run eco-3, trial hdiag), and on the routed chip
-# that estimate reads lane 0's window close 0.6 to 0.95 ns lighter than sign-off (runs full-6 and full-7), so it
-# repairs the wrong paths or none. These procedures edit cells one at a time and judge each edit by the timer as it
-# stands: nets that no edit has touched keep their extracted wires, scaled as sign-off scales them (flow/eco.tcl), and
-# a net that an edit creates or changes is estimated from placement at 1.25 times the platform's wire capacitance.
-# On run full-7's final database, with sign-off's own SPEF files, this view read setup -0.450 ns, TNS -1.549 ns and
-# hold +0.085 ns, sign-off's own figures.
+# Gouda-TRK timing ECO setup repair
+
+# Edit cells one at a time in the view of the extracted wires
+# repair_timing estimates every net from placement again as it starts, and on the routed chip that estimate reads
+# lane 0's window close 0.6 to 0.95 ns lighter than sign-off, so it repairs the wrong paths or none. Each edit here is
+# judged by the timer as it stands, with untouched nets on their scaled extracted wires.
 #
 # gouda::eco_setup_repair kind margin rounds
 #   For every endpoint with less than margin ns of setup slack, worst first, it walks the endpoint's worst path and
@@ -18,8 +15,8 @@
 #   worst hold slack stays at or above the smaller of its value before the edit and 0.06 ns; otherwise it is undone.
 #   An endpoint is left once it reaches the margin. Delay cells, pads and macros are not edited. It repeats for up to rounds rounds, until a round keeps no edit, and
 #   returns the number of edits kept.
-#   The two kinds run in separate calls, with the parasitics set again between them: an insert_buffer after
-#   replace_cell in one view stopped with EST-0104 (inconsistent parasitics state) on run full-7's database.
+#   The two kinds run in separate calls, with the parasitics set again between them, because an insert_buffer after
+#   replace_cell in one view stops with EST-0104 (inconsistent parasitics state).
 
 namespace eval ::gouda {}
 

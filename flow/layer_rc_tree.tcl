@@ -1,11 +1,9 @@
 # Gouda-TRK wire parasitics from the clock tree on
-#
-# Placement estimates its wires at 1.4 times the platform's capacitance at the slow corner (flow/layer_rc.tcl). From
-# the tree on, repair works on the routes themselves, and at that factor it could not converge: the first run with it
-# ended the tree at -2.0 ns and global routing at -1.0 ns on one window-close path, and its repairs left more
-# congestion than the incremental global route could clear (GRT-0232). From the tree on, the flow takes sign-off's own
-# factors: 1.12 at the slow corner and 0.88 at the fast one, with edges held to 1 ns by the SDC against the long nets
-# that the estimate reads light.
+
+# Take sign-off's own capacitance factors
+# At placement's factor of 1.4 the repairs from the tree on could not converge on the window close, and their buffers
+# left more congestion than the incremental global route could clear (GRT-0232). The SDC holds edges to 1 ns against
+# the long nets that these factors read light.
 source [file join [file dirname [info script]] layer_rc.tcl]
 set gouda_rc_scale {slow 1.12 fast 0.88}
 foreach {corner scale} $gouda_rc_scale {

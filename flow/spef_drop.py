@@ -3,12 +3,9 @@
 
 Usage: spef_drop.py IN.spef NETS.txt OUT.spef
 
-NETS.txt holds one database net name a line. The timing ECO's later rounds read
-the extracted wires of the routed database for the nets that earlier rounds left
-alone; a net whose wires an earlier round removed must keep its placement
-estimate, so its *D_NET section is left out here. Every listed net must appear
-in the name map: a name that does not is an error, since it would mean that the
-list and the SPEF describe different databases.
+NETS.txt holds one database net name a line. A net whose wires an ECO round
+removed must keep its placement estimate, so its *D_NET section is left out.
+A listed net that the name map lacks is a new net and is counted, not dropped.
 """
 import sys
 
@@ -44,8 +41,7 @@ def main(argv):
         sys.exit(f"spef_drop: no name map in {src}")
 
     # Nets removed by a round and never extracted (new nets) have no entry
-    # The SPEF escapes some characters and the database's names escape others, so both sides are compared unescaped
-    # (run eco-2 compared escaped names with unescaped ones and left 2,546 changed nets in).
+    # The SPEF escapes some characters and the database's names escape others, so both sides are compared unescaped.
     drop = {index_of[unescape(name)] for name in wanted if unescape(name) in index_of}
     missing = len(wanted) - len(drop)
     if len({unescape(name) for name in wanted}) != len(wanted):

@@ -1,11 +1,11 @@
-# Gouda-TRK: buffers at the SRAM signal pins whose nets reach far
-#
+# Gouda-TRK SRAM pin buffers
+
+# Buffer SRAM pins whose nets reach far
 # An SRAM's signal pins accept edges of 0.595 ns at most and its outputs 64 fF, against 2.5 ns for the standard cells.
 # The context memories are 785 um wide with all their pins on one edge, so a net whose other end lies beyond the macro
-# is routed around its end, while the placement estimate draws it straight across. In run full-3x sign-off's extraction
-# read 0.727 ns at a BIST write enable that the estimate put at 0.147 ns, and 75 fF on two data outputs. A buffer beside
-# each such pin leaves the long wire to a standard cell's input (or output), whose limits it meets, and the SRAM pin a
-# stub of a few microns.
+# is routed around its end, while the placement estimate draws it straight across (0.727 ns extracted against 0.147 ns
+# estimated at one BIST write enable). A buffer beside each such pin leaves the long wire to a standard cell, whose
+# limits it meets, and the SRAM pin a stub of a few microns.
 #
 # gouda::buffer_sram_pins reach ?apply?
 #   For every pin of a block (macro) instance on a signal net that is not a clock net: an input whose driver lies more
