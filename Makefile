@@ -204,6 +204,11 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 clean-flow:
 	rm -rf $(WORK)
 
+# Layout picture for the README, halved from the flow's routing image
+.PHONY: readme-picture
+readme-picture:
+	$(PYTHON_EXE) scripts/doc/shrink_png.py runs/route.png runs/route_small.png 2
+
 include verify.mk
 include sim.mk
 include gds.mk

@@ -13,9 +13,10 @@ reads over SPI.
 The chip is one level, ``gouda_trk``, implemented flat with its pad ring around
 the core ``trk_core``. The parameter ``LANES`` (2 to 4) sets the size. Each lane
 serves five channels, so the chip has ``5*LANES`` channels, numbered
-``ch = 5*lane + slot``. The default is 2 lanes, 10 channels, because that
-comes nearest the planned 32,000 logic cells at trial synthesis (44,293 cells,
-against 61,462 with three lanes).
+``ch = 5*lane + slot``. The default is 2 lanes and 10 channels, which trial
+synthesis chose as the count nearest the first estimate of 32,000 logic cells.
+The planned size is about 44,000 logic cells at two lanes, from trial
+synthesis (44,293 cells, against 61,462 with three lanes).
 
 What you see at the ports and registers is specified in the *Gouda-TRK
 interface* document. This document gives the operation behind it, the
