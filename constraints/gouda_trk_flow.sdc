@@ -1,8 +1,10 @@
 # Gouda-TRK implementation constraints
 
-# Mode func, with the scan inputs timed for hold
-set ::flow_repairs_shift 1
-source constraints/gouda_trk_func.sdc
+# Mode func, with the crossings and scan inputs timed for hold
+# The flow keeps the hold checks that mode func drops on the clock domain crossings and the scan inputs. In mode shift
+# every register runs on one clock, so the same paths are timed for hold from one tree to another, and the flow repairs
+# them here with the trees' edges aligned.
+source constraints/gouda_trk_func_common.sdc
 
 # Scan enable
 # Free the scan enable, which mode func holds at 0, so that the flow buffers its tree and repairs hold on the chains. Its budget is signed off in mode shift, where it holds at the pins, so the flow takes it at the pin too.
