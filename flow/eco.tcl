@@ -1,13 +1,9 @@
-# Gouda-TRK timing ECO on the routed database: the placement rounds, one a mode
-#
-# ECO_ROUND=func: setup and hold under the flow's constraints (mode func with the scan enable free). With ECO_REPAIR=exact, setup by cells resized, buffers and useful skew, each judged in the view of the extracted wires (flow/eco_setup.tcl); with ECO_REPAIR=resizer, tie cells beside their macro pins, slew and capacitance, and repair_timing.
-# ECO_ROUND=shift: hold only, by delay cells, under the constraints of mode shift, where every tree runs from the core clock pad. Mode func cuts hold between the clock domains, so these paths get no other repair.
-# A round edits and legalizes cells and removes the wires of every net it touched; it routes nothing. Nets that it leaves alone keep the routed database's wires and their extracted parasitics.
-# Routing follows in flow/eco_route.tcl, with every untouched net held as a fixed obstacle, since the detailed router writes every net it loads again and that rewrite left clock nets open (294 in run eco-1).
-# Each round ends with its hold repaired in the view of the extracted wires (gouda_view), by delay cells, since repair_timing judges on the placement estimate.
-# Outputs: the placed database, its constraints and the list of nets whose wires were removed (one name a line), all rounds so far;
-# the func round also writes 5_eco_func.slack, its setup slack at register data pins, which guards the shift round's delay cells.
+# Gouda-TRK timing ECO placement rounds
 
+# Load the round's database
+# ECO_ROUND=func repairs setup and hold under the flow's constraints, and ECO_ROUND=shift repairs hold under those of
+# mode shift, where every tree runs from the core clock pad. A round routes nothing: it removes the wires of every net
+# it touches, and the other nets keep their routed wires and extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 set inputs [dict create \
@@ -40,24 +36,12 @@ if {[dict get $in touched] ne ""} {
 }
 puts "\[eco\] [dict size $touched] nets without wires from earlier rounds"
 
-# Cells that this and earlier rounds added, resized or moved; the routing rounds free the held wires beside them
-set changed [dict create]
-if {$round eq "shift"} {
-  set fh [open $::env(RESULTS_DIR)/5_eco_func.cells]
-  foreach name [split [string trim [read $fh]] "\n"] {
-    if {$name ne ""} {
-      dict set changed $name 1
-    }
-  }
-  close $fh
-}
-
 # Parasitics
-# Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it: 1.12 at the slow corner, 0.88 at the fast one (flow/spef_scale.py).
-# Unscaled, the flow read run eco-1 at -0.96 ns where sign-off read -1.68 ns; with sign-off's own SPEF in the same session it read -1.68 (trial cal).
-# A net that the repair creates or changes is estimated from placement. The estimate matched the extracted wires at the median, and read 10 to 13% light on nets over 64 fF, with a tenth of those 1.5 to 2 times over it (run full-1).
-# It is therefore taken 25% heavier than the platform's, about the slow corner's 1.12 on top of the 10 to 13%.
-# The SPEF that a later round reads leaves out the nets of earlier rounds (flow/spef_drop.py), so those keep their estimate.
+# Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it (1.12
+# at the slow corner, 0.88 at the fast one). Unscaled, the flow read setup 0.7 ns better than sign-off.
+# A net that the repair creates or changes is estimated from placement at 1.25 times the platform's capacitance, the
+# slow corner's 1.12 on top of the 10 to 13% by which the estimate reads light on nets over 64 fF.
+# The SPEF that a later round reads leaves out the nets of earlier rounds, so those keep their estimate.
 set wire_scale 1.25
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $wire_scale}]
 estimate_parasitics -placement
@@ -86,7 +70,7 @@ foreach net [$block getNets] {
 # Legalize the new and changed cells with every other cell locked, then drop the wires of every net whose pins were
 # added, resized or moved. Returns the number of cells that differ from the round's input.
 proc gouda_commit {} {
-  global block before_cells before_nets touched changed
+  global block before_cells before_nets touched
   # Only new and resized cells move: the rest are locked while they are legalized
   set locked {}
   foreach inst [$block getInsts] {
@@ -121,7 +105,6 @@ proc gouda_commit {} {
       continue
     }
     incr changed_cells
-    dict set changed $name 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -157,11 +140,10 @@ proc gouda_commit {} {
   return $changed_cells
 }
 
-# The timing view of the extracted wires. repair_timing estimates every net from placement again as it starts: in
-# trial hdiag, with no cell changed, hold TNS in mode shift went from -87.9 ns with the SPEF read to -0.85 ns inside
-# repair_timing, and back to -87.7 ns when the SPEF was read again. So its results are judged here: the round's input
-# SPEF without the nets touched so far (flow/spef_drop.py), scaled as at sign-off (flow/spef_scale.py), over the
-# placement estimate of the touched nets. insert_buffer keeps this view (trial hdiag).
+# Set the timing view of the extracted wires
+# repair_timing estimates every net from placement again as it starts, which hides nearly all of the hold TNS that
+# the SPEF shows in mode shift. Edits are therefore judged in this view: the round's input SPEF without the nets
+# touched so far, scaled as at sign-off, over the placement estimate of the touched nets. insert_buffer keeps it.
 proc gouda_view {} {
   global touched in flow_dir
   set base $::env(RESULTS_DIR)/[dict get $in out]_view
@@ -181,51 +163,10 @@ proc gouda_view {} {
 }
 
 # The edits of the round (the procedures above legalize and judge them)
-if {$round eq "func" && $::env(ECO_REPAIR) eq "resizer"} {
-  # Move the tie cells of macro pins next to their pins
-  # Each tie cell was placed with its lane and drives one SRAM pin over up to a millimetre of Metal2, which breaks the SRAM pin's slew limit.
-  set moved_ties 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-          set box [$load getBBox]
-          set macro [[$load getInst] getBBox]
-          if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
-            set y [expr {[$macro yMin] - [gouda::dbu 12]}]
-          } else {
-            set y [expr {[$macro yMax] + [gouda::dbu 12]}]
-          }
-          $inst setLocation [$box xMin] $y
-          $inst setPlacementStatus PLACED
-          incr moved_ties
-          break
-        }
-      }
-    }
-  }
-  puts "\[eco\] $moved_ties tie cells moved beside their macro pins"
-
-  # Slew, capacitance and fanout, with the slow corner's extra capacitance as margin
-  # Edges are held to 1 ns, an eighth of the period, inside this round. Without that, 573 outputs still switched slower at the slow corner after the round (run eco-1), most of them single-size cells such as sg13g2_a22oi_1 driving a millimetre from a lane to the loop filter, whose nets setup repair could not buffer (RSZ-0075). With it, the round read -0.03 ns of setup instead of -0.96 ns (trial eco-trial).
-  set_max_transition 1.0 [current_design]
-  repair_design -slew_margin 15 -cap_margin 15
-  # Setup and recovery. The unchanged nets are timed as at sign-off; the margin stands for the estimate of the changed ones.
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-} elseif {$round eq "func"} {
-  # Setup in the view of the extracted wires (flow/eco_setup.tcl): cells resized, then buffers beside weak outputs,
-  # then useful skew on window-close registers that are still short (flow/skew.tcl, capped as in the clock-tree stage).
-  # The parasitics are set again between the two kinds of edit. The target is 0.1 ns, for the estimate of the nets
-  # that the edits create or change. On run full-7's database with sign-off's SPEF files, 34 cells resized and 9
-  # buffers took setup from -0.450 ns to +0.051 ns against a target of 0.05 ns, with hold unchanged at +0.085 ns.
+if {$round eq "func"} {
+  # Resize, buffer, then skew the window close
+  # The parasitics are set again between the two kinds of edit. The target of 0.1 ns covers the estimate of the nets
+  # that the edits create or change, and the useful skew is capped as in the clock-tree stage.
   source $flow_dir/eco_setup.tcl
   source $flow_dir/skew.tcl
   set setup_target 0.1
@@ -363,13 +304,6 @@ if {$round eq "func"} {
 set fh [open $::env(RESULTS_DIR)/$out.touched w]
 foreach name [lsort [dict keys $touched]] {
   puts $fh $name
-}
-close $fh
-set fh [open $::env(RESULTS_DIR)/$out.cells w]
-foreach name [lsort [dict keys $changed]] {
-  if {[$block findInst $name] ne "NULL"} {
-    puts $fh $name
-  }
 }
 close $fh
 if {$round eq "func"} {
