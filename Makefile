@@ -297,6 +297,7 @@ include verify.mk
 include sim.mk
 include gds.mk
 include checks.mk
+include views.mk
 
 # Sign-off, outside CI: the whole flow from a clean checkout to the finished GDS of the variant, the command, then the
 # project's own checks. The eco variant is judged by a copy of the configuration whose database and GDS are the
@@ -323,6 +324,7 @@ signoff: $(SIGNED)/6_final.gds gds-finish signoff-config
 	@status=0 ; \
 	signoff run $(SIGNOFF_RUN_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1 ; \
 	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(SIGNED)/6_final.v SIGNED=$(SIGNED) SIGNOFF_IR=$(SIGNOFF_OUT)/ir || status=1 ; \
+	$(MAKE) --no-print-directory views SIGNED=$(SIGNED) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1 ; \
 	exit $$status
 
 signoff-own: scan-sim xcheck-sim em-check trunk-check clock-check layer-check
