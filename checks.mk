@@ -65,3 +65,22 @@ test-layer-check:
 	fi
 	@grep "FAIL route_layers" $(LAYOUT_CHECKS)/layer_bad.log
 	@echo "[test] PASS: the layer check refused the Metal5 wires"
+
+# Supply report at 1.25 times the workload: the command's power and IR figures, the IR drop scaled from its solution,
+# and the current density and pad currents of the EM check on the same solution
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_REPORT  := build/power
+POWER_RUN     ?= local
+POWER_COMMIT  ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: power-report
+
+power-report:
+	@mkdir -p $(POWER_REPORT)
+	@echo "[power] current density and pad currents from $(POWER_SIGNOFF)/ir on $(LAYOUT_DB)"
+	@CURRENT_DIR=$(POWER_SIGNOFF)/ir ODB=$(LAYOUT_DB) TECH_LEF=$(TECH_LEF) REPORT=$(POWER_REPORT)/em_check.rpt \
+	  $(LAYOUT_RUN) scripts/layout/em_check.tcl > $(POWER_REPORT)/em_check.log 2>&1 ; \
+	  status=$$? ; grep -E "FAIL|check (passed|failed)" $(POWER_REPORT)/em_check.log ; \
+	  python3 scripts/power/power_report.py --signoff $(POWER_SIGNOFF) --em-log $(POWER_REPORT)/em_check.log \
+	    --run "$(POWER_RUN)" --commit "$(POWER_COMMIT)" --out $(POWER_REPORT)/power_report.txt || exit 1 ; \
+	  exit $$status
