@@ -57,3 +57,15 @@ views:
 	@$(PYTHON_EXE) scripts/views/read_gds.py $(VIEWS)/gouda_trk.gds gouda_trk $(VIEWS)/gouda_trk.lef > $(VIEWS)/logs/read_gds.log 2>&1 ; \
 	  status=$$? ; cat $(VIEWS)/logs/read_gds.log ; exit $$status
 	@echo "[views] written:" ; ls -l $(VIEWS) $(VIEWS)/constraints
+
+# Pad and keep-out tables of doc/integration.rst, from the signed database
+TABLES_RUN    ?= local
+TABLES_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: integration-tables
+
+integration-tables:
+	@echo "[tables] pads and keep-out of $(SIGNED)/6_final.odb"
+	@ODB=$(SIGNED)/6_final.odb RUN="$(TABLES_RUN)" COMMIT="$(TABLES_COMMIT)" PADS=doc/integration_pads.inc KEEPOUT=doc/integration_keepout.inc \
+	  $(VIEWS_RUN) scripts/views/integration_tables.tcl > build/integration_tables.log 2>&1 ; \
+	  status=$$? ; grep -E "\[tables\]|Error" build/integration_tables.log ; exit $$status
