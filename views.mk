@@ -50,6 +50,10 @@ views:
 	    > logs/timing_model_$(corner).log 2>&1 ) || { grep "\[views\]" $(VIEWS)/logs/timing_model_$(corner).log ; exit 1 ; } ; \
 	  grep "\[views\]" $(VIEWS)/logs/timing_model_$(corner).log ; )
 
+	@echo "[views] timing at the pins from the models"
+	python3 scripts/views/model_summary.py $(VIEWS)/gouda_trk_func_pins.txt $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gouda_trk_func_$(corner).lib) \
+	  > $(VIEWS)/logs/model_summary.log || { cat $(VIEWS)/logs/model_summary.log ; exit 1 ; }
+
 	@echo "[views] abstract, models and netlist read back in OpenROAD"
 	@TECH_LEF=$(VIEWS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef VIEWS=$(VIEWS) $(VIEWS_RUN) scripts/views/read_back.tcl > $(VIEWS)/logs/read_back.log 2>&1 ; \
 	  status=$$? ; grep -E "\[views\]|Error" $(VIEWS)/logs/read_back.log ; exit $$status
