@@ -27,8 +27,9 @@ views:
 	  if [ ! -f $$file ] ; then echo "[views] FAIL missing $$file" ; exit 1 ; fi ; \
 	done
 
-	@echo "[views] parasitics only from a run that signed this database and GDS"
-	python3 scripts/views/check_signed.py $(VIEWS_SIGNOFF)/report.json $(SIGNED)/6_final.odb $(SIGNED)/6_final_filled.gds
+	@echo "[views] parasitics only from a run that signed this database, GDS and mode constraints"
+	python3 scripts/views/check_signed.py $(VIEWS_SIGNOFF)/report.json $(SIGNED)/6_final.odb $(SIGNED)/6_final_filled.gds \
+	  constraints/gouda_trk_func.sdc constraints/gouda_trk_shift.sdc
 
 	@echo "[views] signed GDS, parasitics and constraints"
 	rm -rf $(VIEWS)

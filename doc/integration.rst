@@ -337,7 +337,8 @@ folder, name its database and its sign-off output folder::
      - ``scripts/views/model_summary.py``
 
 The SPEF files are taken only from a sign-off run whose recorded input hashes
-match the database and GDS being viewed, and the target fails otherwise. The
+match the database, the GDS and the func and shift SDC being viewed, and the
+target fails otherwise. The
 command extracts with OpenRCX and the kit's ``IHP_rcx_patterns.rules`` and
 writes the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one. The netlist keeps the 296 antenna diodes, which the flow's own netlist

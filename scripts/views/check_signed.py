@@ -36,7 +36,7 @@ def main():
     # Match each file to the input of the same name that the run hashed
     for path in sys.argv[2:]:
         tail = "/".join(path.split("/")[-2:])
-        named = [key for key in inputs if key.endswith("/" + tail)]
+        named = [key for key in inputs if key == tail or key.endswith("/" + tail)]
         if len(named) != 1:
             fail(f"{report_path} names {len(named)} inputs ending in {tail}")
         if digest(path) != inputs[named[0]]:

@@ -26,6 +26,7 @@ link_design gouda_trk
 # escaped / where the parasitics and the netlist have a plain one.
 puts "\[views\] $::env(CORNER): reading $::env(SPEF)"
 read_spef $::env(SPEF)
+
 # Check the annotation
 # A driver may go without parasitics only when it is a port, which meets its pad cell on the bond pad without a
 # wire, or when nothing loads it (the tree's dummy loads).
