@@ -34,7 +34,7 @@ impedance.
 Supplies
 --------
 
-.. list-table::
+.. list-table:: Supplies, currents from run full-11, commit 487d0d4, make power-report
    :header-rows: 1
 
    * - Supply
@@ -91,7 +91,7 @@ these figures are made is described in *Gouda-TRK power and supply*.
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clocks, insertion delays from run full-11, commit 487d0d4, make views
    :header-rows: 1
 
    * - Clock
