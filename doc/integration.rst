@@ -359,9 +359,9 @@ missing view:
 * KLayout reads the GDS and checks its single top cell ``gouda_trk``, the seal
   ring, the fill layers and that it covers the die.
 
-On run full-11's database the target passed in 1 min 40 s on two threads: 31
-signal pins in the abstract, the netlist and each model, 44 timing arcs in each
-model, 57 layers in the GDS. Note that the abstract's obstructions also cover
+On run full-11's database the target passed in under two minutes on two
+threads: 31 signal pins in the abstract, the netlist and each model, 44 timing
+arcs in each model, 57 layers in the GDS. Note that the abstract's obstructions also cover
 the bond pads on TopMetal2, since the chip is placed whole and nothing routes
 over it. No model is written for mode shift.
 
