@@ -252,6 +252,7 @@ signoff: $(SIGNED)/6_final.gds gds-finish signoff-config
 	@status=0 ; \
 	signoff run $(SIGNOFF_RUN_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1 ; \
 	$(MAKE) --no-print-directory -k signoff-own NETLIST=$(SIGNED)/6_final.v SIGNED=$(SIGNED) SIGNOFF_IR=$(SIGNOFF_OUT)/ir || status=1 ; \
+	$(MAKE) --no-print-directory power-report SIGNED=$(SIGNED) POWER_SIGNOFF=$(SIGNOFF_OUT) || status=1 ; \
 	$(MAKE) --no-print-directory views SIGNED=$(SIGNED) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1 ; \
 	exit $$status
 
