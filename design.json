@@ -66,7 +66,7 @@
       "+scenario=workload",
       "+scenario=late_tracking",
       "+scenario=enable_disable",
-      "+scenario=saturation",
+      "+scenario=saturation +test=bist_frame",
       "+scenario=arming",
       "+scenario=reload +test=ctx_race",
       "+scenario=epoch_minimum +test=page_hold",

@@ -140,4 +140,4 @@ finding eased a requirement.
      - medium
      - ``START`` is also refused while the scheduler runs a frame, with
        ``BIST_REFUSED`` set, so a march never overlaps a frame.
-     - bench run ``+test=mbist``
+     - bench run ``+test=bist_frame``, listed after ``+scenario=saturation``

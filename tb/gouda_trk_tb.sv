@@ -395,6 +395,7 @@ module gouda_trk_tb;
         "trk_reset":    test_trk_reset();
         "control_port": test_control_port();
         "mbist":        test_mbist();
+        "bist_frame":   test_bist_frame();
         "ctx_race":     test_ctx_race();
         "page_hold":    test_page_hold();
         default:        fail($sformatf("unknown test %s", test));

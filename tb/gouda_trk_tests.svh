@@ -839,7 +839,6 @@ task automatic test_mbist();
   page_read(256, words);
   march_state_check(words, "ready page after BIST was stopped");
 
-  bist_frame_check(all_memories);
   test_mode_check();
 endtask
 
@@ -899,13 +898,18 @@ task automatic march_state_check(logic [31:0] words[], string what);
     fail($sformatf("%s: the background changes %0d times in address order, expected once", what, changes));
 endtask
 
+// ---------------------------------------------------------------------------
+// BIST START while the scheduler finishes a frame
+// ---------------------------------------------------------------------------
+
 // With both enables cleared, the scheduler still runs the frame in progress to its end, at most one
 // frame later, and START is refused until then. The clearing write lands early in a frame, so that
 // START lands before the later slots load and store their channels.
 localparam int BIST_FRAME_EPOCH = 24'hFF_FFFF;
 localparam int BIST_CLEAR_CYCLE = 300;
 
-task automatic bist_frame_check(logic [31:0] all_memories);
+task automatic test_bist_frame();
+  logic [31:0] all_memories;
   logic [31:0] mask;
   logic [31:0] value;
   logic [31:0] busy;
@@ -916,6 +920,7 @@ task automatic bist_frame_check(logic [31:0] all_memories);
   realtime     cleared;
   realtime     started;
 
+  all_memories = (32'(1) << (4 + lanes)) - 1;
   mask = 32'h0000_0088;
   note("track channels 3 and 7 with no epoch in the run");
   configure(BIST_FRAME_EPOCH, 32'h0000_0000);
