@@ -81,6 +81,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Trunk segments that the router leaves at the default width beside cell pins are widened where Metal2 has room
+export POST_DETAIL_ROUTE_TCL = flow/trunk_taper.tcl
 
 # Finishing
 # Decap cells break Metal1 rules when placed after routing, so the gaps get plain fill.
