@@ -162,16 +162,59 @@ proc ::gouda::box_gap {a b} {
   return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
 }
 
-# Distance from a box to the metal that widening adds beside a segment
-proc ::gouda::sides_gap {box candidate} {
+# Distance from a box to the metal that widening adds to a segment
+proc ::gouda::added_gap {box candidate} {
   lassign [dict get $candidate narrow] nx1 ny1 nx2 ny2
   lassign [dict get $candidate wide] wx1 wy1 wx2 wy2
-  if {$wy1 < $ny1} {
-    set sides [list [list $wx1 $wy1 $wx2 $ny1] [list $wx1 $ny2 $wx2 $wy2]]
+  if {[dict get $candidate vertical]} {
+    set added [list [list $wx1 $wy1 $nx1 $wy2] [list $nx2 $wy1 $wx2 $wy2]]
+    if {$wy1 < $ny1} {
+      lappend added [list $nx1 $wy1 $nx2 $ny1]
+    }
+    if {$wy2 > $ny2} {
+      lappend added [list $nx1 $ny2 $nx2 $wy2]
+    }
   } else {
-    set sides [list [list $wx1 $wy1 $nx1 $wy2] [list $nx2 $wy1 $wx2 $wy2]]
+    set added [list [list $wx1 $wy1 $wx2 $ny1] [list $wx1 $ny2 $wx2 $wy2]]
+    if {$wx1 < $nx1} {
+      lappend added [list $wx1 $ny1 $nx1 $ny2]
+    }
+    if {$wx2 > $nx2} {
+      lappend added [list $nx2 $ny1 $wx2 $ny2]
+    }
   }
-  return [expr {min([gouda::box_gap $box [lindex $sides 0]], [gouda::box_gap $box [lindex $sides 1]])}]
+  return [tcl::mathfunc::min {*}[lmap piece $added {gouda::box_gap $box $piece}]]
+}
+
+# How far an end of a widened segment must grow to overlap a shape of its own net that lies just past it, or -1
+proc ::gouda::end_reach {box candidate} {
+  variable taper_clearance
+  lassign $box bx1 by1 bx2 by2
+  lassign [dict get $candidate wide] wx1 wy1 wx2 wy2
+  if {[dict get $candidate vertical]} {
+    if {$bx2 <= $wx1 || $bx1 >= $wx2} {
+      return -1
+    }
+    set low [expr {$wy1 - $by2}]
+    set high [expr {$by1 - $wy2}]
+    set size [expr {$by2 - $by1}]
+  } else {
+    if {$by2 <= $wy1 || $by1 >= $wy2} {
+      return -1
+    }
+    set low [expr {$wx1 - $bx2}]
+    set high [expr {$bx1 - $wx2}]
+    set size [expr {$bx2 - $bx1}]
+  }
+  # Reach into the shape by up to 0.05 um, so that the two merge
+  set overlap [expr {min($size, [ord::microns_to_dbu 0.05])}]
+  if {$high > 0 && $high < $taper_clearance} {
+    return [list high [expr {$high + $overlap}]]
+  }
+  if {$low > 0 && $low < $taper_clearance} {
+    return [list low [expr {$low + $overlap}]]
+  }
+  return -1
 }
 
 # Find the tapers of every trunk
@@ -201,8 +244,18 @@ foreach net [$block getNets] {
       }
       set narrow [gouda::segment_box $x1 $y1 $e1 $x2 $y2 $e2 [$layer getWidth]]
       set wide [gouda::segment_box $x1 $y1 $e1 $x2 $y2 $e2 [$layer_rule getWidth]]
+      set vertical [expr {$x1 == $x2}]
+      lassign $wide wx1 wy1 wx2 wy2
+      set reach $::gouda::taper_clearance
+      if {$vertical} {
+        set caps [list [list $wx1 [expr {$wy1 - $reach}] $wx2 $wy1] [list $wx1 $wy2 $wx2 [expr {$wy2 + $reach}]]]
+        set low_first [expr {$y1 < $y2}]
+      } else {
+        set caps [list [list [expr {$wx1 - $reach}] $wy1 $wx1 $wy2] [list $wx2 $wy1 [expr {$wx2 + $reach}] $wy2]]
+        set low_first [expr {$x1 < $x2}]
+      }
       lappend candidates [dict create net [$net getName] path $index layer [$layer getName] narrow $narrow wide $wide \
-        extensions [list $e1 $e2] rule $layer_rule]
+        extensions [list $e1 $e2] rule $layer_rule vertical $vertical caps $caps low_first $low_first]
     }
     incr index
   }
@@ -213,17 +266,21 @@ puts "\[taper\] [dict size $trunk_paths] trunk nets, [llength $candidates] segme
 set grid [dict create]
 set id 0
 foreach candidate $candidates {
-  foreach cell [gouda::grid_cells [dict get $candidate layer] {*}[dict get $candidate wide]] {
+  lassign [dict get $candidate caps] low high
+  set outline [list [lindex $low 0] [lindex $low 1] [lindex $high 2] [lindex $high 3]]
+  foreach cell [gouda::grid_cells [dict get $candidate layer] {*}$outline] {
     dict lappend grid $cell $id
   }
   incr id
 }
 set blocked [dict create]
+set reaches [dict create]
+set cap_gaps [dict create]
 
 # Test a shape of a net against the candidates near it
 # The hook is sourced inside a proc, so the caller's tables are reached by upvar.
 proc ::gouda::test_shape {owner layer box} {
-  upvar 1 grid grid candidates candidates blocked blocked
+  upvar 1 grid grid candidates candidates blocked blocked reaches reaches cap_gaps cap_gaps
   variable taper_clearance
   foreach cell [gouda::grid_cells $layer {*}$box] {
     if {![dict exists $grid $cell]} {
@@ -237,10 +294,35 @@ proc ::gouda::test_shape {owner layer box} {
       if {[dict get $candidate layer] ne $layer} {
         continue
       }
-      # Only the metal added on either side counts. A shape of the same net that it overlaps merges with it.
-      set gap [gouda::sides_gap $box $candidate]
-      if {$gap < $taper_clearance && ($gap > 0 || $owner ne [dict get $candidate net])} {
+      set own [expr {$owner eq [dict get $candidate net]}]
+
+      # Keep the space to other nets past either end, in case that end grows
+      if {!$own} {
+        foreach side {low high} cap [dict get $candidate caps] {
+          set gap [gouda::box_gap $box $cap]
+          if {![dict exists $cap_gaps $id $side] || $gap < [dict get $cap_gaps $id $side]} {
+            dict set cap_gaps $id $side $gap
+          }
+        }
+      }
+
+      # Only the metal added on either side counts. A shape of the same net that it overlaps merges with it, and one
+      # just past an end is reached by growing that end, since the step between them would leave a notch.
+      set gap [gouda::added_gap $box $candidate]
+      if {$gap >= $taper_clearance || ($gap == 0 && $own)} {
+        continue
+      }
+      set reach -1
+      if {$own} {
+        set reach [gouda::end_reach $box $candidate]
+      }
+      if {$reach eq "-1" || [lindex $reach 1] > $taper_clearance} {
         dict set blocked $id $owner
+      } else {
+        lassign $reach side length
+        if {![dict exists $reaches $id $side] || $length > [dict get $reaches $id $side]} {
+          dict set reaches $id $side $length
+        }
       }
     }
   }
@@ -356,8 +438,54 @@ dict for {id owner} $blocked {
 }
 puts "\[taper\] $shape_count wire shapes checked, [dict size $blocked] segments have no room ($own of them next to their own net)"
 
+# Grow the ends that must reach a shape of their own net, where nothing else lies near
+set grown 0
+set stopped 0
+dict for {id ends} $reaches {
+  if {[dict exists $blocked $id]} {
+    continue
+  }
+  set candidate [lindex $candidates $id]
+  dict for {side length} $ends {
+    if {[dict exists $cap_gaps $id $side] && [dict get $cap_gaps $id $side] < $::gouda::taper_clearance} {
+      dict set blocked $id "past its $side end"
+      break
+    }
+  }
+  if {[dict exists $blocked $id]} {
+    incr stopped
+    continue
+  }
+  lassign [dict get $candidate wide] wx1 wy1 wx2 wy2
+  lassign [dict get $candidate extensions] first second
+  dict for {side length} $ends {
+    if {[dict get $candidate vertical]} {
+      if {$side eq "low"} {
+        set wy1 [expr {$wy1 - $length}]
+      } else {
+        set wy2 [expr {$wy2 + $length}]
+      }
+    } elseif {$side eq "low"} {
+      set wx1 [expr {$wx1 - $length}]
+    } else {
+      set wx2 [expr {$wx2 + $length}]
+    }
+    if {($side eq "low") == [dict get $candidate low_first]} {
+      incr first $length
+    } else {
+      incr second $length
+    }
+  }
+  dict set candidate wide [list $wx1 $wy1 $wx2 $wy2]
+  dict set candidate extensions [list $first $second]
+  lset candidates $id $candidate
+  incr grown
+}
+puts "\[taper\] $grown segments grow an end to meet their own net, $stopped can't for another net past that end"
+
 # Widen the tapers that are still clear one by one, each against those widened before it and the others as they are
 set accepted [dict create]
+set crowded 0
 set id 0
 foreach candidate $candidates {
   if {![dict exists $blocked $id]} {
@@ -372,9 +500,10 @@ foreach candidate $candidates {
       if {[dict exists $accepted $other]} {
         set box [dict get $neighbour wide]
       }
-      set gap [gouda::sides_gap $box $candidate]
+      set gap [gouda::added_gap $box $candidate]
       if {$gap < $::gouda::taper_clearance && ($gap > 0 || [dict get $neighbour net] ne [dict get $candidate net])} {
         set clear 0
+        incr crowded
         dict set blocked $id [dict get $neighbour net]
         break
       }
@@ -385,6 +514,8 @@ foreach candidate $candidates {
   }
   incr id
 }
+
+puts "\[taper\] $crowded segments too close to a taper widened before them"
 
 # Write the wires again with the clear segments on the rule
 set widen [dict create]
