@@ -56,9 +56,13 @@ Metal2 segment of a trunk is written again with the rule's width and its
 ends kept, where the metal that widening adds on either side stays 0.24 um
 from every other Metal2 shape (wires, the router's patches, vias, supply
 wires, pins and obstructions, other nets and its own). The LEF asks 0.24 um
-beside wires of 0.39 um and wider over a parallel run of 1 um. Tapers that
-would come too close to each other are widened in turn, each against those
-widened before it. The step takes about one minute on the full database.
+beside wires of 0.39 um and wider over a parallel run of 1 um. Where a stub
+ends less than 0.24 um short of its own net's via pad, the widened end grows
+to overlap the pad, because the step between them would leave a notch (the
+first version of the step kept those narrow and left 682 on the routed
+database). Tapers that would come too close to each other are widened in
+turn, each against those widened before it. The step takes about one minute
+on the full database, on one thread.
 
 Before and after
 ----------------
@@ -74,19 +78,19 @@ The counts are those of ``scripts/layout/trunk_check.tcl`` on each database.
      - Kit DRC, new markers
    * - Run full-11, final (ECO)
      - 3,634 (3,471, 134, 29)
-     - 661 (633, 24, 4) with (c)
+     - 508 (485, 20, 3) with (c)
      - 0
    * - Run full-11, routed (main flow)
      - 3,661 (3,483, 134, 44)
-     - 682 (655, 18, 9) with (c)
+     - 525 (500, 16, 9) with (c)
      - 0
    * - Clock-only trial, stock layers
      - 3,515 (trunk-t0)
-     - 457 with (c)
+     - 367 with (c)
      - not run
    * - Clock-only trial, trunks on Metal3 to Metal5
      - 2,260 with (a) (trunk-a)
-     - 339 with (a) and (c)
+     - 257 with (a) and (c)
      - not run
    * - Clock-only trial, taper off
      - not routed with (b) (trunk-b)
@@ -99,7 +103,8 @@ from the pins is narrow in any of them.
 
 DRC was judged with the kit's KLayout deck (tables ``metaln``, ``via1`` and
 ``vian``, flat) on windows 3 um around every taper of the database before
-widening (1,838 windows, 115,070 um2), cut from the routed DEF read with the
+widening (1,838 windows and 115,070 um2 on the routed database, 1,832 and
+114,982 um2 on the final one), cut from the DEF read with the
 platform's LEFs and layer map. The same windows cut before and after gave the
 same markers, rule for rule, so widening added none. The markers that both
 have come mostly from shapes cut at the window edges. A first try that widened every taper of
@@ -111,15 +116,16 @@ reports no violation on the routed database before or after.
 What is left
 ------------
 
-Of the 682 tapers left on the routed database, 389 are blocked by their own
-net (a via pad or stub of the same trunk on the next track), 133 by other
-nets, pins or supplies, and 160 by another taper that was widened first.
+Of the 525 tapers left on the routed database, 224 are blocked by their own
+net (mostly a via pad of the same trunk on the next track, joined to the stub
+by a short jog), 136 by other nets, pins or supplies, and 165 by another
+taper that was widened first.
 Metal2 tracks are 0.48 um apart, so a 0.40 um wire leaves 0.18 um to a
 default wire on the next track, below the 0.21 um minimum. A taper can only
 be widened where the next track is free along it. Moving the trunks up to
-Metal3 (attempt (a)) would remove about a quarter more in the trial, but its
-effect on signal routing at full size was not measured, so it is not in the
-flow.
+Metal3 (attempt (a)) would remove about 30% more in the trial (257 against
+367), but its effect on signal routing at full size was not measured, so it
+is not in the flow.
 
 Not checked: a full run of the flow with the new step (timing, the whole
 chip's DRC in sign-off, run time), and the timing ECO's routing, which does

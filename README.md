@@ -101,7 +101,7 @@ Open, in order:
   router's switch for tapers is not in this OpenROAD build. The flow now
   widens the stubs after detailed routing where Metal2 has room
   (`flow/trunk_taper.tcl`). Applied to run full-11's final database it
-  leaves 661 (`runs/trunk.rst`); no full run has the step yet.
+  leaves 508 (`runs/trunk.rst`); no full run has the step yet.
 - The window close still needs the ECO: without it, sign-off reads lane 0's
   window close 0.45 ns short (run full-7), because wirelength-driven
   placement spreads it along its lane's context memory. Timing-driven
