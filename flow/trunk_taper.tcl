@@ -2,9 +2,9 @@
 
 # Find the trunk rule
 # The detailed router leaves every segment of a rule net at the default width within three tracks of a cell pin, and
-# this build has no switch to turn that off. Each such segment of a trunk is widened here to the clock_trunk rule, with
-# its ends kept, wherever the metal added on either side stays 0.24 um from every other Metal2 shape (the LEF's spacing
-# for wires of 0.39 um and wider). The rest keep their default width.
+# this build has no switch to turn that off. Each such segment of a trunk is widened here to the clock_trunk rule
+# wherever the metal added on either side stays 0.24 um from every other Metal2 shape (the LEF's spacing for wires of
+# 0.39 um and wider). The rest keep their default width.
 set block [ord::get_db_block]
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {

@@ -29,9 +29,10 @@ Trials
 
 Attempts (a) and (b) route the clock nets alone. The trial database is run
 full-11's ``5_1_grt.odb`` with every net that carries no clock removed (2,144
-clock nets are left, and the check counts 848 of them as trunks), routed again by global and detailed
-routing with the flow's layer adjustments and three threads. Its stock route
-(trial trunk-t0) has 3,515 tapers, close to the full run's count. Attempt (c) works on run full-11's own databases.
+clock nets are left, and the check counts 848 of them as trunks), routed
+again by global and detailed routing with the flow's layer adjustments and
+three threads. Its stock route (trial trunk-t0) has 3,515 tapers, close to
+the full run's count. Attempt (c) works on run full-11's own databases.
 
 (a) Trunks on Metal3 to Metal5 (trial trunk-a). ``set_routing_layers -signal
 Metal2-Metal5 -clock Metal3-Metal5`` gives the global router's clock layer
