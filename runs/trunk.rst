@@ -40,7 +40,11 @@ range to the non-leaf clock nets only, which are the trunks here. Metal2 then
 carries the pin stubs and the leaves. Metal2 wire fell from 78,086 to
 48,376 um and Metal4 rose from 2,144 to 30,622 um, and detailed routing took
 the same time (289 s against 288 s). The tapers fell to 2,260, because the
-router still routes the pin's gcell on Metal2 before it goes up.
+router still routes the pin's gcell on Metal2 before it goes up. A global
+route of every net of the same database, stock and with the clock range,
+had no overflow in either. The clock range gave 5,688,583 um of wire against
+5,785,761 um, Metal2 demand 100,537 against 105,247, and took 4 min 5 s
+against 5 min 45 s.
 
 (b) No taper (trial trunk-b). The only way to turn the taper off in this build
 is through the router's saved settings (``writeGlobals`` and ``updateGlobals``
@@ -125,8 +129,9 @@ Metal2 tracks are 0.48 um apart, so a 0.40 um wire leaves 0.18 um to a
 default wire on the next track, below the 0.21 um minimum. A taper can only
 be widened where the next track is free along it. Moving the trunks up to
 Metal3 (attempt (a)) would remove about 30% more in the trial (257 against
-367), but its effect on signal routing at full size was not measured, so it
-is not in the flow.
+367). Global routing of the whole design takes it without overflow, but no
+detailed route of the whole design was made with it, so it is not in the
+flow.
 
 Not checked: a full run of the flow with the new step (timing, the whole
 chip's DRC in sign-off, run time), and the timing ECO's routing, which does
