@@ -90,7 +90,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global and detailed routing, antenna repair and fill cells
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,route,sha256sum $(STAMPS)/cts.hash flow/route.tcl ; sed '/^# Finishing/q' flow/config.mk)
+	$(call stamp,route,sha256sum $(STAMPS)/cts.hash flow/route.tcl flow/trunk_taper.tcl ; sed '/^# Finishing/q' flow/config.mk)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 	@echo "[flow] global route"
