@@ -5,12 +5,10 @@ source $::env(SDC_FLOW_FILE)
 set_propagated_clock [all_clocks]
 
 # Scan inputs for hold against mode shift's clock path
-# Chain 0 begins on a sample-domain register. Here its clock comes from the smp_clk pad through the sample tree (1.5 to
-# 1.6 ns at the slow corner in run full-2); in mode shift it comes from the core_clk pad through the sample clock
-# multiplexer (2.63 ns), so hold repaired here fell 0.075 ns short at sign-off. Taking 1.2 ns off chain 0's minimum
-# input delay covers that difference and leaves about 0.1 ns. Chains 1 to 5 begin on core-clock registers, whose clock
-# path is the same in both modes, so they keep their delay: in run full-3x the offset on all six inputs made the flow
-# string delay cells on chains 1 to 5 that mode func's bound below then failed by up to 2.46 ns.
+# Chain 0 begins on a sample-domain register, clocked here through the sample tree (about 1.6 ns at the slow corner)
+# but in mode shift from the core_clk pad through the sample clock multiplexer (about 2.6 ns). Taking 1.2 ns off its
+# minimum input delay repairs hold against the later clock. Chains 1 to 5 begin on core-clock registers, whose clock
+# path is the same in both modes, and an offset there would add delay cells that mode func's bound below fails.
 set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[0]}]
 # Mode func bounds the scan inputs like asynchronous inputs, one core clock period without clock latency (the SDC's
 # section on scan pins). The flow's SDC times them against the clock instead, which allows the latency on top, so the
@@ -18,34 +16,28 @@ set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[0]}]
 set_max_delay 8.145 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 
-# Buffers beside the SRAM pins whose nets reach far (flow/sram_pins.tcl), ahead of the repair that then sizes the long
-# wires to them. On run full-2's placement a reach of 200 um takes 118 inputs and 20 outputs, among them every SRAM pin
-# over its slew or capacitance limit at sign-off in run full-3x (the nearest at 232 um). Run full-6 then read 67 fF
-# against 64 on lane 0's context memory output A_DOUT[59], whose one load lies 122 um away (a detour along the pin
-# edge), so the reach is 100 um.
+# Buffers beside the SRAM pins whose nets reach beyond 100 um (flow/sram_pins.tcl), ahead of the repair that then sizes
+# the long wires to them. An SRAM output drives about 64 fF at most, which a single load 120 um away already exceeds.
 source [file join [file dirname [info script]] sram_pins.tcl]
 gouda::buffer_sram_pins 100
 estimate_parasitics -placement
 
 # Edges and loads with margin
-# Sign-off's extraction read edges up to 60% over the estimate on long nets into SRAM pins (the BIST pins of lane 1's
-# context memory, 0.963 ns against 0.595, in run full-2), so the tree's repair keeps 30% of slew and 20% of
-# capacitance in hand. test_mode is held by case analysis, and the repair leaves constant nets alone; its pad drove
-# 1.565 ns edges against 1.2. Its net is repaired with the case analysis lifted, and the case analysis is then restored.
+# Sign-off's extraction reads edges up to 60% over the estimate on long nets into SRAM pins, so the tree's repair keeps
+# 30% of slew and 20% of capacitance in hand. test_mode is held by case analysis and the repair leaves constant nets
+# alone, so its net is repaired with the case analysis lifted, which is then restored.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners with margin
-# Placement left rebuffer chains that now lie on critical paths (one added 1.9 ns into a window-close integrator), so strip them before repairing against the built tree.
+# Rebuffer chains from placement can lie on critical paths of the built tree, so they are stripped before the repair.
 gouda::strip_rebuffers clock
 estimate_parasitics -placement
 
-# Setup margin. Sign-off's extracted wires come out heavier than both estimates: on run full-5's final netlist, the 93
-# endpoints that missed setup at sign-off had 0.49 to 0.66 ns more slack in the placement estimate, and the global-route
-# repair had closed to +0.001 ns on its own estimate where sign-off read -0.360 ns. The repairs here and after global
-# routing (flow/route.tcl) therefore work to 0.35 ns of setup slack; hold keeps its own margin.
+# Setup margin. Sign-off's extracted wires come out heavier than both estimates, on long nets by up to about 0.5 ns of
+# slack, so the repairs here and after global routing (flow/route.tcl) work to 0.35 ns of setup slack.
 set ::env(SETUP_SLACK_MARGIN) 0.35
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -1,9 +1,8 @@
 # Gouda-TRK after detailed placement
 
 # Tie cells beside their macro pins
-# Each tie cell was placed with its lane and would drive one SRAM pin over up to a millimetre of Metal2, which broke the
-# SRAM pins' slew limit in the first full run. Each leaves its lane and moves 12 um outside the macro edge nearest the
-# pin, where the legalizer below finds it a site.
+# A tie cell placed with its lane can drive its SRAM pin over up to a millimetre of Metal2, past the pin's slew limit.
+# Each leaves its lane and moves 12 um outside the macro edge nearest the pin, where the legalizer below finds it a site.
 set block [ord::get_db_block]
 set moved_ties 0
 foreach inst [$block getInsts] {

@@ -22,11 +22,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Edges and loads with margin
 # The repair at global routing keeps the tree's margins (flow/clock.tcl): 30% of slew and 20% of capacitance. They are
 # set here rather than in the configuration, so that placement, which reads the same variables, is not changed.
-# The repair after global routing works to the same setup margin as the tree's (flow/clock.tcl): sign-off read
-# -0.360 ns in run full-5 where this repair had closed to +0.001 ns on the global-route estimate.
+# The repair after global routing works to the same setup margin as the tree's (flow/clock.tcl), since the
+# global-route estimate reads long nets lighter than sign-off's extraction.
 set ::env(SETUP_SLACK_MARGIN) 0.35
-# And to the hold margin of the tree's last hold repair (flow/clock.tcl): sign-off read a skewed register 0.067 ns
-# below the flow's estimate in run full-6.
+# And to the hold margin of the tree's last hold repair (flow/clock.tcl), since sign-off can read a skewed register
+# below the flow's estimate.
 set ::env(HOLD_SLACK_MARGIN) 0.12
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20

@@ -1,23 +1,18 @@
 # Gouda-TRK: useful skew on the window-close registers
 #
-# The window close takes the correlator sums through a compare, a select net and an adder ripple into its integrators,
-# and wirelength-driven placement spreads it along its lane's context memory, so those paths miss setup by up to
-# 1.15 ns after the tree while the paths that the same registers launch keep 0.76 ns or more (run full-4's tree
-# database, trial skew). Delaying the clock of each such register by delay cells on its own clock pin moves that slack
-# from the launching side to the capturing side. The tree builder ignores set_clock_latency on pins, so the delay is
-# built with insert_buffer -load_pins, one cell after another on the register's clock pin.
+# The window close takes the correlator sums through a select net and an adder ripple into its integrators, and the
+# paths that the same registers launch usually keep more slack. Delaying the clock of such a register by delay cells on
+# its own clock pin moves slack from the launching side to the capturing side. The tree builder ignores
+# set_clock_latency on pins, so the delay is built with insert_buffer -load_pins, one cell after another.
 #
 # In mode shift every scan register is a port register, and sign-off holds each one's clock within 1.2 ns of the mean
-# register clock arrival. Run full-5, with up to three sg13g2_dlygate4sd3_1 on one register, put lane 0's
-# integrators[9] at 1.828 ns past that mean. So the added delay is also capped by the register's own clock arrival:
-# at most the mean arrival of the core-clock registers plus max_late. On run full-5's final netlist the placement
-# estimate put that register 1.854 ns past the mean and sign-off 1.827 ns, so the estimate's offset from the mean
-# carries over.
+# register clock arrival. So the added delay is also capped by the register's own clock arrival: at most the mean
+# arrival of the core-clock registers plus max_late. The placement estimate's offset from the mean carries over to
+# sign-off within a few tens of picoseconds.
 #
-# A later clock also takes hold slack from the paths that the register captures: in run full-6 the context load into
-# lane 0's integrators[14], skewed by 0.96 ns, missed hold by 0.017 ns at the fast corner. So a cell that leaves the
-# data pin less than hold_floor of hold slack in the estimate is taken out again; the hold repair that follows the skew
-# restores its own margin.
+# A later clock also takes hold slack from the paths that the register captures, so a cell that leaves the data pin
+# less than hold_floor of hold slack in the estimate is taken out again; the hold repair that follows the skew restores
+# its own margin.
 #
 # gouda::skew_window_close margin_capture margin_launch max_late hold_floor
 #   For every window-close register (u_close integrators and saturation flags) whose data pin has less setup slack than
@@ -27,10 +22,8 @@
 #   fits what is left goes in first; the delay of each cell is measured as it goes in, and a cell that overshoots the
 #   cap or the hold floor is taken out again. It returns the number of cells inserted and prints each register with its
 #   cells, its clock arrival and its hold slack.
-#   The parasitics are estimated once, at the end: the resizer keeps those of the nets that each insertion changes (on
-#   run full-5's tree database, three registers read the same clock arrival after a cell with and without a full
-#   estimate), and a full estimate takes 9 to 10 s, which after every cell made 16 s a register (a first try of this
-#   change, stopped after 56 registers).
+#   The parasitics are estimated once, at the end: the resizer keeps those of the nets that each insertion changes,
+#   and a full estimate after every cell takes about 10 s.
 
 proc ::gouda::skew_registers {margin} {
   set found {}
