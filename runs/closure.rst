@@ -144,4 +144,6 @@ sample capture and lane 0 over the west half of the lane. The plan of record's
 floorplan stays, with the memory between the lanes listed as open.
 
 Run full-13 takes the flow of trial e3 with the clock trunk widening step
-(``runs/trunk.rst``) through ``make signoff`` from a clean checkout.
+(``runs/trunk.rst``) through ``make signoff`` from a clean checkout; it was cut
+off in the timing ECO (``runs/full13.rst``), and run full-14 repeats it to the
+verdict (``runs/full14.rst``).
