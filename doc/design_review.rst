@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, working concrete cases through it. A second reading
+The plan was reviewed before design work against the requirements and the
+plan alone, by working concrete cases through it. A second reading
 of the plan and the requirements added R12 to R15. Each row gives the failing
 case against the plan as first drawn, its severity, the fix that the
 specification makes, and the bench run or timing run that shows the fix. No
