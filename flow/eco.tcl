@@ -165,15 +165,17 @@ proc gouda_view {} {
 # The edits of the round (the procedures above legalize and judge them)
 if {$round eq "func"} {
   # Resize, buffer, then skew the window close
-  # The parasitics are set again between the two kinds of edit. The target of 0.1 ns covers the estimate of the nets
-  # that the edits create or change, and the useful skew is capped as in the clock-tree stage.
+  # The parasitics are set again between the two kinds of edit. Edited nets are judged on their placement estimate,
+  # which reads the window close's resized nets up to 0.17 ns lighter than sign-off's extraction after the reroute, so
+  # cells are edited up to 0.3 ns of setup slack. Useful skew keeps the 0.1 ns aim and is capped as in the clock tree.
   source $flow_dir/eco_setup.tcl
   source $flow_dir/skew.tcl
-  set setup_target 0.1
+  set setup_target 0.3
+  set skew_target 0.1
   gouda::eco_setup_repair size $setup_target 3
   gouda_view
   gouda::eco_setup_repair buffer $setup_target 2
-  gouda::skew_window_close $setup_target 0.15 1.15 0.05
+  gouda::skew_window_close $skew_target 0.15 1.15 0.05
 } else {
   # Hold only, and all of it in the view of the extracted wires below: repair_timing would judge it on the placement
   # estimate (see there).
