@@ -5,7 +5,7 @@ VIEWS_THREADS ?= 2
 # Sign-off's output folder for $(SIGNED), whose extraction gives the SPEF of each corner
 VIEWS_SIGNOFF  = $(SIGNOFF_OUT)
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_SDC     := gouda_trk_func gouda_trk_shift gouda_trk_ports
+VIEWS_SDC     := gouda_trk_func gouda_trk_func_common gouda_trk_shift gouda_trk_ports
 VIEWS_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_SRAMS   := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 VIEWS_RUN      = $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS)

@@ -328,9 +328,10 @@ folder, name its database and its sign-off output folder::
    * - ``gouda_trk_<corner>.spef``
      - parasitics of each corner from sign-off's own extraction
      - copy from the sign-off run's output folder
-   * - ``constraints/gouda_trk_func.sdc``, ``_shift.sdc``, ``_ports.sdc``
-     - the constraints of modes func and shift, as signed, and the board
-       environment that both read
+   * - ``constraints/gouda_trk_func.sdc``, ``_func_common.sdc``, ``_shift.sdc``, ``_ports.sdc``
+     - the constraints of modes func and shift, as signed, the part of mode
+       func that the flow's own SDC shares, and the board environment that both
+       modes read
      - copy
    * - ``gouda_trk_func_pins.txt``
      - setup, hold and output delay at every pin and corner, from the models
@@ -344,8 +345,8 @@ writes the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one. The netlist keeps the 296 antenna diodes, which the flow's own netlist
 leaves out, because the SPEF names their pins. Every loaded net is annotated
 when the views are read back. The SDC files source
-``constraints/gouda_trk_ports.sdc`` by that relative path, so read them from
-the views folder.
+``constraints/gouda_trk_func_common.sdc`` and ``constraints/gouda_trk_ports.sdc``
+by those relative paths, so read them from the views folder.
 
 Each view is read back by its consumer, and the target fails on any error or
 missing view:
