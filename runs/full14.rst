@@ -43,8 +43,21 @@ Sign-off
    OPEN  routing      5 of 6 items passed, 431 s
            fail top_layer: 31 nets above Metal5: ... [open: tool: ...]
    PASS  lvs          27 of 27 items passed, 1228 s
+   PASS  drc          3 of 3 items passed, 4272 s
+   SIGNOFF FAIL gouda_trk (not signed off): 26 passed; failed: slack; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-@@FULL14_VERDICT@@
+Every other item passed (electrical 19 of 19, LVS 27 of 27, DRC 3 of 3, IR 2
+of 2). Of the project's own checks, scan-sim, xcheck-sim, em-check, clock-check
+and layer-check passed (64,476 routed nets, 1,083,603 segments on Metal1 to
+Metal5), and trunk-check failed on 262 pin tapers at the default width (core_clk
+233 of 9,856 segments on 544 trunk nets, smp_clk 24 of 629, spi_sck 5 of 241),
+against 3,634 in run full-11. The power report passed (50.61 mW; VDD Metal1
+rail at 95.0% of the derated current limit). The hand-off views stopped at the
+first timing model: the views folder had no copy of the func mode's common SDC,
+which the signed func SDC sources since the SDC split. With that file added to
+the views (commit ``3fd7f59``), ``make views`` on this run's database passed:
+31 signal pins in the abstract, the netlist and each model, 44 timing arcs in
+each model, the GDS with one top cell and 57 layers.
 
 Cause of the miss
 -----------------
