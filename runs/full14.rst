@@ -36,7 +36,7 @@ net was routed again within the main flow's guides (42 min).
 Sign-off
 --------
 
-``signoff run`` on the ECO's database (started 21:55)::
+``signoff run`` on the ECO's database::
 
    FAIL  slack        35 of 36 items passed, 214 s
            fail setup/func/slow_1p08V_125C: -0.064278 ns (at least 0), u_core/g_lane[0].u_lane/u_close/below[1]$_DFF_PN0_/Q to u_core/g_lane[0].u_lane/u_close/integrators[22]$_DFFE_PN0P_/D; 3 of 12551 endpoints miss, by 0.107 ns in all

@@ -25,7 +25,22 @@ was routed again within the main flow's guides (route finished at 22:56).
 Sign-off
 --------
 
-@@SIGNOFF@@
+``signoff run`` on the ECO's database (DRC the longest
+item, 4,055 s)::
+
+   PASS  electrical   19 of 19 items passed, 232 s
+   PASS  slack        36 of 36 items passed, 238 s
+   OPEN  routing      5 of 6 items passed, 413 s
+           fail top_layer: 31 nets above Metal5: core_clk on TopMetal2 at 972.000 2128.000 um, ... [open: tool: ...]
+   PASS  lvs          27 of 27 items passed, 1114 s
+   PASS  drc          3 of 3 items passed, 4055 s
+   SIGNOFF OPEN gouda_trk (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The one open item is routing's top-layer item, the 'tool:' row of the pending
+list (the command reads the 31 signal ports on the bond pads in TopMetal2 as
+nets above Metal5); it was tried again with signoff 1.6d in this run and reads
+the same 31 ports. ``--record`` wrote ``runs/signoff.csv``: 55,710 cells after
+synthesis, 971,435 um2 of cells, 4,399,720 um of wire, 50.61 mW.
 
 Setup in mode func at the slow corner is +0.154 ns, at lane 0's window close
 (``below[1]`` to ``integrators[22]``); the ECO's view had read it +0.301 ns,
@@ -58,7 +73,35 @@ mode func and +0.048 ns in mode shift, both at the fast corner.
      - +17.027
      - +0.048
 
-@@OWN@@
+Own checks, power report and views
+----------------------------------
+
+* scan-sim passes: six chains of 978 flops, each traced and shifted with a
+  walking one, 2,021 bits checked a chain.
+* xcheck-sim passes: spi_miso, irq, tmark and the scan outputs known in all
+  1,337 samples.
+* em-check passes: worst the VDD Metal1 rail on the core's east edge at 95.1%
+  of 60% of the LEF limit (81.2% in run full-11); TopVia1 24.5%.
+* clock-check passes: core_clk rising-edge registers 2.106 to 2.694 ns at the
+  slow corner (mean 2.468 ns), skew 0.588 ns.
+* layer-check passes: 64,477 routed nets, 1,083,537 segments on Metal1 to
+  Metal5.
+* trunk-check fails on 245 pin tapers at the default width (core_clk 219 of
+  9,850 segments on 544 trunk nets, smp_clk 18 of 625, spi_sck 8 of 226),
+  longest 4.620 um, against 3,634 in run full-11. The pending row
+  ``trunk_width`` keeps it, with three recorded attempts
+  (``runs/trunk.rst``).
+* The power report passed: 50.61 mW at the workload, IR drop 0.441% (VDD) and
+  0.367% (VSS) at the workload, pad currents summing to the solved power.
+* The hand-off views failed at commit ``b4dff91`` as in run full-14 (the views
+  folder had no copy of the func mode's common SDC). At commit ``9c8b543``,
+  which adds that copy and changes nothing that the flow or sign-off reads,
+  ``make views`` on this run's database passed (31 signal pins in the
+  abstract, the netlist and each model, 44 timing arcs a model, the GDS read
+  back with one top cell), and ``make power-report`` and ``make
+  integration-tables`` wrote the figures of the power and integration notes.
+
+``make signoff`` therefore exited 2, on trunk-check and on the views step.
 
 Closure figures against run full-11
 -----------------------------------
@@ -85,7 +128,7 @@ Closure figures against run full-11
      - 615, 163, 38
    * - core_clk insertion at the rising-edge registers, slow corner
      - 2.201 to 3.457 ns
-     - @@INSERTION@@
+     - 2.106 to 2.694 ns
    * - Timing ECO edits
      - 15 cells resized, 3 buffers
      - 85 resizes on 66 cells, 1 buffer, 2 hold delay cells; 143 nets
@@ -94,4 +137,4 @@ Closure figures against run full-11
      - +0.154 ns
    * - Trunk pin tapers at the default width (``make trunk-check``)
      - 3,634
-     - @@TRUNK@@
+     - 245 (longest 4.620 um)

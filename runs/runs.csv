@@ -86,3 +86,7 @@ full-12-grt,2026-12-23,98e60da,2,global route,,,,457,,,1225 hold endpoints under
 full-11-route,2026-12-23,487d0d4,2,detailed route,,,,0,0,,one make signoff from a clean checkout on a new machine; main flow 1 h 11 min to its final GDS; detailed routing passes as run full-10
 full-11-eco,2026-12-23,487d0d4,2,timing ECO,0.10,0.00,0.085,,,,as run full-10: 15 cells resized and 3 buffers; reroute within the main flow's guides; antenna rounds 21 and 2 diodes; 0 antenna violations
 full-11-signoff-timing,2026-12-23,487d0d4,2,sign-off timing,0.089,0.00,0.069,,0,,signoff run on the ECO's database: record the same as run full-10 line for line; electrical 19 of 19; slack 36 of 36; DRC 3 of 3 in 3546 s; LVS 27 of 27; verdict SIGNOFF OPEN (routing open on the tool row only); trunk-check fails on 3634 pin tapers
+full-13-route,2026-12-23,47842d6,2,detailed route,,,,0,0,,retimed window close and R16 fix; no skew delay cell; hold buffers 615 + 163 at the tree and 38 at global route; 1985 of 2242 trunk stubs widened; cut off in the timing ECO's routing by a machine shutdown
+full-13-base-slack,2026-12-23,47842d6,2,sign-off timing before the ECO,-0.524,-2.098,0.026,,,,signoff run --only slack on the main flow's database: 12 of 12551 endpoints miss; lane 1 record sender to the loop filter -0.524; lane 0 window close -0.330
+full-14-signoff,2026-12-23,bbaced9,2,sign-off timing,-0.064,-0.107,0.066,,0,,make signoff from a clean checkout on a new machine; main flow repeats full-13; ECO 42 resizes on 37 cells with a 0.1 ns target; SIGNOFF FAIL on setup (3 window-close endpoints); DRC and LVS pass; trunk-check 262 tapers; views stopped on a missing SDC copy
+full-15-signoff,2026-12-23,b4dff91,2,sign-off timing,0.154,0.00,0.048,,0,971435,main flow from full-14's build (stamps unchanged); ECO 85 resizes on 66 cells and 1 buffer with a 0.3 ns target; SIGNOFF OPEN (routing's tool row only); DRC 3 of 3; LVS 27 of 27; trunk-check 245 tapers; views pass at 9c8b543
