@@ -10,7 +10,8 @@ IOVDD and IOVSS, feeds only the pad cells.
 
 Every figure below is from run full-15 (``make signoff`` at commit
 ``b4dff91``, sign-off 1.6d, the timing ECO's database) and was collected by
-``make power-report`` at the release commit on that run's database. That target reads the command's power and IR output,
+``make power-report`` at commit ``9c8b543`` on that run's database. That
+target reads the command's power and IR output,
 runs the project's current-density check (``scripts/layout/em_check.tcl``, the
 script of ``make em-check``) on the command's own IR solution, and writes
 ``build/power/power_report.txt`` with ``scripts/power/power_report.py``. The

@@ -9,9 +9,10 @@ empty build folder at commit ``bbaced9``: their recorded input hashes matched,
 so it redid the timing ECO, the finished GDS, ``signoff run``, the own checks,
 the power report and the views. The release commit differs from ``b4dff91``
 in the list of SDC files that the views copy (the views step failed without
-the func mode's common SDC, and ``make views`` at the release commit passed on
-the run's database), in the reason texts of the pending list, and in
-documents and run records.
+the func mode's common SDC, and ``make views`` at commit ``9c8b543``, which
+differs from the release commit in documents, records and pending reason
+texts only, passed on the run's database), in the reason texts of the pending
+list, and in documents and run records.
 
 What it is
 ----------

@@ -75,7 +75,8 @@ The open items are these:
 - The worst supply rail carries 95.1% of its derated current limit.
 - The release run reused the main flow of run full-14 (same flow, matching
   input hashes) instead of rebuilding it from an empty build folder, and its
-  views step ran at the release commit on the run's database.
+  views step ran again at commit `9c8b543` (the release commit but for
+  documents and pending reason texts) on the run's database.
 - The chip has 10 channels in two lanes against the 15 planned, and seven
   mutants survive (`signoff/pending`).
 
