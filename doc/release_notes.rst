@@ -1,7 +1,7 @@
 Gouda-TRK release 1.0
 =====================
 
-Release 1.0 is tag ``v1.0``. Its figures come from run full-15, one ``make
+Release 1.0 is commit ``782076e`` (tag ``v1.0``). Its figures come from run full-15, one ``make
 signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12`` in a fresh clone of
 commit ``b4dff91`` (``runs/full15.rst``). That run took the main flow's stages
 from run full-14's build folder, where the same flow had built them from an

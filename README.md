@@ -22,14 +22,15 @@ and integration notes and the release notes are in `doc/`. Run records are in
 
 ## Status
 
-Release 1.0 is tag `v1.0`. The design is **not signed off**. Run full-15 (`make
-signoff` in a fresh clone at commit `b4dff91`, with the main flow taken from
-run full-14's build of the same flow) gives `SIGNOFF OPEN gouda_trk (not signed
-off): 27 passed; open: routing`, and routing is open only on the top-layer
-item, a fault of the command. Of the project's own checks, trunk-check fails on
-245 pin tapers and the rest pass. Every other target is met but the channel
-count. The release commit differs from `b4dff91` in the views' list of SDC
-files, the pending list's reason texts and documents (*Gouda-TRK release 1.0*).
+Release 1.0 is commit `782076e` (tag `v1.0`). The design is **not signed off**.
+Run full-15 (`make signoff` in a fresh clone at commit `b4dff91`, with the main
+flow taken from run full-14's build of the same flow) gives `SIGNOFF OPEN
+gouda_trk (not signed off): 27 passed; open: routing`, and routing is open only
+on the top-layer item, a fault of the command. Of the project's own checks,
+trunk-check fails on 245 pin tapers and the rest pass. Every other target is
+met but the channel count. The release commit differs from `b4dff91` in the
+views' list of SDC files, the pending list's reason texts and documents
+(*Gouda-TRK release 1.0*).
 
 | Target | Required | Measured | Run | Commit | Status |
 | --- | --- | --- | --- | --- | --- |
