@@ -112,8 +112,8 @@ lock, design, bench and coverage items and the mutation check, takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `3fd7f59` passed
-in 17 minutes.
+A clean-clone run of `.ci/run` with an empty HOME at commit `6ab0ee4` passed
+in 18 minutes.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
 
