@@ -205,7 +205,8 @@ module frame_sched (
       store_start <= running_next && cycle_next == STORE_FIRST;
       frame_done <= frame_end && !clear_now;
       busy <= running_next;
-      frame_count_inc <= frame_end && !clear_now;
+      // A frame that ran all its slots counts, even with a reset applied at its end
+      frame_count_inc <= frame_end;
       overrun_inc <= start_now ? start_skip : 3'd0;
     end
   end

@@ -313,7 +313,14 @@ module loop_filter #(
             prompt_negative <= word[31];
           end
           POS_L2_QP: begin
-            carrier_error <= prompt_negative ? -word[17:0] : word[17:0];
+            // -QP saturates at +131,071 where QP is -131,072
+            if (!prompt_negative) begin
+              carrier_error <= word[17:0];
+            end else if (word[17:0] == 18'h20000) begin
+              carrier_error <= 18'h1FFFF;
+            end else begin
+              carrier_error <= -word[17:0];
+            end
           end
           POS_L2_IE, POS_L2_QE, POS_L2_IL, POS_L2_QL: begin
             term <= code_term;

@@ -167,12 +167,18 @@ module trk_lane #(
   logic [31:0]  latch_code_l2;
   logic [23:0]  latch_generator_l1;
   logic [23:0]  latch_generator_l2;
+  logic [307:0] dump_new;
+  logic [307:0] dump_head;
+  logic [307:0] dump_tail;
   logic [28:0]  dump_header;
   logic [31:0]  dump_carrier_rate;
   logic [30:0]  dump_code_rate;
   logic [215:0] dump_integrators_q;
+  logic         dump_clk;
   logic         latch_full;
-  logic         dump_full;
+  logic         dump_head_full;
+  logic         dump_tail_full;
+  logic         dump_taken;
   logic         latch_capture;
   logic         dump_capture;
   logic [3:0]   send_index;
@@ -536,8 +542,11 @@ module trk_lane #(
   assign latch_position_l2 = epoch_odd && code_l2_step_first ? pcode_l2_position_stepped : pcode_l2_position;
 
   // Capture the records, dropping one that finds its buffer full
+  // Dump records queue in two entries. The head is sent, and the second entry
+  // moves up in the cycle that the head's last word is taken.
   assign latch_capture = latch_now && !latch_full;
-  assign dump_capture = dump_strobe && !dump_full;
+  assign dump_taken = res_valid && res_ready && res_last && send_dump;
+  assign dump_capture = dump_strobe && (!(dump_head_full && dump_tail_full) || dump_taken);
 
   // Take the latch record's overflow flags three cycles later, once the
   // closes of the pairs before the epoch pair have reached the flags
@@ -575,17 +584,31 @@ module trk_lane #(
     end
   end
 
-  always_ff @(posedge datapath_clk or negedge core_rst_n) begin
+  assign dump_new = {dump_only, overflow, weight_mode, channel, prn, epoch_number,
+                     rates_l1[31:0], rates_l1[62:32], integrators};
+  assign {dump_header, dump_carrier_rate, dump_code_rate, dump_integrators_q} = dump_head;
+
+  // The queue's clock runs only in cycles that write it
+  clock_gate u_dump_gate (
+    .clk         (core_clk),
+    .enable      (dump_capture || dump_taken),
+    .test_enable (test_mode),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      dump_header <= '0;
-      dump_carrier_rate <= '0;
-      dump_code_rate <= '0;
-      dump_integrators_q <= '0;
-    end else if (dump_capture) begin
-      dump_header <= {dump_only, overflow, weight_mode, channel, prn, epoch_number};
-      dump_carrier_rate <= rates_l1[31:0];
-      dump_code_rate <= rates_l1[62:32];
-      dump_integrators_q <= integrators;
+      dump_head <= '0;
+      dump_tail <= '0;
+    end else begin
+      if (dump_taken && dump_tail_full) begin
+        dump_head <= dump_tail;
+      end else if (dump_capture && (!dump_head_full || dump_taken)) begin
+        dump_head <= dump_new;
+      end
+      if (dump_capture && dump_head_full && (!dump_taken || dump_tail_full)) begin
+        dump_tail <= dump_new;
+      end
     end
   end
 
@@ -599,24 +622,26 @@ module trk_lane #(
       if (load_done && channel_enabled && armed_wait && !epoch_match && epoch_past) begin
         arm_missed[channel] <= 1'b1;
       end
-      record_lost <= (latch_now && latch_full) || (dump_strobe && dump_full);
+      record_lost <= (latch_now && latch_full) || (dump_strobe && !dump_capture);
     end
   end
 
   // Send the latch record before the dump record
   assign send_dump = send_index == 4'd0 ? !latch_full : send_kind;
-  assign res_valid = send_dump ? dump_full : latch_full;
+  assign res_valid = send_dump ? dump_head_full : latch_full;
   assign res_last = send_dump ? send_index == DUMP_LAST : send_index == LATCH_LAST;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       latch_full <= 1'b0;
-      dump_full <= 1'b0;
+      dump_head_full <= 1'b0;
+      dump_tail_full <= 1'b0;
       send_index <= '0;
       send_kind <= 1'b0;
     end else if (trk_clear) begin
       latch_full <= 1'b0;
-      dump_full <= 1'b0;
+      dump_head_full <= 1'b0;
+      dump_tail_full <= 1'b0;
       send_index <= '0;
       send_kind <= 1'b0;
     end else begin
@@ -625,11 +650,9 @@ module trk_lane #(
       end else if (res_valid && res_ready && res_last && !send_dump) begin
         latch_full <= 1'b0;
       end
-      if (dump_capture) begin
-        dump_full <= 1'b1;
-      end else if (res_valid && res_ready && res_last && send_dump) begin
-        dump_full <= 1'b0;
-      end
+      dump_head_full <= dump_capture || dump_tail_full || (dump_head_full && !dump_taken);
+      dump_tail_full <= dump_head_full && (dump_tail_full ? !dump_taken
+                                                          : dump_capture && !dump_taken);
       if (res_valid && res_ready) begin
         send_index <= res_last ? 4'd0 : send_index + 4'd1;
         send_kind <= send_dump;
