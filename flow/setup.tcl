@@ -200,6 +200,30 @@ proc ::gouda::strip_rebuffers {stage} {
 proc ::gouda::adopt_strays {} {
   set block [ord::get_db_block]
   set adopted 0
+
+  # Pull cells that repair left outside the core back onto its edge
+  # A buffer on a wire to a pad can land beyond the core's edge next to a lane, where it joins no group and the
+  # legalizer, which keeps non-members out of the lanes, finds no site for it.
+  set core [$block getCoreArea]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr pulled
+    }
+  }
+  if {$pulled > 0} {
+    puts "\[lanes\] $pulled cells pulled back inside the core"
+  }
+
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     set group [lindex [$region getGroups] 0]
