@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements and the
 plan alone, by working concrete cases through it. A second reading
-of the plan and the requirements added R12 to R15. Each row gives the failing
-case against the plan as first drawn, its severity, the fix that the
+of the plan and the requirements added R12 to R15. R16 to R19 are faults of
+the built design, each with the change that the design and the specification
+took. Each row gives the failing case, its severity, the fix that the
 specification makes, and the bench run or timing run that shows the fix. No
 finding eased a requirement.
 
@@ -84,7 +85,8 @@ finding eased a requirement.
        swap plus one queued write took 244 ns.
      - medium
      - Reads have 16 dummy bits. The first word is fetched at the first dummy
-       bit, which leaves 600 ns against a worst-case fetch of 367 ns.
+       bit, which leaves 520 ns, after the acknowledge's synchronizer on
+       ``spi_sck``, against a worst-case fetch of 367 ns.
        A late fetch returns a marker and sets ``SPI_LATE``.
      - bench run ``+test=control_port``
    * - R10
@@ -136,8 +138,37 @@ finding eased a requirement.
        cleared, while the scheduler is still finishing its frame. The march then
        overwrites the context loads of the remaining slots and drops their
        stores, and the loop filter later flips a page built from that data.
-       This is also the only way to reach ``RECORD_LOST``.
+       While the march holds the active page, the loop filter also stalls, so
+       a lane can drop a record and set ``RECORD_LOST``.
      - medium
      - ``START`` is also refused while the scheduler runs a frame, with
        ``BIST_REFUSED`` set, so a march never overlaps a frame.
      - bench run ``+test=bist_frame``, listed after ``+scenario=saturation``
+   * - R17
+     - At four lanes, or at two with the sample clock 4.5% fast, the loop
+       filter was still taking the latch and dump records from the end of an
+       epoch frame's last slot when a lane's pending dump of the next frame's
+       slot 0 came. The lane's one dump buffer was full, so that record was
+       dropped, the epoch's due count was never reached and the page never
+       flipped again.
+     - high
+     - Each lane queues two dump records, so the records at a frame boundary
+       fit (*Gouda-TRK specification*, Loop filter).
+     - bench runs ``+test=record_burst`` and ``+test=record_burst_disable`` at
+       four lanes, and ``+test=record_fast`` at two lanes with the sample
+       clock 4.5% fast, in ``make bench-records``
+   * - R18
+     - ``TRK_RESET`` applied at the end of a frame's last slot kept
+       ``FRAME_COUNT`` from counting that frame, while ``BUSY_COUNT`` counted
+       its cycles, so ``lane_samples_per_cycle`` read low.
+     - low
+     - A frame whose five slots all ran is counted, with or without a reset
+       at its end.
+     - bench run ``+test=frame_count_reset``
+   * - R19
+     - With ``IP`` below 0 and ``QP`` at -131,072, ``-QP`` wrapped to
+       -131,072 in 18 bits, so the carrier correction had its largest
+       magnitude with the wrong sign.
+     - low
+     - ``-QP`` saturates at +131,071.
+     - bench run ``+test=carrier_saturation``

@@ -291,7 +291,10 @@ can take VDD and VSS from the top metals anywhere in it. The Metal1 cell rails
 end at its west edge, and one VDD rail runs along its south edge inside the
 1 um margin. The four short Metal5 pieces of VDD belong to the via stacks that join
 that rail to the TopMetal1 straps. The core ring on TopMetal1 and TopMetal2 passes 5 um
-outside its north and east edges. No signal or clock wire enters the keep-out.
+outside its north and east edges. The routing obstructions leave a 1 um strip
+inside the west and south edges open on Metal1 to Metal5. The table lists
+supply shapes only, so it does not show whether a signal or clock wire lies
+over the keep-out.
 
 Hand-off views
 --------------

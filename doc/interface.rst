@@ -46,7 +46,8 @@ Ports
    * - ``tmark``
      - out
      - east
-     - asynchronous, one ``smp_clk`` period high after the epoch sample
+     - asynchronous, rises on the rising edge of ``smp_clk`` after the one
+       that takes the epoch sample at the pins, and stays high for one period
    * - ``rst_n``
      - in
      - east
@@ -96,7 +97,8 @@ after it. A transfer starts with ``spi_cs_n`` falling and ends with it rising.
      - ignored; ``spi_miso`` is 0
    * - data
      - 32 per word
-     - words at consecutive addresses, until ``spi_cs_n`` rises
+     - words at consecutive addresses, wrapping from ``0xFFFF`` to ``0x0000``,
+       until ``spi_cs_n`` rises
 
 A write takes effect when the 32nd bit of a word is sampled. A word cut short by
 ``spi_cs_n`` is dropped. A read's first word is fetched when the first dummy bit
@@ -104,7 +106,9 @@ is sampled, one bit after the last address bit, and each next word when the
 current one starts to shift out. The worst-case core-side latency of a fetch is
 45 core cycles (367 ns): a 2-cycle synchronizer, a 16-cycle wait behind a
 context load or store, one loop-filter access, and the SRAM's two-cycle read.
-The 15 dummy bits that remain give 600 ns at 25 MHz. A fetch that is not ready
+Of the 15 dummy bits that remain, the acknowledge needs two to cross the
+two-flop synchronizer on ``spi_sck`` before the word starts. That leaves 13
+bits, 520 ns at 25 MHz, for the fetch. A fetch that is not ready
 when its word starts to shift out returns ``0xDEADDA7A`` and sets ``SPI_LATE``
 in ``STATUS``.
 
@@ -144,8 +148,10 @@ Resets
 applied in the sample domain within three ``smp_clk`` cycles and reads 1 until
 it has been applied. If ``smp_clk`` is stopped it stays pending. Requesting it
 also clears ``CAPTURE_EN``, so set ``CAPTURE_EN`` again once ``SMP_RESET`` reads
-0. It sets ``DISCONT``, because the partial word is lost and the epoch counter
-keeps counting.
+0. It sets ``DISCONT`` when it is applied in the sample domain, because the
+partial word is lost and the epoch counter keeps counting. If the dropped
+partial word holds an epoch sample, that epoch then has no page, or a page
+latched at a later sample, and ``DISCONT`` marks it.
 
 ``TRK_RESET`` is latched and applied at the next slot boundary, or at once when
 no frame is in progress, which includes while capture is stopped and while BIST
@@ -183,6 +189,8 @@ addresses return 0.
 Registers
 ~~~~~~~~~
 
+Bits that no field names read 0, and writes to them are ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -201,7 +209,8 @@ Registers
      - RW
      - 0
      - [0] ``CAPTURE_EN``, [1] ``TRK_EN``, [2] ``SMP_RESET`` (request), [3]
-       ``TRK_RESET`` (request)
+       ``TRK_RESET`` (request). Clear ``TRK_EN`` only between a page flip and
+       the next epoch sample.
    * - ``0x02``
      - ``STATUS``
      - RW1C
@@ -213,8 +222,9 @@ Registers
      - ``EPOCH_LEN``
      - RW
      - 40920
-     - [23:0] epoch length in samples, effective value at least 1024; writes are
-       ignored while ``CAPTURE_EN`` is 1
+     - [23:0] epoch length in samples. A write below 1024 stores 1024, and the
+       register reads back what it stores. Writes are ignored while
+       ``CAPTURE_EN`` is 1.
    * - ``0x04``
      - ``EPOCH_NOW``
      - RO
@@ -249,7 +259,8 @@ Registers
      - ``FRAME_COUNT``
      - RO
      - 0
-     - frames processed since tracking was enabled
+     - frames processed since tracking was enabled. A frame whose five slots
+       all ran counts, even when ``TRK_RESET`` is applied at its end.
    * - ``0x0B``
      - ``BUSY_COUNT``
      - RO
@@ -265,7 +276,9 @@ Registers
      - RW
      - 0
      - [0] ``START`` (write 1), [1] ``BUSY`` (RO), [8+m] done of memory ``m``
-       (RO), [16+m] pass of memory ``m`` (RO)
+       (RO), [16+m] pass of memory ``m`` (RO). A ``START`` written while
+       ``BUSY`` is 1 starts nothing, and it sets ``BIST_REFUSED`` only when
+       ``CAPTURE_EN`` or ``TRK_EN`` is 1.
    * - ``0x20 + ch``
      - ``CH_CTRL``
      - RW
@@ -284,9 +297,12 @@ pages, 4 onwards the context SRAMs of lanes 0 onwards.
 is set when the loop filter writes into the page that the current or latest
 page-read transfer holds. ``CTX_REJECTED`` is set when a host write to a
 lane-owned context word is dropped because the channel is not idle.
-``RECORD_LOST`` is set when a lane captures a record while its previous one
-has not been taken by the loop filter.
+``RECORD_LOST`` is set when a record finds its lane's buffer full. A lane
+holds one latch record and two dump records. In documented use (2 to 4 lanes,
+clocks within the 4.9% margin of *Gouda-TRK specification*, Frame schedule,
+and BIST never overlapping a frame) this does not happen.
 
+The lane samples ``ENABLE`` and ``ARM`` at the start of the channel's slot.
 A channel is idle (``IDLE``) when its ``ENABLE`` is 0, no slot that started
 with it enabled is still to store its context, and it has no dump pending. A
 channel disabled between its latch and its dump becomes idle after its next
@@ -314,8 +330,8 @@ Header, words 0 to 15:
    * - 0
      - epoch number
    * - 1
-     - [7:0] page sequence number (0 for the first page after reset), [15:8]
-       records written, [23:16] records due
+     - [7:0] page sequence number (0 for the first page after ``rst_n`` or
+       ``TRK_RESET``), [15:8] records written, [23:16] records due
    * - 2
      - [8:0] offset of the epoch sample in its frame
    * - 3
@@ -334,7 +350,8 @@ Record of channel ``ch``, words ``16 + 12*ch`` onwards:
      - Content
    * - 0
      - [15:0] epoch number low bits, [21:16] PRN, [27] weight mode, [28] L1
-       overflow, [29] L2 overflow, [30] disabled before dump, [31] valid
+       overflow, [29] L2 overflow, as the dump reports them, [30] disabled
+       before dump, [31] valid
    * - 1
      - L1 carrier phase at the epoch sample
    * - 2
@@ -385,6 +402,14 @@ Where requests meet
    * - page flip and host page read
      - the read keeps its page for the whole transfer; ``PAGE_OVERWRITTEN``
        reports that the page has started to be overwritten
+   * - ``W_THRESH`` write and a window close
+     - the new thresholds apply from the next window close
+   * - ``LOOP_GAIN``, ``L1_IF_RATE`` or ``L2_IF_RATE`` write and a dump
+     - write them between a page flip and the next epoch sample, when no dump
+       is being computed. The loop filter reads the IF rates in two halves
+       during each dump.
+   * - context or page access while ``BUSY`` in ``BIST_CTRL`` is 1
+     - not allowed, result undefined
    * - ``BIST_CTRL.START`` while ``CAPTURE_EN`` or ``TRK_EN`` is 1
      - refused, ``BIST_REFUSED`` set, nothing runs
    * - ``BIST_CTRL.START`` after both are cleared but before the frame in
@@ -404,5 +429,7 @@ Where requests meet
      - ignored
    * - channel enabled after its slot passed the epoch sample
      - joins at the next epoch
-   * - channel disabled after its latch
-     - still records, marked disabled
+   * - channel disabled after the start of its latch's slot, before the start
+       of the slot of its dump
+     - still records, marked disabled. A dump in a slot that started with the
+       channel enabled is an ordinary record.

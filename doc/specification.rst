@@ -93,13 +93,13 @@ Epochs
 ------
 
 ``smp_capture`` holds the only epoch counter. It counts captured samples modulo
-the epoch length ``L`` (register ``EPOCH_LEN``, effective value at least 1024).
+the epoch length ``L`` (register ``EPOCH_LEN``, at least 1024).
 The counter counts down and reloads ``L`` at each epoch sample, so a new
 ``EPOCH_LEN`` takes effect at the next epoch sample.
 The sample at which the count is 0 is the epoch sample. The first sample after
 reset is the epoch sample of epoch 0, and the 32-bit epoch number increments at
-each later epoch sample. ``tmark`` is high for the ``smp_clk`` cycle after the
-epoch sample is registered.
+each later epoch sample. ``tmark`` marks each epoch sample, with the edges
+given in *Gouda-TRK interface*, Ports.
 
 Each frame gets a tag, kept in a four-entry array in the sample domain and
 indexed by frame number modulo 4. The tag holds whether the frame contains an
@@ -117,7 +117,10 @@ Frame schedule
 
 A frame is 512 samples of each band, 64 words of each buffer. ``frame_sched``
 starts a frame when the synchronized write pointer shows that all 64 words are
-written. All lanes run in lockstep on the same frame and slot.
+written. The write pointer passes a word three ``smp_clk`` edges after the edge
+that takes its last sample at the pins, so a frame whose last sample arrives
+just before ``smp_clk`` stops is processed when the clock runs again. All lanes
+run in lockstep on the same frame and slot.
 
 A frame has five slots, one per channel of each lane. A slot has fixed timing
 in core cycles:
@@ -304,8 +307,10 @@ generator and wraps at 20. A window closes at the end of pair ``n`` when the
 counter wrapped in pair ``n-1``, so windows follow prompt chips of L2. A wrap in a burst's last pair
 leaves the close pending in the context, and the close then falls on the first
 pair of the channel's next burst. At a close, the sums of pair ``n`` are included in the closing window and the sums
-then restart from zero. L1 closes in the same cycle. A window holds at most 82
-samples at the allowed code rates, so a window sum stays within 9 bits.
+then restart from zero. L1 closes in the same cycle. The allowed L2 code rates
+are 1,047,553,000 to 2^31-1 (0.2439 to 0.5 chips a sample). At these rates 20
+chips take at most 82 samples, so a window holds at most 82 samples and a
+window sum stays within 9 bits.
 
 W estimate, in the close cycle, from the closing L1 prompt I sum ``S``:
 
@@ -332,16 +337,17 @@ both generators' X1A state and ``a``. That is the latch record. The integrators
 dump at the first window close at or after sample ``o``: the dump record holds
 the twelve integrators after that close and the overflow flags, and the
 integrators and flags then clear. A dump that the frame does not reach is kept
-pending in the context and happens in the channel's next slot.
+pending in the context and happens in the channel's next slot. The lane holds
+one latch record and queues two dump records for the loop filter.
 
 A channel is due in an epoch when it is enabled and running (not held by
-``ARM``) at the start of its slot in the frame that holds the epoch sample. The
-latch record's header carries the overflow flags as they stand. A due channel
-that is disabled before its dump still gives a dump record in its next slot,
-marked disabled and not valid, with the integrators as they stand. That slot
-clears the integrators, the flags and the pending bit and stores the context,
-so the channel stays busy until then. The loop filter completes the record but
-does not write the channel's word 11.
+``ARM``) at the start of its slot in the frame that holds the epoch sample, or
+armed to start at that epoch sample. A due channel with its dump pending that
+is disabled at the start of its next slot still gives a dump record in that
+slot, at the end of the load phase, marked disabled and not valid, with the
+integrators as they stand. That slot clears the integrators, the flags and the pending bit and
+stores the context, so the channel stays busy until then. The loop filter
+completes the record but does not write the channel's word 11.
 
 Start at an epoch. A channel with ``ARM`` set in ``CH_CTRL`` and the context's
 started bit clear holds its loaded state until the frame that holds the epoch
@@ -426,11 +432,11 @@ are control-owned.
    * - 11
      - [31:0]
      - L2 carrier rate
-     - loop filter, host while idle
+     - loop filter at each dump, host at any time
    * - 11
      - [62:32]
      - L2 code rate
-     - loop filter, host while idle
+     - loop filter at each dump, host at any time
    * - 11
      - [63]
      - spare
@@ -438,36 +444,59 @@ are control-owned.
 
 The lane reads all twelve words at the load phase, so a new rate takes effect
 at the channel's next slot. It writes words 0 to 9 back at the store phase of
-every slot in which the channel ran. The swap engine has priority at the SRAM,
-and control-port accesses wait. Control-owned words are written with the SRAM's
-bit mask, one 32-bit half at a time.
+every slot in which the channel ran. A host write to word 11 is taken at any
+time, and while the channel runs its next dump overwrites it. The swap engine
+has priority at the SRAM, and control-port accesses wait. Control-owned words
+are written with the SRAM's bit mask, one 32-bit half at a time.
 
 Loop filter
 -----------
 
-``loop_filter`` takes the latch and dump records of every lane in turn, as
-streams of 32-bit words, and writes the page records. For each dump it computes
-the L2 discriminators and the channel's new L2 rates, writes them to the lane's
-word 11 through the control port, and completes the record. The update lands
-before the channel's next slot, so rates from a dump in frame ``F`` are used
-from frame ``F+1``.
+``loop_filter`` takes the records of the lanes in turn (round robin), one
+record at a time, as streams of 32-bit words, and writes the page records. A
+lane sends its latch record before its dump records. A latch record takes the
+loop filter 8 core cycles and a dump record 44, a time set mostly by the
+31-step division of the aiding. For each dump it computes the L2 discriminators
+and the channel's new L2 rates, writes them to the lane's word 11 through the
+control port, and completes the record. The update lands before the channel's next
+slot, so rates from a dump in frame ``F`` are used from frame ``F+1``.
+
+A record that finds its lane's buffer full is dropped, and ``RECORD_LOST`` is
+set. In documented use (2 to 4 lanes, clocks within the 4.9% margin of Frame
+schedule, BIST never overlapping a frame) this does not happen. The largest
+burst, at the end of an epoch frame's last slot, is at most ``LANES`` latch and
+``LANES`` dump records, 52 cycles of the loop filter for each lane. The next
+frame's slot 0 adds one dump record per lane before slot 1, whose records come
+at least one slot (292 cycles) later, so no lane holds more than two dump
+records.
 
 With ``IP``, ``QP``, ``IE``, ``QE``, ``IL``, ``QL`` the L2 integrators of the
 dump:
 
-* Carrier error ``ec = QP`` if ``IP >= 0``, else ``-QP`` (18-bit).
+* Carrier error ``ec = QP`` if ``IP >= 0``, else ``-QP`` saturated at
+  +131,071 (18-bit).
 * Code error ``ed = (|IE| + |QE|) - (|IL| + |QL|)`` (20-bit).
 * Aiding ``ad = trunc((R1 - RIF1) * 60 / 77)``, where ``R1`` is the L1 carrier
-  rate of the record and ``RIF1`` is ``L1_IF_RATE``, the difference taken as a
-  32-bit signed number and the quotient rounded toward zero.
+  rate that the channel ran with in the slot of its dump and ``RIF1`` is
+  ``L1_IF_RATE``, the difference taken as a 32-bit signed number and the
+  quotient rounded toward zero.
 * New L2 carrier rate ``RIF2 + ad + (ec << KC)`` modulo 2^32, with ``RIF2`` from
   ``L2_IF_RATE`` and ``KC`` from ``LOOP_GAIN``.
-* New L2 code rate ``C1 + (ed << KD)``, where ``C1`` is the L1 code rate of the
-  record, computed at full width and then clamped to 0 to 2^31-1.
+* New L2 code rate ``C1 + (ed << KD)``, where ``C1`` is the L1 code rate that
+  the channel ran with in the slot of its dump, computed at full width and then
+  clamped to 0 to 2^31-1.
 
 Shifts are of the sign-extended 32-bit value, and bits shifted past bit 31 are
-lost. These are first-order loops on the L1-aided rates. The aiding carries the
-dynamics, and the loops follow the ionospheric divergence.
+lost. The record's weight mode is also the one of the slot of the dump. These
+are first-order loops on the L1-aided rates. The aiding carries the dynamics,
+and the loops follow the ionospheric divergence.
+
+The clamp does not keep the new L2 code rate within the allowed code rates
+given under Window, so keep the L1 code rate and ``KD`` such that
+``C1 + (ed << KD)`` stays within them, as well as every L2 code rate that you
+write to word 11. Below them a window can hold more than 82 samples and its
+sums can leave 9 bits, and at rate 0 the channel's windows never close, its
+dump never comes and no page flips for any channel.
 
 Pages
 -----
@@ -564,8 +593,9 @@ square (4.99 mm2).
 The keep-out for the next revision's temperature sensor is the northeast
 square of the core, a fifth of the core width on a side (295.68 by 294.84 um
 on the grid). It carries a hard placement blockage and a routing blockage on
-Metal1 to Metal5, starting 1 um inside its south edge so that the rail along
-that edge survives.
+Metal1 to Metal5 that starts 1 um inside its west and south edges, so that the
+grid keeps the Metal1 rails at those edges. A 1 um strip along each of these
+two edges is therefore open to routing.
 
 Macros are placed R0 or MX only, so that their pin edge faces their logic:
 

@@ -58,7 +58,8 @@ Inside ``trk_lane``: ``u_carrier_l1``, ``u_carrier_l2`` (``carrier_nco``),
 ``u_code_l1``, ``u_code_l2`` (``code_nco``), ``u_pcode_l1``, ``u_pcode_l2``
 (``pcode_gen``), ``u_corr_l1``, ``u_corr_l2`` (``correlator``), ``u_close``
 (``window_close``), ``u_ctx`` (``lane_ctx``, holding ``u_sram`` of
-``sram_1p_64x64``) and ``u_gate`` (``clock_gate``).
+``sram_1p_64x64``), ``u_gate`` (``clock_gate``, the datapath clock) and
+``u_dump_gate`` (``clock_gate``, the clock of the dump record queue).
 
 Wrappers
 --------
@@ -274,7 +275,10 @@ A latch record then has six words: the L1 and L2 carrier phases, the L1 and L2
 code phases, and ``{4'b0, a, 4'b0, X1A}`` for L1 and for L2. A dump record then
 has fourteen words: the L1 carrier rate, ``{1'b0, L1 code rate}``, and the
 twelve integrators sign-extended to 32 bits, in sum order ``k`` = 0 to 11. The
-lane holds one latch and one dump record and sends the latch first.
+lane holds one latch record and a queue of two dump records. It sends a held
+latch record before the next dump record, and the second dump record moves up
+in the cycle that the first one's last word is taken. A record that finds its
+buffer full is dropped, and ``record_lost`` pulses.
 
 Control and host side
 ---------------------
@@ -331,7 +335,8 @@ bit) and ``overrun_count_low[15:0]`` for the page header, and takes the frame
 tag while ``busy`` is high.
 
 ``loop_filter`` takes the result streams of all lanes round robin, ``trk_clear``,
-``frame_done`` and ``frame_*``, the IF rates and gains. It drives each lane's
+``frame_done`` and ``frame_*``, the IF rates and gains. It takes a lane's whole
+record before it turns to the next lane. It drives each lane's
 loop port, and the page write port ``page_write``, ``page_addr[7:0]``,
 ``page_wdata[31:0]``, ``page_write_ready`` of ``meas_pages``. When the epoch's
 page is complete it writes the header and pulses ``page_flip``. It also takes
