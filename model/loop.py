@@ -1,7 +1,7 @@
 # Loop filter and page records
 
-from channel import (MASK32, signed, L1_PROMPT_I, L1_PROMPT_Q, L2_EARLY_I, L2_EARLY_Q,
-                     L2_PROMPT_I, L2_PROMPT_Q, L2_LATE_I, L2_LATE_Q)
+from channel import (MASK32, signed, INTEGRATOR_MAX, L1_PROMPT_I, L1_PROMPT_Q, L2_EARLY_I,
+                     L2_EARLY_Q, L2_PROMPT_I, L2_PROMPT_Q, L2_LATE_I, L2_LATE_Q)
 
 CODE_RATE_MAX = (1 << 31) - 1
 PAGE_WORDS = 256
@@ -38,7 +38,7 @@ def loop_update(dump_words, l1_if_rate, l2_if_rate, carrier_gain, code_gain):
     late_i, late_q = integrators[L2_LATE_I], integrators[L2_LATE_Q]
 
     # Form the discriminators
-    carrier_error = prompt_q if prompt_i >= 0 else signed(-prompt_q, 18)
+    carrier_error = prompt_q if prompt_i >= 0 else min(-prompt_q, INTEGRATOR_MAX)
     code_error = signed((abs(early_i) + abs(early_q)) - (abs(late_i) + abs(late_q)), 20)
 
     # Scale the L1 aiding by 60/77

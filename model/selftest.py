@@ -441,7 +441,14 @@ def test_loop_filter():
     values[ch.L2_PROMPT_I] = -5
     values[ch.L2_PROMPT_Q] = -131072
     result = loop.loop_update(dump(values), 0, 0, 0, 0)
-    check(result.carrier_error == -131072, "negated -2^17 must wrap in 18 bits")
+    check(result.carrier_error == 131071 and result.carrier_rate == 131071, "negated -2^17 must saturate at 2^17 - 1")
+    values[ch.L2_PROMPT_I] = 5
+    result = loop.loop_update(dump(values), 0, 0, 0, 0)
+    check(result.carrier_error == -131072, "QP of -2^17 with IP >= 0")
+    values[ch.L2_PROMPT_I] = -5
+    values[ch.L2_PROMPT_Q] = -131071
+    result = loop.loop_update(dump(values), 0, 0, 0, 0)
+    check(result.carrier_error == 131071, "negated -2^17 + 1")
 
     # Round the aiding toward zero in both directions
     result = loop.loop_update(dump(base, l1_rate=1000), 900, 0, 0, 0)
