@@ -64,10 +64,10 @@
     "seconds": 6,
     "plusargs": [
       "+scenario=workload",
-      "+scenario=late_tracking",
-      "+scenario=enable_disable",
+      "+scenario=late_tracking +test=frame_count_reset",
+      "+scenario=enable_disable +test=record_fast",
       "+scenario=saturation +test=bist_frame",
-      "+scenario=arming",
+      "+scenario=arming +test=carrier_saturation",
       "+scenario=reload +test=ctx_race",
       "+scenario=epoch_minimum +test=page_hold",
       "+test=smp_reset",

@@ -13,7 +13,7 @@ LINT_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_s
 LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module gouda_trk \
   $(sort $(wildcard rtl/*.sv)) $(LINT_MODELS)
 
-.PHONY: lint model-test close-proof test-close-proof bench mutants early ci
+.PHONY: lint model-test close-proof test-close-proof bench bench-records mutants early ci
 
 # Elaborate the chip at every accepted lane count, and show that five lanes are refused
 lint:
@@ -63,10 +63,17 @@ test-close-proof:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 
+# Build the chip testbench at four lanes and at the default two, and run the record queue, frame count
+# and carrier error tests
+BENCH_RECORDS ?= build/bench_records
+
+bench-records:
+	tb/run_records.sh $(BENCH_RECORDS) $(LINT_MODELS)
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: lint model-test close-proof test-close-proof bench mutants place test-check-floorplan early
+ci: lint model-test close-proof test-close-proof bench bench-records mutants place test-check-floorplan early

@@ -56,6 +56,7 @@ module gouda_trk_tb;
   int    lanes = 3;
   int    channels = 15;
   real   core_period_ns = CORE_PERIOD_NS;
+  real   smp_clock_ns = SMP_PERIOD_NS;
   real   watchdog_us = 4000.0;
 
   // Report progress
@@ -105,10 +106,10 @@ module gouda_trk_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // Sample clock, at an offset from the core clock
+  // Sample clock, at an offset from the core clock, with a period that a run may set
   initial begin : sample_clock
     #3.1;
-    forever #(SMP_PERIOD_NS / 2.0) smp_clk = ~smp_clk;
+    forever #(smp_clock_ns / 2.0) smp_clk = ~smp_clk;
   end
 
   // Sample sources
@@ -239,7 +240,7 @@ module gouda_trk_tb;
 
   // Wait for a number of frames of samples
   task automatic wait_frames(real frames);
-    #(frames * FRAME_SAMPLES * SMP_PERIOD_NS);
+    #(frames * FRAME_SAMPLES * smp_clock_ns);
   endtask
 
   // Apply rst_n with the SPI bus idle
@@ -347,6 +348,7 @@ module gouda_trk_tb;
   `include "gouda_trk_pages.svh"
   `include "gouda_trk_scenario.svh"
   `include "gouda_trk_tests.svh"
+  `include "gouda_trk_records.svh"
 
   // Watchdog
   initial begin : watchdog
@@ -390,15 +392,20 @@ module gouda_trk_tb;
         #100;
       end
       case (test)
-        "smp_reset":    test_smp_reset();
-        "spi_reset":    test_spi_reset();
-        "trk_reset":    test_trk_reset();
-        "control_port": test_control_port();
-        "mbist":        test_mbist();
-        "bist_frame":   test_bist_frame();
-        "ctx_race":     test_ctx_race();
-        "page_hold":    test_page_hold();
-        default:        fail($sformatf("unknown test %s", test));
+        "smp_reset":            test_smp_reset();
+        "spi_reset":            test_spi_reset();
+        "trk_reset":            test_trk_reset();
+        "control_port":         test_control_port();
+        "mbist":                test_mbist();
+        "bist_frame":           test_bist_frame();
+        "ctx_race":             test_ctx_race();
+        "page_hold":            test_page_hold();
+        "record_burst":         test_record_burst(4, 1'b0, 0.0);
+        "record_burst_disable": test_record_burst(4, 1'b1, 0.0);
+        "record_fast":          test_record_burst(2, 1'b0, 4.5);
+        "frame_count_reset":    test_frame_count_reset();
+        "carrier_saturation":   test_carrier_saturation();
+        default:                fail($sformatf("unknown test %s", test));
       endcase
       run_end_checks();
     end
