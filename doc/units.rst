@@ -59,7 +59,8 @@ Inside ``trk_lane``: ``u_carrier_l1``, ``u_carrier_l2`` (``carrier_nco``),
 (``pcode_gen``), ``u_corr_l1``, ``u_corr_l2`` (``correlator``), ``u_close``
 (``window_close``), ``u_ctx`` (``lane_ctx``, holding ``u_sram`` of
 ``sram_1p_64x64``), ``u_gate`` (``clock_gate``, the datapath clock) and
-``u_dump_gate`` (``clock_gate``, the clock of the dump record queue).
+``u_head_gate`` and ``u_tail_gate`` (``clock_gate``, the clocks of the dump
+record queue's two entries).
 
 Wrappers
 --------

@@ -174,7 +174,10 @@ module trk_lane #(
   logic [31:0]  dump_carrier_rate;
   logic [30:0]  dump_code_rate;
   logic [215:0] dump_integrators_q;
-  logic         dump_clk;
+  logic         dump_head_clk;
+  logic         dump_tail_clk;
+  logic         dump_head_load;
+  logic         dump_tail_load;
   logic         latch_full;
   logic         dump_head_full;
   logic         dump_tail_full;
@@ -588,27 +591,40 @@ module trk_lane #(
                      rates_l1[31:0], rates_l1[62:32], integrators};
   assign {dump_header, dump_carrier_rate, dump_code_rate, dump_integrators_q} = dump_head;
 
-  // The queue's clock runs only in cycles that write it
-  clock_gate u_dump_gate (
+  // Each entry's clock runs only in cycles that write it, so neither entry
+  // needs a hold multiplexer. The head takes the second entry when the head's
+  // last word is taken and the second entry is full, else the new record; the
+  // second entry takes only new records.
+  assign dump_head_load = (dump_taken && dump_tail_full) || (dump_capture && (!dump_head_full || dump_taken));
+  assign dump_tail_load = dump_capture && dump_head_full && (!dump_taken || dump_tail_full);
+
+  clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (dump_capture || dump_taken),
+    .enable      (dump_head_load),
     .test_enable (test_mode),
-    .gated_clk   (dump_clk)
+    .gated_clk   (dump_head_clk)
   );
 
-  always_ff @(posedge dump_clk or negedge core_rst_n) begin
+  clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (dump_tail_load),
+    .test_enable (test_mode),
+    .gated_clk   (dump_tail_clk)
+  );
+
+  always_ff @(posedge dump_head_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dump_head <= '0;
+    end else begin
+      dump_head <= dump_taken && dump_tail_full ? dump_tail : dump_new;
+    end
+  end
+
+  always_ff @(posedge dump_tail_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       dump_tail <= '0;
     end else begin
-      if (dump_taken && dump_tail_full) begin
-        dump_head <= dump_tail;
-      end else if (dump_capture && (!dump_head_full || dump_taken)) begin
-        dump_head <= dump_new;
-      end
-      if (dump_capture && dump_head_full && (!dump_taken || dump_tail_full)) begin
-        dump_tail <= dump_new;
-      end
+      dump_tail <= dump_new;
     end
   end
 
