@@ -183,7 +183,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # Floorplan targets
 check-floorplan: $(RESULTS)/3_place.odb
 	@echo "[check] floorplan targets on the placed database"
-	RESULTS_DIR=$(RESULTS) FLOW_CONFIG=flow/config.mk $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	RESULTS_DIR=$(RESULTS) FLOW_CONFIG=flow/config.mk FLOORPLAN_MISSES=flow/floorplan.misses $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Show that the floorplan check fails on wrong settings and on broken scan chains, for the right reasons
 test-check-floorplan: $(RESULTS)/3_place.odb
@@ -211,7 +211,19 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 	else \
 	  echo "[test] FAIL: the chains left intact were refused too" ; exit 1 ; \
 	fi
-	@echo "[test] PASS: the check refused wrong settings and broken chains"
+	@printf 'keep-out\tlisted on purpose, to show that a listed item that passes fails the check\nno tab on this line\n' > $(WORK)/bad_misses
+	@if RESULTS_DIR=$(RESULTS) FLOW_CONFIG=flow/config.mk FLOORPLAN_MISSES=$(WORK)/bad_misses \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/bad_misses.log 2>&1 ; then \
+	  echo "[test] FAIL: the check passed a wrong list of misses" ; exit 1 ; \
+	fi
+	@for item in "listed misses: 'keep-out' passes" "listed misses: unparsed line" ; do \
+	  if grep -q "FAIL $$item" $(WORK)/bad_misses.log ; then \
+	    echo "[test] refused: $$(grep -m 1 "FAIL $$item" $(WORK)/bad_misses.log | cut -c 14- | cut -c -150)" ; \
+	  else \
+	    echo "[test] FAIL: no fault reported for $$item" ; exit 1 ; \
+	  fi ; \
+	done
+	@echo "[test] PASS: the check refused wrong settings, broken chains and a wrong list of misses"
 
 clean-flow:
 	rm -rf $(WORK)

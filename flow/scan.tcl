@@ -145,10 +145,15 @@ foreach flop $flops {
 }
 
 # Stitch six balanced chains from scan_in to scan_out
-set length [expr {([llength $order] + $chain_count - 1) / $chain_count}]
+# The first (flops mod six) chains take one flop more than the rest, so that lengths differ by one at most
+set length [expr {[llength $order] / $chain_count}]
+set longer [expr {[llength $order] % $chain_count}]
 set lockups 0
+set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set count [expr {$length + ($chain < $longer ? 1 : 0)}]
+  set members [lrange $order $first [expr {$first + $count - 1}]]
+  incr first $count
 
   # End on a flop that is no synchronizer first stage
   set last [expr {[llength $members] - 1}]

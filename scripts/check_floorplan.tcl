@@ -4,10 +4,33 @@ set results $::env(RESULTS_DIR)
 set settings_file $::env(FLOW_CONFIG)
 set failures 0
 
+# Listed misses: items that fail on this design for a reason written beside them (FLOORPLAN_MISSES, one
+# 'item<TAB>reason' a line). A listed item that fails is reported as a miss and does not fail the check; a listed item
+# that passes fails it, so that the list stays true.
+array set listed {}
+if {[info exists ::env(FLOORPLAN_MISSES)] && $::env(FLOORPLAN_MISSES) ne ""} {
+  set channel [open $::env(FLOORPLAN_MISSES)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^([^#\t][^\t]*)\t(.+)$} $line -> item reason]} {
+      set listed($item) $reason
+    } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+      puts "\[check\] FAIL listed misses: unparsed line '$line' in $::env(FLOORPLAN_MISSES)"
+      incr failures
+    }
+  }
+  close $channel
+}
+
 proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
+  global failures listed
+  if {$ok && [info exists listed($name)]} {
     puts "\[check\] PASS $name: $detail"
+    puts "\[check\] FAIL listed misses: '$name' passes, remove it from the list"
+    incr failures
+  } elseif {$ok} {
+    puts "\[check\] PASS $name: $detail"
+  } elseif {[info exists listed($name)]} {
+    puts "\[check\] MISS $name: $detail (listed: $listed($name))"
   } else {
     puts "\[check\] FAIL $name: $detail"
     incr failures
