@@ -561,6 +561,9 @@ synthesis buffers and replaces every flop by its scan version: 765,302 um2 of
 standard cells and 392,490 um2 for the six SRAMs at two lanes, 1,157,792 um2
 in all. At the starting utilization of 53% the core needs 2,184,513 um2, a
 square of 1,478.0 um, which is 391 rows of 3.78 um by 3,079 sites of 0.48 um.
+The outline is held from that point. The two-entry dump queue of design review
+R17 adds 616 scan flops, and the start utilization reads 55.4% in run full-16,
+outside the floorplan check's two points; the check lists it as a miss.
 
 The pad ring's inner edge lies 320 um inside the die edge: the 70 um seal-ring
 offset, the 70 um bond pad and the 180 um pad cell. A further 56 to 58 um holds
@@ -606,12 +609,18 @@ Macros are placed R0 or MX only, so that their pin edge faces their logic:
   channel, below the east column.
 * Each lane is a horizontal slab about 552 um tall and 1,163 um wide above the
   band of memories, and an inclusive placement region, so its L1 and L2
-  correlators and window close stay together. Its context SRAM sits MX at the
-  slab's southwest corner, pins facing north into the lane.
-* The east column, about 315 um wide, holds the loop filter, SPI, registers and
-  BIST below the keep-out, next to the SPI pads.
+  correlators and window close stay together. A lane that lies wholly below
+  the keep-out (lane 0 at two lanes) reaches 60 um further east, 1,223 um
+  wide. Its context SRAM sits MX at the slab's southwest corner, pins facing
+  north into the lane.
+* The east column, about 315 um wide (255 um beside lane 0), holds the loop
+  filter, SPI, registers and BIST below the keep-out, next to the SPI pads.
 
-Macros keep a 10 um halo, made by cutting rows. New buffers from timing repair
+Macros keep a 10 um halo, made by cutting rows. Above each context SRAM's pin
+edge a further 20 um band has no rows, so that its 340 pins escape into tracks
+free of cell pins. Without the band, placement packed the window close into
+the rows along lane 0's pin edge at 90% and more, and global routing kept
+overflow there (run full-16, first tries). New buffers from timing repair
 and the clock tree join the region that they land in before each detailed
 placement.
 

@@ -173,6 +173,8 @@ if {$lane_count < 2 || $lane_count > 4} {
 set lane_bottom [expr {max($buffer_top, $page_top) + 2 * $halo}]
 set lane_height [expr {($core_height - $lane_bottom) / $lane_count}]
 set lane_width [expr {$core_width - $keepout_side - 2 * $halo}]
+# A lane that lies wholly below the keep-out reaches further into the east column
+set lane_east_extra 60.0
 
 # Each lane has its context memory on its south edge from the west, pins facing north into the lane, and a fence for its cells
 foreach context $contexts {
@@ -182,11 +184,12 @@ foreach context $contexts {
   set slab_y [snap_y [expr {$lane_bottom + $lane * $lane_height}]]
   set slab_top [snap_y [expr {$lane_bottom + ($lane + 1) * $lane_height}]]
   place_sram $context $core_x $slab_y MX
+  set fence_east [snap_x [expr {$slab_top <= [lindex $keepout 1] - 2 * $halo ? $lane_width + $lane_east_extra : $lane_width}]]
 
   set region [odb::dbRegion_create $block lane_$lane]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [gouda::dbu $core_x] [gouda::dbu $slab_y] \
-    [gouda::dbu [snap_x $lane_width]] [gouda::dbu $slab_top]
+    [gouda::dbu $fence_east] [gouda::dbu $slab_top]
   set group [odb::dbGroup_create $region lane_$lane]
   set members 0
   foreach cell [get_cells -hierarchical "u_core/g_lane\[$lane\].u_lane/*"] {
@@ -196,11 +199,39 @@ foreach context $contexts {
       incr members
     }
   }
-  puts "\[floorplan\] lane $lane: $members cells in [format %.1f $core_x] [format %.1f $slab_y] [format %.1f [snap_x $lane_width]] [format %.1f $slab_top]"
+  puts "\[floorplan\] lane $lane: $members cells in [format %.1f $core_x] [format %.1f $slab_y] [format %.1f $fence_east] [format %.1f $slab_top]"
 }
 
 # Keep cells a halo away from every SRAM, for pin access and the straps over it, by cutting the rows around it
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Above each context memory's pin edge, a further band without rows, so that its pins escape into free tracks
+set pin_band 20.0
+foreach context $contexts {
+  set box [$context getBBox]
+  set band_x2 [gouda::dbu [snap_x [expr {ceil(([gouda::microns [$box xMax]] + $halo - $core_x) / $gouda::site_width) * $gouda::site_width}]]]
+  set band_y1 [$box yMax]
+  set band_y2 [expr {[$box yMax] + [gouda::dbu [expr {$halo + $pin_band}]]}]
+  set cut 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $band_y2 || [$row_box yMax] <= $band_y1 || [$row_box xMin] >= $band_x2} {
+      continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_x2 [$row_box xMax]
+    odb::dbRow_destroy $row
+    if {$row_x2 > $band_x2} {
+      set sites [expr {($row_x2 - $band_x2) / [$site getWidth]}]
+      odb::dbRow_create $block $name $site $band_x2 $origin_y $orient HORIZONTAL $sites [$site getWidth]
+    }
+    incr cut
+  }
+  puts [format "\[floorplan\] pin band over %s: %d rows cut up to %.2f um" [$context getName] $cut [gouda::microns $band_y2]]
+}
 
 # Stop on bad constraints or macros, before the unstitched scan pins leave endpoints open
 gouda::check_constraints $::env(SDC_FLOW_FILE)
