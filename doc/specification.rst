@@ -561,9 +561,9 @@ synthesis buffers and replaces every flop by its scan version: 765,302 um2 of
 standard cells and 392,490 um2 for the six SRAMs at two lanes, 1,157,792 um2
 in all. At the starting utilization of 53% the core needs 2,184,513 um2, a
 square of 1,478.0 um, which is 391 rows of 3.78 um by 3,079 sites of 0.48 um.
-The outline is held from that point. The two-entry dump queue of design review
-R17 adds 616 scan flops, and the start utilization reads 55.4% in run full-16,
-outside the floorplan check's two points; the check lists it as a miss.
+The outline is held from that point. With the two-entry dump queue the start
+utilization is 55.4% (run full-16), outside the floorplan check's two points,
+and the check lists it as a miss.
 
 The pad ring's inner edge lies 320 um inside the die edge: the 70 um seal-ring
 offset, the 70 um bond pad and the 180 um pad cell. A further 56 to 58 um holds
@@ -618,9 +618,7 @@ Macros are placed R0 or MX only, so that their pin edge faces their logic:
 
 Macros keep a 10 um halo, made by cutting rows. Above each context SRAM's pin
 edge a further 20 um band has no rows, so that its 340 pins escape into tracks
-free of cell pins. Without the band, placement packed the window close into
-the rows along lane 0's pin edge at 90% and more, and global routing kept
-overflow there (run full-16, first tries). New buffers from timing repair
+free of cell pins. New buffers from timing repair
 and the clock tree join the region that they land in before each detailed
 placement.
 

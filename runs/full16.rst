@@ -1,0 +1,71 @@
+Run full-16: the dump record queue laid out
+===========================================
+
+Run full-16 lays out the RTL with the fixes of design review R17 to R19: the
+two-entry dump record queue of each lane, ``FRAME_COUNT`` counting a frame
+ended by ``TRK_RESET``, and the carrier error saturating at +131,071. It took
+three tries up to global route before the main flow went on to detailed
+route. All stage logs named here are the flow's own (``build/flow/logs``).
+
+First try: one clock gate for the queue
+---------------------------------------
+
+The first queue clocked both entries from one clock gate and held them through
+enable multiplexers. Synthesis gave 60,823 cells (run full-15: 55,710). In the
+clock tree step, ``detailed_placement`` stopped with DPL-0036 on a repair buffer
+that ``repair_design`` had put 4.8 um above the core, on the net to
+``scan_out[2]``'s pad; ``flow/setup.tcl`` now pulls any cell outside the core
+back onto the core edge before each legalization. Global route then ran more
+than twelve extra passes with about 110 overflowing global-route cells left,
+in lane 0 between x 800 and 1,000 um and y 700 and 900 um: the band along the
+lane's context SRAM and its pin edge, on the queue's ``dump_head`` and
+``dump_tail`` nets, the integrators, the SRAM's nets and ``ctx_bist_rdata``.
+The run was stopped there.
+
+Two changes followed:
+
+* Each queue entry got its own clock gate (``u_head_gate``, ``u_tail_gate``),
+  so neither entry needs a hold multiplexer: the head selects between the
+  second entry and the new record, and the second entry takes only new
+  records. The queue behaves cycle for cycle as before (``make bench-records``
+  and ``make bench`` pass unchanged). Synthesis then gave 56,292 cells and
+  1,861,764 um2 against 1,895,543 um2.
+* Scan chains were cut at ceil(6,487 / 6) = 1,082 flops, which left the last
+  chain at 1,077 and failed the floorplan check's balance item; the first
+  (flops mod 6) chains now take one flop more.
+
+Second and third tries: the pin edge of lane 0's context SRAM
+-------------------------------------------------------------
+
+The second try kept the floorplan. Its placed database, read in 100 um bins
+(cell area over free row area), put 84 to 96% into the bins along lane 0's
+context SRAM pin edge between x 776 and 1,176 um, against 60 to 75% in the rest
+of the lane; the cells there were mostly lane 0's window close (379 of 642 in
+x 850 to 1,180 um, y 816 to 880 um at global placement). Lane 1's window close
+did not gather at its SRAM. Global route ran 25 extra passes and still had 722
+overflowing cells; it was stopped.
+
+The third try, whose database the run keeps, changed the floorplan
+(``flow/floorplan.tcl``):
+
+* above each context SRAM's pin edge, rows are cut in a band 20 um beyond the
+  10 um halo, on the site grid, so that the SRAM's pins escape into tracks
+  free of cell pins;
+* a lane that lies wholly below the keep-out (lane 0) has a fence 60 um wider,
+  into the east column, whose cells were at 50 to 66% density.
+
+A first form of the band as a placement blockage with ``cut_rows`` stopped
+detailed placement with 880 site-alignment faults (DPL-0006, DPL-0033): the
+rows that ``cut_rows`` cut around the blockage started off the site grid. The
+band is therefore cut by script on the grid.
+
+Global route of the third try ended with no overflow after 49 extra passes
+(5 overflowing cells at pass 25); it took the clock rule off one net to do so
+(GRT-0273 on lane 0's ``dump_tail_clk`` leaf net). Its repair read -0.249 ns
+against its setup margin of 0.35 ns (worst endpoint the loop filter's
+``word[30]``), that is about +0.10 ns, and added 108 hold buffers. Detailed
+route started from that database.
+
+The start utilization reads 55.4% against the target of 53% within two
+points. The die is held at the RTL freeze by the die area limit, so the
+floorplan check lists the item as a miss (``flow/floorplan.misses``).
