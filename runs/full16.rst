@@ -69,3 +69,32 @@ route started from that database.
 The start utilization reads 55.4% against the target of 53% within two
 points. The die is held at the RTL freeze by the die area limit, so the
 floorplan check lists the item as a miss (``flow/floorplan.misses``).
+
+Detailed route and timing ECO
+-----------------------------
+
+``make eco NUM_CORES=14`` in a clone at commit ``018103f``, from the third
+try's global route. Detailed route ended with 0 violations (25,686 after the
+first pass), with one round of antenna repair (33 nets found after the first
+route, 0 at the end), in 51 minutes; 4,765,332 um of wire after the first
+route.
+
+In the view of the extracted wires of the routed database, setup in mode func
+read -0.53 ns (TNS -34.75 ns), at lane 1's record sender (``send_index``
+and its fanout buffers) and lane 0's rebuffer chains to the context memory and
+the window close. The ECO's size rounds kept 211 resizes, its buffer rounds 7
+buffers, and its view then read +0.14 ns setup and +0.09 ns hold in mode func.
+It stopped short of its 0.3 ns aim. In mode shift it added one delay cell
+(hold +0.054 ns). 327 nets changed, and every signal net was routed again
+within the main flow's guides, with 0 violations at the end.
+
+The layout picture is ``runs/route.png``, the flow's final routing image of
+the ECO's database.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12`` was started in
+the same clone at commit ``7744016`` on the ECO's database (every stage stamp
+unchanged). Its result is not part of this record: the run had not ended when
+this record was written.

@@ -90,3 +90,7 @@ full-13-route,2026-12-23,47842d6,2,detailed route,,,,0,0,,retimed window close a
 full-13-base-slack,2026-12-23,47842d6,2,sign-off timing before the ECO,-0.524,-2.098,0.026,,,,signoff run --only slack on the main flow's database: 12 of 12551 endpoints miss; lane 1 record sender to the loop filter -0.524; lane 0 window close -0.330
 full-14-signoff,2026-12-23,bbaced9,2,sign-off timing,-0.064,-0.107,0.066,,0,,make signoff from a clean checkout on a new machine; main flow repeats full-13; ECO 42 resizes on 37 cells with a 0.1 ns target; SIGNOFF FAIL on setup (3 window-close endpoints); DRC and LVS pass; trunk-check 262 tapers; views stopped on a missing SDC copy
 full-15-signoff,2026-12-23,b4dff91,2,sign-off timing,0.154,0.00,0.048,,0,971435,main flow from full-14's build (stamps unchanged); ECO 85 resizes on 66 cells and 1 buffer with a 0.3 ns target; SIGNOFF OPEN (routing's tool row only); DRC 3 of 3; LVS 27 of 27; trunk-check 245 tapers; views pass at 9c8b543
+full-16-grt1,2026-12-24,97be6df,2,global route,,,,110,,,first try: one clock gate for the queue; 60823 cells after synthesis; about 110 overflowing cells left after 12 extra passes in lane 0 along its context SRAM; stopped
+full-16-grt2,2026-12-24,9e4c6d5,2,global route,,,,722,,,second try: a clock gate per queue entry (56292 cells); lane 0's pin edge at 84 to 96% placed density; 722 overflowing cells after 25 extra passes; stopped
+full-16-grt3,2026-12-24,018103f,2,global route,-0.249,,,0,,,third try: 20 um pin band above the context SRAMs and lane 0's fence 60 um wider; no overflow after 49 extra passes; slack read against a 0.35 ns repair margin
+full-16-eco,2026-12-24,018103f,2,timing ECO,0.14,0.00,0.09,,0,,detailed route 0 violations in 51 min; extracted view -0.53 ns before the ECO; 211 resizes and 7 buffers; every signal net rerouted, 0 violations

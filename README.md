@@ -11,9 +11,9 @@ are built, so the chip tracks 10 channels.
 
 ![Routed layout](runs/route_small.png)
 
-The routed chip of run full-15: the pad ring, the six SRAMs with their pins
-facing their logic, the two lanes, the east column with the loop filter and
-SPI, and the empty northeast keep-out. `make readme-picture` writes this copy
+The routed chip of run full-16 after its timing ECO: the pad ring, the six
+SRAMs with their pins facing their logic, the two lanes, the east column with
+the loop filter and SPI, and the empty northeast keep-out. `make readme-picture` writes this copy
 from `runs/route.png`.
 
 The specification, the interface, the unit ports, the design review, the power
@@ -22,7 +22,33 @@ and integration notes and the release notes are in `doc/`. Run records are in
 
 ## Status
 
-Release 1.0 is commit `782076e` (tag `v1.0`). The design is **not signed off**.
+The design is **not signed off**. The RTL now has the fixes of design review
+R17 to R19: each lane queues two dump records, so no record is lost at a frame
+boundary at 2 to 4 lanes or with the sample clock up to 4.5% fast;
+`FRAME_COUNT` counts a frame ended by `TRK_RESET`; and the carrier error
+saturates at +131,071. Each test of `make bench-records` failed when run on
+the RTL before these fixes and passes on this RTL, and `make bench` and `make
+mutants` pass on it
+(17 of 17 bench items; mutants 26 of 30 and 17 of 20 in control logic, the
+same seven survivors).
+
+Run full-16 (`runs/full16.rst`) laid this RTL out at commit `018103f`:
+
+| Item | Result | Stage |
+| --- | --- | --- |
+| Cells after synthesis with scan | 56,292 | synthesis |
+| Start utilization | 55.4% against 53% within two points: a listed miss, since the die is held at the RTL freeze | floorplan check |
+| Global route | no overflow, after a 20 um pin band above each context SRAM and a wider fence for lane 0 | global route |
+| Detailed route | 0 violations, main flow and after the ECO's reroute | detailed route |
+| Setup, mode func, slow corner | -0.53 ns before the ECO, +0.14 ns after it, in the ECO's view of the extracted wires | timing ECO |
+| Hold | +0.09 ns in mode func, +0.054 ns in mode shift, in the ECO's view | timing ECO |
+
+`make signoff` on run full-16's ECO database had not ended at this commit, so
+no sign-off figure of the new RTL is given here, and every figure of the table
+below is run full-15's, on the RTL before R17 to R19. A clean-clone run of
+`.ci/run` with an empty HOME at commit `7744016` passed in 24 minutes.
+
+Release 1.0 is commit `782076e` (tag `v1.0`).
 Run full-15 (`make signoff` in a fresh clone at commit `b4dff91`, with the main
 flow taken from run full-14's build of the same flow) gives `SIGNOFF OPEN
 gouda_trk (not signed off): 27 passed; open: routing`, and routing is open only
@@ -62,6 +88,11 @@ views' list of SDC files, the pending list's reason texts and documents
 
 The open items are these:
 
+- Sign-off of the RTL with the fixes of R17 to R19 (run full-16) is not done,
+  and the table above is the previous RTL's.
+- The start utilization is 55.4% in run full-16, outside the floorplan target
+  of 53% within two points, and is listed in `flow/floorplan.misses`.
+
 - The top-layer routing item stays a 'tool:' row. The command reads the 31
   ports on the bond pads as TopMetal2 nets, and `make layer-check` stands in.
 - `make trunk-check` fails on 245 Metal2 stubs of at most 4.620 um where the
@@ -82,9 +113,9 @@ The open items are these:
   mutants survive (`signoff/pending`).
 
 The outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
-1855.98 um. The RTL is frozen at commit `782df83`; since then it has the fix
-of design review R16 and the window close's registered compare, which `make
-close-proof` proves equal to the frozen RTL.
+1855.98 um. The RTL is frozen at commit `782df83`; since then it has the fixes
+of design review R16 to R19 and the window close's registered compare, which
+`make close-proof` proves equal to the frozen RTL.
 
 ## Tools
 
@@ -108,12 +139,14 @@ CI runs `.ci/run`, which calls the test command:
 It elaborates the chip at 2, 3 and 4 lanes, runs the reference model's self
 test, proves the window close's registered compare equal to the frozen RTL's
 (and shows that proof failing on a wrong compare), runs `signoff run` on the
-lock, design, bench and coverage items and the mutation check, takes the chip
+lock, design, bench and coverage items and the mutation check, runs the record
+queue, frame count and carrier error tests at four lanes and two (`make
+bench-records`), takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `6ab0ee4` passed
-in 18 minutes.
+A clean-clone run of `.ci/run` with an empty HOME at commit `7744016` passed
+in 24 minutes.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
 
