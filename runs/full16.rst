@@ -94,7 +94,66 @@ the ECO's database.
 Sign-off
 --------
 
-``make signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12`` was started in
-the same clone at commit ``7744016`` on the ECO's database (every stage stamp
-unchanged). Its result is not part of this record: the run had not ended when
-this record was written.
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12`` ran in the same
+clone at commit ``7744016`` on the ECO's database (every flow stage stamp
+unchanged), from 14:20 to 15:29. ``signoff run`` (DRC the longest item,
+3,633 s)::
+
+   FAIL  slack        35 of 36 items passed, 162 s
+           fail setup/func/slow_1p08V_125C: -1.0455 ns (at least 0), u_core/g_lane[0].u_lane/rates_l1[63]$_DFFE_PN0P_/Q to u_core/g_lane[0].u_lane/u_close/integrators[91]$_DFFE_PN0P_/D; 11 of 13797 endpoints miss, by 7.043 ns in all
+   FAIL  clocks       11 of 13 items passed, 272 s
+           fail slew/func/typ_1p20V_25C: 254.76 ps (at most 150), u_core/g_lane[1].u_lane/u_ctx/u_sram/rdata[20]$_DFF_PN0_/CLK; 2 of 6489 pins over
+           fail slew/shift/typ_1p20V_25C: 254.76 ps (at most 150), u_core/g_lane[1].u_lane/u_ctx/u_sram/rdata[20]$_DFF_PN0_/CLK; 2 of 6489 pins over
+   FAIL  crossings    10 of 12 items passed, 128 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core.u_spi.shift_out[20] (spi_sck) to scan_out[5] (core_clk)
+   OPEN  routing      5 of 6 items passed, 361 s
+           fail top_layer: 31 nets above Metal5: core_clk on TopMetal2 at 972.000 2128.000 um, ... [open: tool: ...]
+   PASS  lvs          27 of 27 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 3633 s
+   SIGNOFF FAIL gouda_trk (not signed off): 24 passed; failed: crossings, slack, clocks; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The other items passed: antenna, bench (17 of 17), constrained, corners,
+coverage, design, drc, electrical (19 of 19), equiv, exceptions, gatesim (24
+of 24), grid, ir, lvs, macros, mutants, parasitics, placement, power, rtl,
+sdc, size and structure. ``--record`` wrote ``runs/signoff.csv``: 56,268
+cells after synthesis, 1,032,230 um2 of cells, 4,754,070 um of wire, 48.64
+mW, setup -1.04554 ns and hold +0.059697 ns.
+
+* Setup: the window close of lane 0 misses by up to 1.0455 ns, against +0.14
+  ns in the ECO's view. Timed with the flow's own extraction of the rerouted
+  database (``6_final.spef``, ideal clocks, OpenSTA), the same endpoint reads
+  -0.473 ns. So the ECO's reroute of every signal net made the close's nets
+  slower than the main flow's routes that its view had read, by about 0.6 ns,
+  and sign-off's extraction reads them a further 0.5 ns slower; run full-15 lost
+  0.147 ns between the ECO's view and sign-off. The path is the close's
+  30-level compare and sum from ``rates_l1[63]`` to ``integrators[91]``.
+  Why the reroute lengthened these nets was not analysed in this run.
+* Clock slew: two flops that register lane 1's context SRAM output see 254.76
+  ps at the typical corner against 150 ps.
+* Crossings: chain 5 ended on ``u_spi/shift_out[20]``, a flop of spi_sck's
+  tree, whose path to ``scan_out[5]`` mode func times against core_clk. The
+  chain order follows placement, and the new placement put that flop last.
+* The top-layer item is the 'tool:' row, tried again on this layout: the same
+  31 ports on the bond pads.
+
+The run is not signed off.
+
+Own checks, power report and views
+----------------------------------
+
+``make signoff`` went on to the own checks, the power report and the views:
+
+* scan-sim passes: 6 chains of 1,082 and 1,081 flops, 13,379 bits checked.
+* xcheck-sim passes: spi_miso, irq and tmark known in 1,337 samples.
+* em-check passes: worst 78.6% of the derated limit (VSS Metal1 rail), vias at
+  most 22.5% (TopVia1); run full-15 had 95.1%.
+* trunk-check fails on 257 pin tapers at the default width (core_clk 234,
+  smp_clk 15, spi_sck 8), longest 3.780 um, 0 narrow elsewhere.
+* clock-check passes: core_clk registers on the rising edge at the slow corner
+  from 1.871 to 2.745 ns (skew 0.874 ns); 64.8% of the free core area in cells.
+* layer-check passes: 66,148 routed nets, 1,146,839 segments, all on Metal1 to
+  Metal5.
+* power report: 48.64 mW on the workload (typical corner), IR drop 0.426%
+  (VDD) and 0.393% (VSS), 0.532% at 1.25 times.
+* views: abstract, models at three corners, netlist and GDS read back and pass.
+

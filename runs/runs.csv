@@ -94,3 +94,4 @@ full-16-grt1,2026-12-24,97be6df,2,global route,,,,110,,,first try: one clock gat
 full-16-grt2,2026-12-24,9e4c6d5,2,global route,,,,722,,,second try: a clock gate per queue entry (56292 cells); lane 0's pin edge at 84 to 96% placed density; 722 overflowing cells after 25 extra passes; stopped
 full-16-grt3,2026-12-24,018103f,2,global route,-0.249,,,0,,,third try: 20 um pin band above the context SRAMs and lane 0's fence 60 um wider; no overflow after 49 extra passes; slack read against a 0.35 ns repair margin
 full-16-eco,2026-12-24,018103f,2,timing ECO,0.14,0.00,0.09,,0,,detailed route 0 violations in 51 min; extracted view -0.53 ns before the ECO; 211 resizes and 7 buffers; every signal net rerouted, 0 violations
+full-16-signoff,2026-12-24,7744016,2,sign-off timing,-1.0455,-7.043,0.060,,0,1032230,make signoff on the ECO's database; SIGNOFF FAIL on slack (lane 0 window close; 11 endpoints) and clocks (slew 254.76 ps at typ; 2 pins) and crossings (chain 5 ends on an spi_sck flop); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; trunk-check 257 tapers; em-check 78.6%

@@ -43,9 +43,17 @@ Run full-16 (`runs/full16.rst`) laid this RTL out at commit `018103f`:
 | Setup, mode func, slow corner | -0.53 ns before the ECO, +0.14 ns after it, in the ECO's view of the extracted wires | timing ECO |
 | Hold | +0.09 ns in mode func, +0.054 ns in mode shift, in the ECO's view | timing ECO |
 
-`make signoff` on run full-16's ECO database had not ended at this commit, so
-no sign-off figure of the new RTL is given here, and every figure of the table
-below is run full-15's, on the RTL before R17 to R19. A clean-clone run of
+`make signoff` on run full-16's ECO database (at commit `7744016`) gives
+SIGNOFF FAIL: setup in mode func at the slow corner misses by 1.0455 ns at lane
+0's window close (11 of 13,797 endpoints, 7.043 ns in all), two clock pins of
+lane 1's context SRAM output register see 254.76 ps of slew at the typical
+corner against 150 ps, and crossings fails on scan chain 5, which ended on a
+flop of spi_sck's tree; routing is open on the top-layer 'tool:' row only, and
+DRC, LVS, electrical, antenna, IR drop, the bench, gate-level simulation,
+equivalence, coverage and mutants pass (`runs/full16.rst`). Of the own checks
+on that database, trunk-check fails on 257 pin tapers and the rest pass; the
+worst supply rail carries 78.6% of its derated limit. Every figure of the
+table below is therefore run full-15's, on the RTL before R17 to R19. A clean-clone run of
 `.ci/run` with an empty HOME at commit `7744016` passed in 24 minutes.
 
 Release 1.0 is commit `782076e` (tag `v1.0`).
@@ -88,8 +96,11 @@ views' list of SDC files, the pending list's reason texts and documents
 
 The open items are these:
 
-- Sign-off of the RTL with the fixes of R17 to R19 (run full-16) is not done,
-  and the table above is the previous RTL's.
+- The RTL with the fixes of R17 to R19 is not signed off: run full-16 fails
+  setup (-1.0455 ns, lane 0's window close, after the ECO's reroute read its
+  nets 0.6 ns slower than the ECO's view and sign-off's extraction 0.5 ns
+  slower still), clock slew at two pins (254.76 ps against 150 ps) and
+  crossings (chain 5's end). The table above is the previous RTL's.
 - The start utilization is 55.4% in run full-16, outside the floorplan target
   of 53% within two points, and is listed in `flow/floorplan.misses`.
 
