@@ -82,6 +82,11 @@ proc first_stage {flop} {
   return 0
 }
 
+# A flop that may end a chain: no synchronizer first stage, on the tree of the core clock's pad
+proc chain_end {flop} {
+  return [expr {![first_stage $flop] && [lindex $gouda::clock_root($flop) 0] eq "u_pad_core_clk"}]
+}
+
 # Scan flops with their clock trees and places
 namespace eval ::gouda {
   variable clock_root
@@ -155,11 +160,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $order $first [expr {$first + $count - 1}]]
   incr first $count
 
-  # End on a flop that is no synchronizer first stage
+  # End on a flop that is no synchronizer first stage and that the core clock's tree clocks, since the scan outputs
+  # are timed against core_clk in mode func
   set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0 && [first_stage [lindex $members $index]]} {incr index -1} {}
+  for {set index $last} {$index >= 0 && ![chain_end [lindex $members $index]]} {incr index -1} {}
   if {$index < 0} {
-    utl::error FLW 920 "scan chain $chain has only synchronizer stages"
+    utl::error FLW 920 "scan chain $chain has no flop of the core clock's tree that is no synchronizer stage"
   }
   if {$index != $last} {
     set moved [lindex $members $index]
