@@ -157,3 +157,12 @@ Own checks, power report and views
   (VDD) and 0.393% (VSS), 0.532% at 1.25 times.
 * views: abstract, models at three corners, netlist and GDS read back and pass.
 
+
+After the run
+-------------
+
+``flow/scan.tcl`` now ends each chain on a flop of the core clock's tree that
+is no synchronizer first stage. ``make place`` on run full-16's floorplan
+with that change passes the floorplan check, with chain 5 ending on
+``u_pages/u_page0/rdata[23]`` and two lockup latches in it; no clock tree,
+routing or sign-off has run with it.

@@ -96,6 +96,10 @@ views' list of SDC files, the pending list's reason texts and documents
 
 The open items are these:
 
+- Since run full-16, `flow/scan.tcl` ends every chain on a flop of the core
+  clock's tree (chain 5 of run full-16 ended on `u_spi/shift_out[20]`); a
+  placement at that commit passes the floorplan check with chain 5 ending on
+  `u_pages/u_page0/rdata[23]`, but no layout or sign-off has run with it.
 - The RTL with the fixes of R17 to R19 is not signed off: run full-16 fails
   setup (-1.0455 ns, lane 0's window close, after the ECO's reroute read its
   nets 0.6 ns slower than the ECO's view and sign-off's extraction 0.5 ns
