@@ -54,7 +54,7 @@ equivalence, coverage and mutants pass (`runs/full16.rst`). Of the own checks
 on that database, trunk-check fails on 257 pin tapers and the rest pass; the
 worst supply rail carries 78.6% of its derated limit. Every figure of the
 table below is therefore run full-15's, on the RTL before R17 to R19. A clean-clone run of
-`.ci/run` with an empty HOME at commit `7744016` passed in 24 minutes.
+`.ci/run` with an empty HOME at commit `a51660e` passed in 21 minutes.
 
 Release 1.0 is commit `782076e` (tag `v1.0`).
 Run full-15 (`make signoff` in a fresh clone at commit `b4dff91`, with the main
@@ -160,8 +160,8 @@ bench-records`), takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `7744016` passed
-in 24 minutes.
+A clean-clone run of `.ci/run` with an empty HOME at commit `a51660e` passed
+in 21 minutes.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
 
