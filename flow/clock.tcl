@@ -16,9 +16,65 @@ set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[0]}]
 set_max_delay 8.145 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 
+# Registers that the tree builder hung on a trunk far from its buffer
+# The builder leaves some registers on a trunk net, which feeds the next buffers of the tree, up to 400 um from the
+# trunk's driver. The wire's edge at such a register broke sign-off's clock slew limit of 150 ps (254.76 ps at the
+# typical corner at 300 um). Each register more than max_um from its trunk's driver gets a leaf buffer of the tree's
+# own cell beside it, which also puts it as deep in the tree as the registers around it. The legalizer below settles
+# the buffers. Afterwards no register of a trunk may lie further than max_um from the trunk's driver.
+proc ::gouda::far_trunk_registers {max_um} {
+  set limit [gouda::dbu $max_um]
+  set far {}
+  foreach net [gouda::clock_trunks] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [gouda::pin_xy $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [gouda::pin_xy $iterm] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $limit} {
+        lappend far [list $iterm $net $distance $x $y]
+      }
+    }
+  }
+  return $far
+}
+
+proc ::gouda::buffer_far_trunk_registers {max_um cell} {
+  set buffered 0
+  foreach item [gouda::far_trunk_registers $max_um] {
+    lassign $item iterm net distance x y
+    set pin [sta::find_pin [$iterm getName /]]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [gouda::microns $x] [gouda::microns $y]] \
+      -buffer_name clkbuf_far
+    puts [format {[clock] leaf buffer for %s, %.0f um from the driver of %s} [$iterm getName /] [gouda::microns $distance] \
+      [$net getName]]
+    incr buffered
+  }
+  set left [gouda::far_trunk_registers $max_um]
+  if {[llength $left] > 0} {
+    utl::error FLW 930 "[llength $left] registers still lie more than $max_um um from their trunk's driver, such as [[lindex $left 0 0] getName /]"
+  }
+  puts "\[clock\] $buffered registers on trunks further than $max_um um from the driver got a leaf buffer"
+  return $buffered
+}
+
+source [file join [file dirname [info script]] sram_pins.tcl]
+gouda::buffer_far_trunk_registers 60 sg13g2_buf_16
+estimate_parasitics -placement
+
 # Buffers beside the SRAM pins whose nets reach beyond 100 um (flow/sram_pins.tcl), ahead of the repair that then sizes
 # the long wires to them. An SRAM output drives about 64 fF at most, which a single load 120 um away already exceeds.
-source [file join [file dirname [info script]] sram_pins.tcl]
 gouda::buffer_sram_pins 100
 estimate_parasitics -placement
 
