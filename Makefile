@@ -124,7 +124,7 @@ export ECO_CAP_SLOW := 1.12
 export ECO_CAP_FAST := 0.88
 
 $(STAMPS)/eco_extract.hash: $(RESULTS)/6_final.gds FORCE
-	$(call stamp,eco_extract,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
+	$(call stamp,eco_extract,sha256sum $(STAMPS)/final.hash flow/eco_extract.tcl ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
 
 $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	@echo "[flow] extraction of the routed database"
@@ -132,8 +132,6 @@ $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
-	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_slow.spef $(ECO_CAP_SLOW)
-	python3 flow/spef_scale.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_route_base_fast.spef $(ECO_CAP_FAST)
 
 $(STAMPS)/eco_func.hash: $(ECO_RESULTS)/5_route_base.spef FORCE
 	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/eco_setup.tcl flow/skew.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
@@ -142,15 +140,12 @@ $(ECO_RESULTS)/5_eco_func.odb: $(STAMPS)/eco_func.hash
 	@echo "[flow] timing ECO, placement round in mode func"
 	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_func ECO_ROUND=func
 
-# Mode shift reads the extracted wires of the nets that the func round left alone
+# Mode shift reads the extracted wires of the nets that the func round left alone, and the estimates of the others
 $(STAMPS)/eco_shift.hash: $(ECO_RESULTS)/5_eco_func.odb FORCE
 	$(call stamp,eco_shift,sha256sum $(STAMPS)/eco_func.hash flow/eco.tcl flow/spef_drop.py flow/spef_scale.py constraints/gouda_trk_shift.sdc)
 
 $(ECO_RESULTS)/5_eco_placed.odb: $(STAMPS)/eco_shift.hash
 	@echo "[flow] timing ECO, placement round in mode shift (hold)"
-	python3 flow/spef_drop.py $(ECO_RESULTS)/5_route_base.spef $(ECO_RESULTS)/5_eco_func.touched $(ECO_RESULTS)/5_eco_func.spef
-	python3 flow/spef_scale.py $(ECO_RESULTS)/5_eco_func.spef $(ECO_RESULTS)/5_eco_func_slow.spef $(ECO_CAP_SLOW)
-	python3 flow/spef_scale.py $(ECO_RESULTS)/5_eco_func.spef $(ECO_RESULTS)/5_eco_func_fast.spef $(ECO_CAP_FAST)
 	cp constraints/gouda_trk_shift.sdc $(ECO_RESULTS)/5_route_shift.sdc
 	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_ROUND=shift
 

@@ -7,8 +7,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 set inputs [dict create \
-  func  {odb 5_route_base.odb sdc 5_route_base.sdc spef 5_route_base.spef out 5_eco_func touched {}} \
-  shift {odb 5_eco_func.odb sdc 5_route_shift.sdc spef 5_eco_func.spef out 5_eco_placed touched 5_eco_func.touched}]
+  func  {odb 5_route_base.odb sdc 5_route_base.sdc out 5_eco_func touched {}} \
+  shift {odb 5_eco_func.odb sdc 5_route_shift.sdc out 5_eco_placed touched 5_eco_func.touched}]
 set flow_dir [file dirname [file normalize [info script]]]
 if {![dict exists $inputs $round]} {
   utl::error FLW 910 "ECO_ROUND must be func or shift, not '$round'"
@@ -37,23 +37,13 @@ if {[dict get $in touched] ne ""} {
 puts "\[eco\] [dict size $touched] nets without wires from earlier rounds"
 
 # Parasitics
-# Nets that the round leaves alone keep their extracted wires, with the capacitance scaled as sign-off scales it (1.12
+# Nets that the rounds leave alone keep their extracted wires, with the capacitance scaled as sign-off scales it (1.12
 # at the slow corner, 0.88 at the fast one). Unscaled, the flow read setup 0.7 ns better than sign-off.
-# A net that the repair creates or changes is estimated from placement at 1.25 times the platform's capacitance, the
-# slow corner's 1.12 on top of the 10 to 13% by which the estimate reads light on nets over 64 fF.
-# The SPEF that a later round reads leaves out the nets of earlier rounds, so those keep their estimate.
+# A net that the repair creates or changes is estimated from placement at 1.25 times the platform's capacitance at the
+# slow corner: its 1.12 on top of the 10 to 13% by which the estimate reads light on nets over 64 fF. The estimates
+# go into the SPEF that the view reads (gouda_view), scaled per corner with the rest.
 set wire_scale 1.25
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $wire_scale}]
-estimate_parasitics -placement
-set spef [file rootname [dict get $in spef]]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${spef}_$corner.spef
-}
-puts "\[eco\] $round round, before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout
 
 # Record every cell and net before the edits
 set before_cells [dict create]
@@ -142,40 +132,75 @@ proc gouda_commit {} {
 
 # Set the timing view of the extracted wires
 # repair_timing estimates every net from placement again as it starts, which hides nearly all of the hold TNS that
-# the SPEF shows in mode shift. Edits are therefore judged in this view: the round's input SPEF without the nets
-# touched so far, scaled as at sign-off, over the placement estimate of the touched nets. insert_buffer keeps it.
+# the SPEF shows in mode shift. Edits are therefore judged in this view: the routed database's SPEF without the nets
+# touched so far, with the placement estimate of each touched net in their place, scaled as at sign-off.
+# insert_buffer keeps it. The timer drops every parasitic of a corner, estimates too, as it reads that corner's SPEF,
+# so the estimates have to be in the file: a touched net left out of it is timed with no wire at all.
 proc gouda_view {} {
-  global touched in flow_dir
+  global touched in flow_dir wire_scale
   set base $::env(RESULTS_DIR)/[dict get $in out]_view
   set fh [open $base.touched w]
   foreach name [lsort [dict keys $touched]] {
     puts $fh $name
   }
   close $fh
+  # The estimate is written at the nominal capacitance of the slow corner's scale, which the SPEF's scaling restores
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $wire_scale / $::env(ECO_CAP_SLOW)}]
+  estimate_parasitics -placement -spef_file ${base}_estimate.spef
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $wire_scale}]
   # Every round reads the routed database's SPEF, since the list holds the nets of all rounds so far
-  puts [exec python3 $flow_dir/spef_drop.py $::env(RESULTS_DIR)/5_route_base.spef $base.touched $base.spef]
+  puts [exec python3 $flow_dir/spef_drop.py $::env(RESULTS_DIR)/5_route_base.spef $base.touched $base.spef \
+    ${base}_estimate_slow.spef]
   exec python3 $flow_dir/spef_scale.py $base.spef ${base}_slow.spef $::env(ECO_CAP_SLOW)
   exec python3 $flow_dir/spef_scale.py $base.spef ${base}_fast.spef $::env(ECO_CAP_FAST)
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner ${base}_$corner.spef
   }
 }
 
+gouda_view
+puts "\[eco\] $round round, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
 # The edits of the round (the procedures above legalize and judge them)
 if {$round eq "func"} {
-  # Resize, buffer, then skew the window close
+  # Resize, buffer, then skew the window close, and legalize
   # The parasitics are set again between the two kinds of edit. Edited nets are judged on their placement estimate,
-  # which reads the window close's resized nets up to 0.17 ns lighter than sign-off's extraction after the reroute, so
-  # cells are edited up to 0.3 ns of setup slack. Useful skew keeps the 0.1 ns aim and is capped as in the clock tree.
+  # which can read lighter than sign-off's extraction after the reroute, so cells are edited up to 0.3 ns of setup
+  # slack. Useful skew keeps the 0.1 ns aim and is capped as in the clock tree. A larger cell or a new buffer goes only
+  # into free sites within 10 um (flow/eco_setup.tcl); the edits are judged again once legalized, and repeated, up to
+  # three passes, while setup is short of the aim.
   source $flow_dir/eco_setup.tcl
   source $flow_dir/skew.tcl
   set setup_target 0.3
   set skew_target 0.1
-  gouda::eco_setup_repair size $setup_target 3
+  # Chains of rebuffer cells that the main flow's setup repair strung between two cells of one lane (38 cells over
+  # 130 um in run full-17, about 4 ns, on lane 0's record sender to the loop filter) go first; the nets they leave are
+  # touched and timed on their estimate.
+  foreach net [gouda::eco_strip_chains 8] {
+    dict set touched [$net getName] $net
+  }
   gouda_view
-  gouda::eco_setup_repair buffer $setup_target 2
-  gouda::skew_window_close $skew_target 0.15 1.15 0.05
+  puts [format {[eco] after the chains: setup %.3f ns, TNS %.3f ns, hold %.3f ns} \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set kept [gouda::eco_setup_repair size $setup_target 3]
+    gouda_view
+    incr kept [gouda::eco_setup_repair buffer $setup_target 2]
+    if {$pass == 1} {
+      incr kept [gouda::skew_window_close $skew_target 0.15 1.15 0.05]
+    }
+    gouda_commit
+    gouda_view
+    puts [format {[eco] setup pass %d: %d edits, then legalized: setup %.3f ns, TNS %.3f ns, hold %.3f ns} $pass $kept \
+      [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    if {$kept == 0 || [sta::worst_slack -max] >= $setup_target} {
+      break
+    }
+  }
 } else {
   # Hold only, and all of it in the view of the extracted wires below: repair_timing would judge it on the placement
   # estimate (see there).

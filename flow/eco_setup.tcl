@@ -8,9 +8,11 @@
 # gouda::eco_setup_repair kind margin rounds
 #   For every endpoint with less than margin ns of setup slack, worst first, it walks the endpoint's worst path and
 #   tries, on each cell that drives a net of the path, one kind of edit:
-#   - size: the next larger cell of the same function (sg13g2_NAME_N, larger N), then the next, while each one helps;
+#   - size: the next larger cell of the same function (sg13g2_NAME_N, larger N), then the next, while each one helps
+#     and finds room in its row within 10 um (gouda::eco_slot);
 #   - buffer: where the cell has no larger size and its output edge is slower than 0.3 ns at the slow corner, an
-#     sg13g2_buf_4 beside it, which takes the net's loads and wire off the weak output.
+#     sg13g2_buf_4 beside it, in a free run of its row within 10 um, which takes the net's loads and wire off the weak
+#     output.
 #   An edit stays only if the endpoint gains at least 2 ps, the worst setup slack of the chip does not fall, and the
 #   worst hold slack stays at or above the smaller of its value before the edit and 0.06 ns; otherwise it is undone.
 #   An endpoint is left once it reaches the margin. Delay cells, pads and macros are not edited. It repeats for up to rounds rounds, until a round keeps no edit, and
@@ -18,7 +20,159 @@
 #   The two kinds run in separate calls, with the parasitics set again between them, because an insert_buffer after
 #   replace_cell in one view stops with EST-0104 (inconsistent parasitics state).
 
-namespace eval ::gouda {}
+namespace eval ::gouda {
+  # Row y (dbu) -> list of {x0 x1 name} of the placed cells, and row y -> list of {x0 x1} of the rows' extents
+  variable eco_cells {}
+  variable eco_rows {}
+}
+
+# A resize is kept only where the larger cell fits in the free run of sites around the cell, or in a free run of the
+# same row within 10 um, where it is put at once: legalization with the other cells locked then keeps it there. A
+# larger cell left to the legalizer moved away by up to 75 um in lane 0's window close, which lengthened its nets
+# beyond what the edit was judged on.
+proc ::gouda::eco_map_rows {} {
+  variable eco_cells
+  variable eco_rows
+  set block [ord::get_db_block]
+  set eco_cells [dict create]
+  set eco_rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend eco_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend eco_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+}
+
+# The free run of sites in the cell's row around it, as {x0 x1}, or {} where the cell is off the rows
+proc ::gouda::eco_free_run {inst} {
+  variable eco_cells
+  variable eco_rows
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set x [$box xMin]
+  set name [$inst getName]
+  set left ""
+  set right ""
+  if {[dict exists $eco_rows $y]} {
+    foreach span [dict get $eco_rows $y] {
+      lassign $span x0 x1
+      if {$x >= $x0 && $x < $x1} {
+        set left $x0
+        set right $x1
+      }
+    }
+  }
+  if {$left eq ""} {
+    return {}
+  }
+  foreach cell [dict get $eco_cells $y] {
+    lassign $cell x0 x1 other
+    if {$other eq $name} {
+      continue
+    }
+    if {$x1 <= $x && $x1 > $left} {
+      set left $x1
+    } elseif {$x0 >= $x && $x0 < $right} {
+      set right $x0
+    } elseif {$x0 < $x && $x1 > $x} {
+      # Overlapped already: no run to grow into
+      return {}
+    }
+  }
+  return [list $left $right]
+}
+
+# The site where the larger cell goes: its own place where the free run around it is wide enough, else the nearest
+# free run of the same row, within reach dbu of the cell, that takes it. Returns the new x, or {} if none.
+proc ::gouda::eco_slot {inst cell reach} {
+  variable eco_cells
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set x [$box xMin]
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  set run [gouda::eco_free_run $inst]
+  if {$run ne "" && [lindex $run 1] - [lindex $run 0] >= $width} {
+    return [expr {min($x, [lindex $run 1] - $width)}]
+  }
+  return [gouda::eco_find_slot $y $x $width $reach [$inst getName]]
+}
+
+# The x nearest to x, within reach dbu, where a cell of width dbu fits in a free run of the row at y, or {}; the cell
+# named exclude, if any, counts as absent
+proc ::gouda::eco_find_slot {y x width reach {exclude {}}} {
+  variable eco_cells
+  variable eco_rows
+  if {![dict exists $eco_rows $y]} {
+    return {}
+  }
+  set cells {}
+  if {[dict exists $eco_cells $y]} {
+    foreach c [dict get $eco_cells $y] {
+      if {[lindex $c 2] ne $exclude} {
+        lappend cells $c
+      }
+    }
+  }
+  set cells [lsort -integer -index 0 $cells]
+  set best {}
+  set best_distance [expr {$reach + 1}]
+  foreach span [dict get $eco_rows $y] {
+    lassign $span row_x0 row_x1
+    set edge $row_x0
+    foreach c [concat $cells [list [list $row_x1 $row_x1 {}]]] {
+      lassign $c c0 c1
+      if {$c1 <= $row_x0 || $c0 > $row_x1} {
+        continue
+      }
+      set gap_x0 $edge
+      set gap_x1 [expr {min($c0, $row_x1)}]
+      if {$gap_x1 - $gap_x0 >= $width} {
+        # The nearest position inside this run to x
+        set nx [expr {min(max($x, $gap_x0), $gap_x1 - $width)}]
+        set distance [expr {abs($nx - $x)}]
+        if {$distance < $best_distance} {
+          set best $nx
+          set best_distance $distance
+        }
+      }
+      set edge [expr {max($edge, $c1)}]
+    }
+  }
+  return $best
+}
+
+# Record a new cell in the map
+proc ::gouda::eco_note_cell {inst} {
+  variable eco_cells
+  set box [$inst getBBox]
+  dict lappend eco_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+
+# Record a kept resize in the map and put the cell at its slot
+proc ::gouda::eco_place_resized {inst x} {
+  variable eco_cells
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  if {$x != [$box xMin]} {
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+  }
+  set name [$inst getName]
+  set cells {}
+  foreach cell [dict get $eco_cells $y] {
+    if {[lindex $cell 2] ne $name} {
+      lappend cells $cell
+    }
+  }
+  lappend cells [list $x [expr {$x + $width}] $name]
+  dict set eco_cells $y $cells
+}
 
 proc ::gouda::eco_larger_cells {master} {
   if {![regexp {^(sg13g2_[a-z0-9]+?)_([0-9]+)$} $master -> base size]} {
@@ -52,6 +206,9 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
   set kept 0
   set sized 0
   set buffered 0
+  set unfit 0
+  set reach [ord::microns_to_dbu 10.0]
+  gouda::eco_map_rows
   for {set round 1} {$round <= $rounds} {incr round} {
     # Names only: a path object does not outlive an edit
     set ends {}
@@ -89,11 +246,18 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
           if {[get_property $end slack_max] >= $margin} {
             break
           }
+          set db_inst [sta::sta_to_db_inst $inst]
+          set slot [gouda::eco_slot $db_inst $cell $reach]
+          if {$slot eq ""} {
+            incr unfit
+            break
+          }
           set before_end [get_property $end slack_max]
           set before_wns [sta::worst_slack -max]
           set before_hold [sta::worst_slack -min]
           replace_cell $inst $cell
           if {[gouda::eco_edit_ok $end $before_end $before_wns $before_hold]} {
+            gouda::eco_place_resized $db_inst $slot
             puts [format {[eco] size %s %s -> %s: endpoint %.3f -> %.3f ns} [get_full_name $inst] $master $cell \
               $before_end [get_property $end slack_max]]
             set master $cell
@@ -111,7 +275,14 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
           if {$slew ne "" && $slew > 0.3} {
             set net [get_nets -of_objects $driver]
             set box [[sta::sta_to_db_inst $inst] getBBox]
-            set loc [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            # The buffer goes into a free run of the driver's row within 10 um, or not at all
+            set slot [gouda::eco_find_slot [$box yMin] [$box xMin] \
+              [[[ord::get_db] findMaster sg13g2_buf_4] getWidth] $reach]
+            if {$slot eq ""} {
+              incr unfit
+              continue
+            }
+            set loc [list [ord::dbu_to_microns $slot] [ord::dbu_to_microns [$box yMin]]]
             set before_end [get_property $end slack_max]
             set before_wns [sta::worst_slack -max]
             set before_hold [sta::worst_slack -min]
@@ -120,6 +291,7 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
             if {[gouda::eco_edit_ok $end $before_end $before_wns $before_hold]} {
               puts [format {[eco] buffer %s after %s (%s, edge %.3f ns): endpoint %.3f -> %.3f ns} [get_full_name $buffer] \
                 $driver_name $master $slew $before_end [get_property $end slack_max]]
+              gouda::eco_note_cell [sta::sta_to_db_inst $buffer]
               incr kept
               incr buffered
               incr changed
@@ -136,6 +308,100 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
       break
     }
   }
-  puts "\[eco\] setup repair: $sized cells resized, $buffered buffers"
+  puts "\[eco\] setup repair: $sized cells resized, $buffered buffers; $unfit larger sizes left out, with no room within 10 um"
   return $kept
+}
+
+# Strip chains of rebuffer cells
+# The main flow's setup repair can string dozens of rebuffer cells, one after another, each driving only the next,
+# between two cells that stand close together. gouda::eco_strip_chains removes every such chain of at least min_length
+# cells, so that the chain's driver drives its load directly, and returns the nets that then join them (their wires
+# are stale). It prints each chain with its ends.
+proc ::gouda::eco_strip_chains {min_length} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set in_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      }
+    }
+    if {$in_net eq "" || $in_net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    # A chain starts at a rebuffer cell whose driver is no rebuffer cell
+    if {$driver eq "" || [string match *rebuffer* [$driver getName]]} {
+      continue
+    }
+    set chain {}
+    set cell $inst
+    while {1} {
+      lappend chain $cell
+      set loads {}
+      set fanout 0
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend loads [$load getInst]
+            }
+          }
+          set fanout [llength [[$iterm getNet] getBTerms]]
+        }
+      }
+      if {[llength $loads] == 1 && $fanout == 0 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+        set cell [lindex $loads 0]
+      } else {
+        break
+      }
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains [list $driver $in_net $chain]
+    }
+  }
+  set nets {}
+  foreach item $chains {
+    lassign $item driver in_net chain
+    # remove_buffers strips every buffer, the clock tree too, when an argument matches nothing, so each name is the
+    # timer's own and is checked to match exactly one cell
+    set names {}
+    foreach cell $chain {
+      set name [string map {\\ {}} [$cell getName]]
+      set found [get_cells -quiet $name]
+      if {[llength $found] != 1 || [get_full_name $found] ne $name} {
+        utl::error FLW 931 "rebuffer cell [$cell getName] not found by the timer as $name"
+      }
+      lappend names $name
+    }
+    set count_before [llength [$block getInsts]]
+    set before [sta::worst_slack -max]
+    if {[llength $names] == 0} {
+      continue
+    }
+    remove_buffers {*}$names
+    set removed [expr {$count_before - [llength [$block getInsts]]}]
+    if {$removed != [llength $names]} {
+      utl::error FLW 932 "removing a chain of [llength $names] rebuffer cells removed $removed cells"
+    }
+    # The driver's output net now reaches the chain's loads
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    puts [format {[eco] rebuffer chain of %d cells after %s removed; setup %.3f -> %.3f ns} [llength $names] \
+      [$driver getName] $before [sta::worst_slack -max]]
+  }
+  puts "\[eco\] [llength $chains] rebuffer chains of $min_length cells or more removed"
+  return $nets
 }
