@@ -104,13 +104,6 @@ to = ["u_core.u_capture.epoch_len_held"]
 reason = "EPOCH_LEN can only be written while capture is stopped; the sample domain takes it after the synchronized capture enable rises"
 
 [[crossing]]
-scheme = "other"
-from = ["u_core.u_spi.req_wdata"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain ends on an SPI request flop; scan_out carries scan data in mode shift only, and mode func has a false path to it"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core.u_core_rst.meta", "u_core.u_core_rst.release_n", "u_core.u_smp_rst.meta", "u_core.u_smp_rst.release_n"]
