@@ -16,16 +16,25 @@ set_input_delay -clock core_clk -min -1.2 [get_ports {scan_in[0]}]
 set_max_delay 8.145 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 
-# Registers that the tree builder hung on a trunk far from its buffer
+# Registers far from the buffer that clocks them
 # The builder leaves some registers on a trunk net, which feeds the next buffers of the tree, up to 400 um from the
-# trunk's driver. The wire's edge at such a register broke sign-off's clock slew limit of 150 ps (254.76 ps at the
-# typical corner at 300 um). Each register more than max_um from its trunk's driver gets a leaf buffer of the tree's
-# own cell beside it, which also puts it as deep in the tree as the registers around it. The legalizer below settles
-# the buffers. Afterwards no register of a trunk may lie further than max_um from the trunk's driver.
-proc ::gouda::far_trunk_registers {max_um} {
-  set limit [gouda::dbu $max_um]
+# trunk's driver, and some on a net of its own, whose only other load is a balancing cell, up to 310 um away. The
+# wire's edge at such a register broke sign-off's clock slew limit of 150 ps (254.76 ps at the typical corner at 300
+# um on a trunk; 304.19 ps on the second kind, 241 to 307 um away). Each register more than trunk_um from the driver
+# of its trunk, or more than other_um from the driver of any other clock net, gets a leaf buffer of the tree's own
+# cell beside it, which also puts a trunk's register as deep in the tree as the registers around it. The legalizer
+# below settles the buffers. Afterwards no register may lie further than that from the driver of its clock net.
+# The second limit is wider, since leaf nets hold registers up to about 100 um from their buffer, and one buffer more
+# on each of 75 of them, at 60 um, took the step's estimate from -0.67 ns to -1.08 ns of setup.
+# trunks: a dict whose keys are the names of the trunk nets, taken before any buffer goes in, since a net that gets
+# one becomes a trunk
+proc ::gouda::far_clock_registers {trunks trunk_um other_um} {
   set far {}
-  foreach net [gouda::clock_trunks] {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![gouda::is_clock_net $net]} {
+      continue
+    }
+    set limit [gouda::dbu [expr {[dict exists $trunks [$net getName]] ? $trunk_um : $other_um}]]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -50,9 +59,13 @@ proc ::gouda::far_trunk_registers {max_um} {
   return $far
 }
 
-proc ::gouda::buffer_far_trunk_registers {max_um cell} {
+proc ::gouda::buffer_far_clock_registers {trunk_um other_um cell} {
+  set trunks [dict create]
+  foreach net [gouda::clock_trunks] {
+    dict set trunks [$net getName] 1
+  }
   set buffered 0
-  foreach item [gouda::far_trunk_registers $max_um] {
+  foreach item [gouda::far_clock_registers $trunks $trunk_um $other_um] {
     lassign $item iterm net distance x y
     set pin [sta::find_pin [$iterm getName /]]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [gouda::microns $x] [gouda::microns $y]] \
@@ -61,16 +74,16 @@ proc ::gouda::buffer_far_trunk_registers {max_um cell} {
       [$net getName]]
     incr buffered
   }
-  set left [gouda::far_trunk_registers $max_um]
+  set left [gouda::far_clock_registers $trunks $trunk_um $other_um]
   if {[llength $left] > 0} {
-    utl::error FLW 930 "[llength $left] registers still lie more than $max_um um from their trunk's driver, such as [[lindex $left 0 0] getName /]"
+    utl::error FLW 933 "[llength $left] registers still lie further than $trunk_um um from their trunk's driver or $other_um um from another clock net's, such as [[lindex $left 0 0] getName /]"
   }
-  puts "\[clock\] $buffered registers on trunks further than $max_um um from the driver got a leaf buffer"
+  puts "\[clock\] $buffered registers further than $trunk_um um from their trunk's driver or $other_um um from another clock net's got a leaf buffer"
   return $buffered
 }
 
 source [file join [file dirname [info script]] sram_pins.tcl]
-gouda::buffer_far_trunk_registers 60 sg13g2_buf_16
+gouda::buffer_far_clock_registers 60 150 sg13g2_buf_16
 estimate_parasitics -placement
 
 # Buffers beside the SRAM pins whose nets reach beyond 100 um (flow/sram_pins.tcl), ahead of the repair that then sizes
