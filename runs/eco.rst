@@ -34,7 +34,9 @@ Rounds with estimated changed nets
 * estimates every net from placement at 1.25 times the platform's wire
   capacitance, then reads the extracted wires over it, so that a net the
   repair leaves alone keeps its extracted wire and a net it creates or changes
-  is estimated;
+  is estimated (the second half did not hold: the timer drops the estimates
+  when it reads a SPEF, so a changed net had no wire; run full-17's record
+  tells how it was found and mended);
 * repairs, legalizes only the new and resized cells (the rest are locked),
   drops the wires of the nets whose pins changed, routes them again
   incrementally, repairs antennas for up to three rounds, and places fill.

@@ -120,14 +120,11 @@ cells after synthesis, 1,032,230 um2 of cells, 4,754,070 um of wire, 48.64
 mW, setup -1.04554 ns and hold +0.059697 ns.
 
 * Setup: the window close of lane 0 misses by up to 1.0455 ns, against +0.14
-  ns in the ECO's view. Timed with the flow's own extraction of the rerouted
-  database (``6_final.spef``, ideal clocks, OpenSTA), the same endpoint reads
-  -0.473 ns. So the ECO's reroute of every signal net made the close's nets
-  slower than the main flow's routes that its view had read, by about 0.6 ns,
-  and sign-off's extraction reads them a further 0.5 ns slower; run full-15 lost
-  0.147 ns between the ECO's view and sign-off. The path is the close's
-  30-level compare and sum from ``rates_l1[63]`` to ``integrators[91]``.
-  Why the reroute lengthened these nets was not analysed in this run.
+  ns in the ECO's view; run full-15 lost 0.147 ns between the ECO's view and
+  sign-off. The path is the close's 30-level compare and sum from
+  ``rates_l1[63]`` to ``integrators[91]``. The cause was found after the run
+  and is in run full-17's record: the ECO's view timed every net it had
+  touched with no wire at all.
 * Clock slew: two flops that register lane 1's context SRAM output see 254.76
   ps at the typical corner against 150 ps.
 * Crossings: chain 5 ended on ``u_spi/shift_out[20]``, a flop of spi_sck's

@@ -93,5 +93,10 @@ full-15-signoff,2026-12-23,b4dff91,2,sign-off timing,0.154,0.00,0.048,,0,971435,
 full-16-grt1,2026-12-24,97be6df,2,global route,,,,110,,,first try: one clock gate for the queue; 60823 cells after synthesis; about 110 overflowing cells left after 12 extra passes in lane 0 along its context SRAM; stopped
 full-16-grt2,2026-12-24,9e4c6d5,2,global route,,,,722,,,second try: a clock gate per queue entry (56292 cells); lane 0's pin edge at 84 to 96% placed density; 722 overflowing cells after 25 extra passes; stopped
 full-16-grt3,2026-12-24,018103f,2,global route,-0.249,,,0,,,third try: 20 um pin band above the context SRAMs and lane 0's fence 60 um wider; no overflow after 49 extra passes; slack read against a 0.35 ns repair margin
-full-16-eco,2026-12-24,018103f,2,timing ECO,0.14,0.00,0.09,,0,,detailed route 0 violations in 51 min; extracted view -0.53 ns before the ECO; 211 resizes and 7 buffers; every signal net rerouted, 0 violations
+full-16-eco,2026-12-24,018103f,2,timing ECO,0.14,0.00,0.09,,0,,detailed route 0 violations in 51 min; extracted view -0.53 ns before the ECO; 211 resizes and 7 buffers; every signal net rerouted with 0 violations
 full-16-signoff,2026-12-24,7744016,2,sign-off timing,-1.0455,-7.043,0.060,,0,1032230,make signoff on the ECO's database; SIGNOFF FAIL on slack (lane 0 window close; 11 endpoints) and clocks (slew 254.76 ps at typ; 2 pins) and crossings (chain 5 ends on an spi_sck flop); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; trunk-check 257 tapers; em-check 78.6%
+full-17-grt1,2026-12-24,05c5513,2,global route,,,,,,,scan chain end fix placement (9de0667) and 85 far-register leaf buffers at the tree; reserves 0.65 and 0.5 on Metal2 and Metal3: 43 extra passes then GRT-0232 after the repair's hold buffers (10 to 20 gcells one track over in lane 0's band above its context SRAM); stopped
+full-17-grt2,2026-12-24,05c5513,2,global route,,,,,,,trial change on top of the commit and not kept: region adjustments 0.5 and 0.35 over the band above each context SRAM; 38 extra passes; stopped
+full-17-grt3,2026-12-24,8bc475c,2,global route,0.074,,,0,,,reserves 0.6 and 0.45: no overflow after 13 extra passes; slack read against a 0.35 ns repair margin; 8 hold buffers; 226 diodes
+full-17-eco,2026-12-24,2794ea1,2,timing ECO,-1.48,-5.80,0.09,,0,,detailed route 0 violations in 64 min; extracted view -1.70 ns before the ECO with touched nets now estimated in the view; 38-cell rebuffer chain removed; 264 resizes 8 buffers 22 skew cells; every signal net rerouted with 0 violations; own extraction after the reroute -1.25 ns
+full-17-signoff,2026-12-24,2794ea1,2,sign-off timing,-1.2525,-4.546,0.021,,0,1042880,make signoff on the ECO's database; SIGNOFF FAIL on slack (lane 0 window close; 24 endpoints) and clocks (slew 304.19 ps at typ; 4 pins on a non-trunk level-7 net) and crossings (stale entry for a chain ending on an SPI flop; passes with it removed at 6b1f16c); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; trunk-check 376 tapers and 72 narrow segments; em-check 81.3%
