@@ -70,7 +70,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global and detailed placement
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/setup.tcl flow/scan.tcl flow/place.tcl flow/layer_rc.tcl ; sed '/^# Clock tree/q' flow/config.mk)
+	$(call stamp,place,sha256sum $(STAMPS)/floorplan.hash flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/place.tcl flow/layer_rc.tcl ; sed '/^# Clock tree/q' flow/config.mk)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	@echo "[flow] placement"

@@ -47,6 +47,8 @@ export IO_BONDPAD_SIZE    = 70
 export IO_LENGTH          = 180
 export KEEPOUT_FRACTION   = 0.2
 export MACRO_PLACE_HALO   = 10 10
+# Rows are also cut over a band this deep beyond the halo along each context memory's pin edge.
+export SRAM_PIN_BAND      = 20
 export DONT_BUFFER_PORTS  = 1
 export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL            = flow/pdn.tcl
@@ -55,8 +57,10 @@ export MAKE_TRACKS        = flow/tracks.tcl
 # Placement
 # Wire parasitics for every estimate from placement on, scaled per corner toward sign-off's extraction
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
-# Scan chains are stitched by location after global placement.
+# Global placement sees the row-less halos and pin bands as blockages (flow/global_place.tcl), and the scan chains
+# are stitched by location after it.
 export PLACE_DENSITY       = 0.62
+export PRE_GLOBAL_PLACE_TCL  = flow/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan.tcl
 # Timing-driven global placement stops in its buffering inside the lane fences (RSZ-2008), so timing is repaired after the clock tree.
 export GPL_TIMING_DRIVEN   = 0

@@ -206,7 +206,7 @@ foreach context $contexts {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Above each context memory's pin edge, a further band without rows, so that its pins escape into free tracks
-set pin_band 20.0
+set pin_band $::env(SRAM_PIN_BAND)
 foreach context $contexts {
   set box [$context getBBox]
   set band_x2 [gouda::dbu [snap_x [expr {ceil(([gouda::microns [$box xMax]] + $halo - $core_x) / $gouda::site_width) * $gouda::site_width}]]]

@@ -1,6 +1,16 @@
 # Gouda-TRK scan chains
 
 set block [ord::get_db_block]
+
+# Remove the blockages that global placement was given (flow/global_place.tcl)
+if {![info exists ::gouda::placement_bands] || [llength $::gouda::placement_bands] == 0} {
+  utl::error FLW 951 "no placement blockages from flow/global_place.tcl to remove"
+}
+foreach blockage $::gouda::placement_bands {
+  odb::dbBlockage_destroy $blockage
+}
+puts "\[scan\] [llength $::gouda::placement_bands] global-placement blockages removed, [llength [$block getBlockages]] left"
+set ::gouda::placement_bands {}
 set chain_count 6
 
 # Driver of a net, or NULL where a port drives it
