@@ -46,9 +46,10 @@ export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE    = 70
 export IO_LENGTH          = 180
 export KEEPOUT_FRACTION   = 0.2
-export MACRO_PLACE_HALO   = 10 10
-# Rows are also cut over a band this deep beyond the halo along each context memory's pin edge.
+# Rows are cut within SRAM_HALO of every SRAM, and over a further SRAM_PIN_BAND along each context memory's pin edge.
+export SRAM_HALO          = 10
 export SRAM_PIN_BAND      = 20
+export MACRO_PLACE_HALO   = $(SRAM_HALO) $(SRAM_HALO)
 export DONT_BUFFER_PORTS  = 1
 export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL            = flow/pdn.tcl

@@ -9,7 +9,7 @@
 # that the only blockage left in the database is the keep-out.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set halo [gouda::dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+set halo [gouda::dbu $::env(SRAM_HALO)]
 set band [gouda::dbu $::env(SRAM_PIN_BAND)]
 set ::gouda::placement_bands {}
 set bands 0
