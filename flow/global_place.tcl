@@ -1,35 +1,27 @@
 # Gouda-TRK before global placement
 
-# Blockages over the row-less areas around the SRAMs
+# Blockages over the pin bands of the context memories
 # The floorplan cuts the rows within the halo of every SRAM and over a further band along each context memory's pin
 # edge (flow/floorplan.tcl), but global placement spreads cells by area and does not see cut rows: in run full-17 it
 # left 320 cells (4,463 um2) centred in the 30 um above lane 0's context memory, which legalization then pushed into
 # the rows above, at up to 98% of their area in 100 um bins, where the global router later met its overflow. A hard
-# placement blockage over each such area keeps global placement out; flow/scan.tcl removes them again after it, so
-# that the only blockage left in the database is the keep-out.
+# placement blockage over the halo and band above each context memory keeps most cells out of them. Blockages over
+# the other SRAMs' halos are left out: global placement counts every blockage into the fixed area of each lane fence
+# (GPL-0301 at 402% for lane 0). flow/scan.tcl removes these blockages after global placement, so that the only one
+# left in the database is the keep-out.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set halo [gouda::dbu $::env(SRAM_HALO)]
 set band [gouda::dbu $::env(SRAM_PIN_BAND)]
 set ::gouda::placement_bands {}
-set bands 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match {*u_ctx*} [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set y2 [expr {[$box yMax] + $halo}]
-  if {[string match {*u_ctx*} [$inst getName]]} {
-    set y2 [expr {$y2 + $band}]
-    incr bands
-  }
-  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
-  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
-  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
-  set y2 [expr {min([$core yMax], $y2)}]
-  lappend ::gouda::placement_bands [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  lappend ::gouda::placement_bands [odb::dbBlockage_create $block \
+    [$box xMin] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo + $band}]]
 }
-if {$bands < 2} {
-  utl::error FLW 950 "expected two to four context memories to block along, found $bands"
+if {[llength $::gouda::placement_bands] < 2} {
+  utl::error FLW 950 "expected two to four context memories to block along, found [llength $::gouda::placement_bands]"
 }
-puts "\[place\] [llength $::gouda::placement_bands] placement blockages over the SRAMs and their halos, $bands with a pin band, for global placement"
+puts "\[place\] [llength $::gouda::placement_bands] placement blockages over the context memories' pin bands, for global placement"
