@@ -13,12 +13,12 @@ puts "\[route\] lane fences released"
 
 # Reserve capacity per layer
 # Metal2 carries most pin escapes and crowds the detailed router first, so global routing leaves it the most room.
-# With 0.65 on Metal2 and 0.5 on Metal3, lane 0's band above its context SRAM, where its window close and context
-# register gather, needed 43 to 49 extra global-route passes, and at one placement the repair's incremental routes
-# after the hold buffers left 10 to 20 gcells there one track over capacity (GRT-0232). The detailed router has
-# resolved that band with no violation, so both reserves are 0.05 smaller.
-set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.45
+# With reserves of 0.6 on Metal2 and 0.45 on Metal3, run full-17 routed, but the carry nets of lane 0's window close
+# came out up to twice as heavy as in run full-16 at 0.65 and 0.5 with the same placement of the close, and setup there
+# fell from -0.09 to -1.70 ns before the ECO. The tree of commit 7141958 on run full-17's placement routed at 0.65 and
+# 0.5 with no overflow after 16 extra passes.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
