@@ -320,6 +320,28 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# Double width on every trunk
+# A skew or delay cell on a register's clock pin makes its leaf net feed the tree, and so a trunk (flow/clock.tcl),
+# without the clock tree's double-width rule (run full-17: 72 narrow trunk segments after the ECO). Each such net gets
+# the rule here; every signal net is routed again after the ECO (flow/eco_reroute.tcl), and the main flow's taper step
+# widens its pin stubs as it does the tree's.
+set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
+  utl::error FLW 915 "no clock_trunk rule in the routed database"
+}
+set new_trunks 0
+foreach net [gouda::clock_trunks] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $rule
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+    incr new_trunks
+  }
+}
+puts "\[eco\] $new_trunks clock nets that now feed the tree get the double-width rule"
+
 set out [dict get $in out]
 orfs_write_db $::env(RESULTS_DIR)/$out.odb
 if {$round eq "func"} {
