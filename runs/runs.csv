@@ -100,3 +100,6 @@ full-17-grt2,2026-12-24,05c5513,2,global route,,,,,,,trial change on top of the 
 full-17-grt3,2026-12-24,8bc475c,2,global route,0.074,,,0,,,reserves 0.6 and 0.45: no overflow after 13 extra passes; slack read against a 0.35 ns repair margin; 8 hold buffers; 226 diodes
 full-17-eco,2026-12-24,2794ea1,2,timing ECO,-1.48,-5.80,0.09,,0,,detailed route 0 violations in 64 min; extracted view -1.70 ns before the ECO with touched nets now estimated in the view; 38-cell rebuffer chain removed; 264 resizes 8 buffers 22 skew cells; every signal net rerouted with 0 violations; own extraction after the reroute -1.25 ns
 full-17-signoff,2026-12-24,2794ea1,2,sign-off timing,-1.2525,-4.546,0.021,,0,1042880,make signoff on the ECO's database; SIGNOFF FAIL on slack (lane 0 window close; 24 endpoints) and clocks (slew 304.19 ps at typ; 4 pins on a non-trunk level-7 net) and crossings (stale entry for a chain ending on an SPI flop; passes with it removed at 6b1f16c); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; trunk-check 376 tapers and 72 narrow segments; em-check 81.3%
+full-17b,2026-12-25,84ac486,2,global route and detailed route,-1.401,-62.467,0.055,0,0,,trial not kept: run full-17's placement with the tree of 7141958 (92 far-register leaf buffers) and reserves 0.65 and 0.5 (those of 04dd6fb); no overflow after 16 extra passes; 121 hold buffers; detailed route 0 violations; figures are the flow's own extraction of the routed database at the ECO's factors; worst at lane 0's context SRAM inputs
+full-18-grt,2026-12-25,04dd6fb,2,global route,0.351,,,0,,,blockages over the context SRAMs' pin bands at global placement (139 cells left in lane 0's band against 320); tree 104 far-register leaf buffers with setup 0.00 ns in its estimate; no overflow after 22 extra passes; slack read against a 0.35 ns repair margin; no hold buffers; 262 diodes
+full-18-route,2026-12-25,04dd6fb,2,detailed route,-0.471,-12.570,0.069,,0,,detailed route 0 violations in 1:45:56 at 7 threads; 4701174 um; figures are the flow's own extraction at the ECO's factors (74 endpoints); clocks and crossings pass in signoff run --only

@@ -1,0 +1,78 @@
+Run full-18: global placement kept out of the context memories' pin bands
+=========================================================================
+
+Run full-18 lays out the RTL of runs full-16 and full-17 again, with global
+placement kept out of the row-less band above each context SRAM, the clock
+tree's far-register rule for every clock net, global-route reserves of 0.65
+and 0.5 on Metal2 and Metal3, and the double-width rule on the nets that the
+timing ECO makes trunks. Every stage ran in one clone of the repository at
+commit ``2862718`` (the placement, clock tree, global and detailed route at
+commit ``04dd6fb``, whose flow files are the same but for ``flow/eco.tcl``),
+with the build folder under ``/var/cache``. Stage logs named here are the
+flow's own (``build/flow/logs``).
+
+A trial first: run full-17's placement at the larger reserves
+-------------------------------------------------------------
+
+Run full-17 left open whether its smaller global-route reserves (0.6 and
+0.45) made lane 0's window close slow. A trial took run full-17's placement,
+the clock tree of commit ``7141958`` (92 far-register leaf buffers) and
+reserves of 0.65 and 0.5 (the flow of commit ``84ac486`` with the reserves of
+commit ``04dd6fb``), at 7 threads: global route reached no overflow after 16
+extra passes (run full-17's first try had stopped after 43), put in 121 hold
+buffers and 221 diodes, and detailed route ended with 0 violations and
+4,773,855 um of wire. The flow's own extraction of that routed database,
+timed at the ECO's factors (1.12 and 0.88), read -1.401 ns setup (TNS -62.47
+ns, 242 endpoints), worst at lane 0's context SRAM inputs (``A_ADDR[3]``,
+``A_DIN[6]``) and ``integrators[90]`` at -1.13 ns. The larger reserves did
+not help: the cause lies in the placement. The trial was not carried on.
+
+Placement
+---------
+
+Global placement spreads cells by area and does not see rows that the
+floorplan cut. In run full-17 it left 320 cells (4,463 um2) centred in the
+30 um band above lane 0's context SRAM, where the floorplan leaves no rows
+(halo and pin band), and legalization pushed them into the rows above: the
+100 um bins of that row read up to 94% of their row area at global placement
+and 98% once placed. ``flow/global_place.tcl`` now puts a hard placement
+blockage over the halo and pin band above each context SRAM for global
+placement only; ``flow/scan.tcl`` removes them after it. Blockages over the
+other SRAMs' halos were tried and dropped: global placement counts every
+blockage into each lane fence's fixed area (GPL-0301, 402% for lane 0).
+
+With the blockages, global placement left 139 cells (1,014 um2) in lane 0's
+band and 9 cells (129 um2) in lane 1's; the densest bin of that row reads 87%
+once placed. Placement repair ended at -0.08 ns setup in its estimate
+(``3_place_timing.rpt``). The floorplan check passes (start utilization 55.4%
+is the listed miss): six chains of 1,082 and 1,081 flops, chain 0 ending on
+``g_lane[1].u_lane/u_ctx/store_data[35]``, chain 3 on ``u_bist/buf_bist_en``
+and chain 5 on ``u_pages/u_page0/rdata[30]``, with three lockup latches;
+59.5% placed utilization.
+
+Clock tree
+----------
+
+104 registers further than 60 um from their trunk's driver, or 150 um from
+another clock net's driver, got a leaf buffer; 464 SRAM pin buffers; 616
+trunk nets got the double-width rule. The step's estimate after its repairs
+read setup 0.00 ns (run full-17's placement with the same step: -0.63 ns).
+
+Global and detailed route
+-------------------------
+
+Global route at reserves of 0.65 and 0.5 reached no overflow after 22 extra
+passes (21:43 for the stage at 7 threads); the repair reached +0.351 ns
+against its 0.35 ns margin (98 resizes, 11 buffers; worst endpoint lane 1's
+``u_corr_l2/sums[13]``), needed no hold buffer, and antenna repair put in
+262 diodes. Detailed route at 7 threads took 1:45:56 with two antenna
+rounds (50 more diodes) and ended with 0 violations and 4,701,174 um of wire.
+
+The flow's own extraction of the routed database, timed at the ECO's factors,
+read -0.471 ns setup (TNS -12.570 ns, 74 endpoints), spread over lane 1's
+context store register, lane 0's context SRAM data inputs, the loop filter's
+``word`` register and lane 1's L2 P-code state, and hold +0.069 ns. Lane 0's
+window close no longer leads.
+
+``signoff run --only clocks,crossings`` on this database passes both (13 of
+13 and 11 of 11 items): the clock slew at the typical corner is met.

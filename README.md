@@ -32,39 +32,30 @@ mutants` pass on it
 (17 of 17 bench items; mutants 26 of 30 and 17 of 20 in control logic, the
 same seven survivors).
 
-Run full-17 (`runs/full17.rst`) laid this RTL out with the flow at commit
-`2794ea1` (placement from commit `9de0667`, whose flow files are the same):
+Run full-18 (`runs/full18.rst`) lays this RTL out with the flow of commit
+`2862718` (placement to detailed route at commit `04dd6fb`, whose flow files
+are the same but for the timing ECO's):
 
 | Item | Result | Stage |
 | --- | --- | --- |
 | Cells after synthesis with scan | 56,292 | synthesis |
 | Start utilization | 55.4% against 53% within two points: a listed miss, since the die is held at the RTL freeze | floorplan check |
+| Global placement | kept out of the row-less band above each context SRAM by blockages: 139 cells left in lane 0's band against 320 in run full-17 | placement |
 | Scan chains | six of 1,082 and 1,081 flops, each ending on a flop of the core clock's tree | floorplan check |
-| Clock tree | 85 registers more than 60 um from the trunk they hung on got a leaf buffer | clock tree |
-| Global route | no overflow after 13 extra passes, with Metal2 and Metal3 reserves of 0.6 and 0.45; repair to +0.074 ns against a 0.35 ns margin | global route |
-| Detailed route | 0 violations, main flow and after the ECO's reroute | detailed route |
-| Setup, mode func, slow corner | -1.70 ns before the ECO and -1.48 ns after it in the ECO's view; -1.25 ns in the flow's own extraction of the rerouted database | timing ECO |
-| Hold | +0.09 ns in mode func, +0.06 ns in mode shift, in the ECO's view | timing ECO |
+| Clock tree | 104 registers more than 60 um from their trunk's driver or 150 um from another clock net's got a leaf buffer; setup 0.00 ns in the step's estimate | clock tree |
+| Global route | no overflow after 22 extra passes at Metal2 and Metal3 reserves of 0.65 and 0.5; repair to +0.351 ns against a 0.35 ns margin | global route |
+| Detailed route | 0 violations, 4,701,174 um | detailed route |
+| Setup, mode func, slow corner | -0.471 ns (TNS -12.57 ns, 74 endpoints) in the flow's own extraction of the routed database; -0.202 ns (TNS -1.04 ns) after the timing ECO in its view | timing ECO |
+| Clocks and crossings | pass (`signoff run --only clocks,crossings` on the routed database) | detailed route |
 
-`make signoff` on run full-17's ECO database (at commit `2794ea1`) gives
-SIGNOFF FAIL: setup in mode func at the slow corner misses by 1.2525 ns at
-lane 0's window close (24 of 13,796 endpoints, 4.546 ns in all; the ECO's view
-read -1.48 ns and the flow's own extraction -1.25 ns), four clock pins of lane
-0's context SRAM output and load register see 304.19 ps of slew at the
-typical corner against 150 ps, and crossings fails on the configuration's
-entry for a scan chain ending on an SPI flop, which no chain does any more
-(with the entry removed at commit `6b1f16c`, `signoff run --only crossings`
-on the same database passes); routing is open on the top-layer 'tool:' row
-only, and DRC, LVS, electrical, antenna, IR drop (0.426%), hold (worst
-+0.021 ns), the bench, gate-level simulation, equivalence, coverage and
-mutants pass (`runs/full17.rst`). Of the own checks on that database, trunk-check fails on 376 pin tapers and
-72 narrow segments (the new ones on leaf nets that the ECO's delay cells made
-trunks) and the rest pass; the worst supply rail carries 81.3% of its derated
-limit. Main differs from the run's flow in `flow/clock.tcl` (commit `7141958`) and
-the sign-off configuration (commit `6b1f16c`), which no layout or full
-sign-off has run with yet. Every figure of the table below
-is therefore run full-15's, on the RTL before R17 to R19. A clean-clone run of
-`.ci/run` with an empty HOME at commit `7141958` passed in 22 minutes.
+The timing ECO's reroute and `make signoff` on its database have not
+finished at this commit. A trial with run full-17's placement and the larger
+global-route reserves routed clean but read -1.401 ns (`runs/full18.rst`), so
+the reserves were not what slowed run full-17. Run full-17 (`runs/full17.rst`)
+failed sign-off on setup (-1.2525 ns), clock slew (304.19 ps at four pins) and
+a stale crossing entry. Every figure of the table below is therefore run
+full-15's, on the RTL before R17 to R19. A clean-clone run of `.ci/run` with
+an empty HOME at commit `2862718` passed in 33 minutes, beside a routing run.
 
 Release 1.0 is commit `782076e` (tag `v1.0`).
 Run full-15 (`make signoff` in a fresh clone at commit `b4dff91`, with the main
@@ -106,25 +97,10 @@ views' list of SDC files, the pending list's reason texts and documents
 
 The open items are these:
 
-- The RTL with the fixes of R17 to R19 is not signed off: run full-17 fails
-  setup (-1.2525 ns, lane 0's window close) and clock slew at four pins
-  (304.19 ps against 150 ps); its crossings failure is mended in the
-  configuration but not yet in a full sign-off run. The table above is the
-  previous RTL's.
-- Lane 0's window close misses setup in run full-17; before the ECO its
-  `integrators[90]` misses by 1.70 ns, against 0.09 ns in run full-16 with
-  the same placement of the close: its carry
-  nets read up to twice as heavy once routed, most likely from the smaller
-  global-route reserves that let that run route at all (not isolated by a
-  run). The congestion behind both comes from the placement, which packs the
-  close along its context SRAM's pin edge; the ECO finds no free sites there
-  for about 4,000 of the larger cells it would use (`runs/full17.rst`).
-- Since run full-17, `flow/clock.tcl` also buffers each register more than
-  150 um from the driver of a clock net that is no trunk (four registers of
-  lane 0's context SRAM output on one such net, 241 to 307 um from its
-  buffer, saw 304.19 ps of slew in run full-17). A clock tree step with it on
-  run full-17's placement buffered 92 registers and read -0.63 ns setup in its
-  estimate; no routing or sign-off has run with it.
+- The RTL with the fixes of R17 to R19 is not signed off: run full-18's timing
+  ECO reads -0.202 ns in its view (lane 1's L1 P-code state and the loop
+  filter's `word` register), and its sign-off has not run. The table above
+  is the previous RTL's.
 - The start utilization is 55.4%, outside the floorplan target of 53% within
   two points, and is listed in `flow/floorplan.misses`.
 
@@ -133,9 +109,10 @@ The open items are these:
 - `make trunk-check` fails on 245 Metal2 stubs of at most 4.620 um where the
   double-width rule meets a cell pin and no room is left to widen them (3,634
   before the widening step); three attempts are recorded in `runs/trunk.rst`.
-  In run full-17 it fails on 376 tapers (longest 88.320 um) and 72 narrow
-  segments, since the ECO's skew and hold delay cells on clock pins make
-  leaf nets without the double-width rule into trunks.
+  In run full-17 it failed on 376 tapers (longest 88.320 um) and 72 narrow
+  segments, since the ECO's skew and hold delay cells on clock pins made 12
+  leaf nets without the double-width rule into trunks; the ECO now gives such
+  nets the rule (commit `2862718`).
 - Setup is met only after the timing ECO. Before it, sign-off reads lane 0's
   window close at -0.330 ns and lane 1's record sender to the loop filter at
   -0.524 ns; the main flow needs no useful-skew cell any more (506 in run
@@ -183,8 +160,8 @@ bench-records`), takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `7141958` passed
-in 22 minutes.
+A clean-clone run of `.ci/run` with an empty HOME at commit `2862718` passed
+in 33 minutes, beside a routing run.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
 
