@@ -76,3 +76,66 @@ window close no longer leads.
 
 ``signoff run --only clocks,crossings`` on this database passes both (13 of
 13 and 11 of 11 items): the clock slew at the typical corner is met.
+
+Sign-off of the routed database
+-------------------------------
+
+``make signoff VARIANT=base NUM_CORES=10 SIGNOFF_CORES=10 GDS_THREADS=10``
+ran in the same clone on the main flow's database, beside the timing ECO,
+so that every other item of this layout is judged while the ECO runs.
+``signoff run``::
+
+   FAIL  slack        35 of 36 items passed, 218 s
+           fail setup/func/slow_1p08V_125C: -0.47069 ns (at least 0), u_core/g_lane[1].u_lane/u_ctx/count[2]$_DFFE_PN0P_/Q to u_core/g_lane[1].u_lane/u_ctx/store_data[37]$_DFFE_PN0P_/D; 74 of 13793 endpoints miss, by 12.57 ns in all
+   OPEN  routing      5 of 6 items passed, 543 s
+           fail top_layer: 31 nets above Metal5: core_clk on TopMetal2 at 972.000 2128.000 um, ... [open: tool: ...]
+   PASS  lvs          27 of 27 items passed, 1157 s
+   PASS  drc          3 of 3 items passed, 3972 s
+   SIGNOFF FAIL gouda_trk (not signed off): 26 passed; failed: slack; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other item passed: antenna, bench (17 of 17), clocks (13 of 13),
+constrained, corners, coverage, crossings (11 of 11), design, electrical (19
+of 19), equiv, exceptions, gatesim (24 of 24), goals, grid, ir (0.432% on
+VDD, 0.379% on VSS), macros, mutants, parasitics, placement, power (49.47
+mW), rtl, sdc, size and structure. Hold is met at every corner of both modes,
+worst +0.0298 ns. Setup is the flow's own extraction's figure (-0.471 ns, 74
+endpoints). The run's ``--record`` wrote ``runs/signoff.csv``: 1,039,670 um2
+of cells, 4,701,170 um of wire, 49.47 mW, setup -0.470687 ns and hold
++0.029839 ns.
+
+The own checks on that database: scan-sim passes (6 chains, 13,379 bits),
+xcheck-sim passes (1,337 samples), em-check passes (worst 86.8% of the
+derated limit, VDD Metal1 rail at the east core edge; vias at most 23.5%),
+clock-check passes (core_clk registers on the rising edge from 2.181 to 2.780
+ns at the slow corner, skew 0.599 ns; 65.3% of the free core area in cells),
+layer-check passes (66,345 routed nets, 1,148,194 segments, all on Metal1 to
+Metal5), and trunk-check fails as before on pin tapers only: 301 (core_clk
+276, smp_clk 17, spi_sck 8), the longest 3.900 um, and none narrower
+elsewhere. The power report reads 49.47 mW on the workload, 61.83 mW at 1.25
+times.
+
+Timing ECO
+----------
+
+``make eco NUM_CORES=14`` at commit ``2862718``. The extracted view read
+-0.471 ns before any edit; no rebuffer chain of 8 cells or more was found.
+Three passes kept 114 cell edits (resizes and setup buffers on lane 1's
+record sender, the loop filter's ``word`` logic and lane 0's window close;
+1,045 to 1,586 larger sizes a pass were left out for want of room within 10
+um) and no skew cell, and the view read -0.202 ns (TNS -1.043 ns) with hold
++0.069 ns; mode shift needed one delay cell (hold +0.069 ns in its view). No
+clock net became a trunk. 243 nets changed; every signal net was routed again
+within the guides, 2:06:18 at 14 threads, 0 violations, 4,701,172 um, with
+one antenna round (13 diodes).
+
+The flow's own extraction of the rerouted database reads -0.223 ns setup (TNS
+-0.526 ns, 6 endpoints) and hold +0.060 ns. The worst path runs from lane 1's
+``send_index[3]`` through the record sender's multiplexer, a 4-cell rebuffer
+string and a ``nand4_1`` and ``nor3_2`` with 0.86 and 0.62 ns edges, to the
+loop filter's ``word[10]`` in the east column (-0.22 ns); the other five
+endpoints are lane 1's L1 P-code generator ``state`` register (-0.11 to
+-0.01 ns).
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12`` on the ECO's
+database had not finished when this record was written. The run is not
+signed off.

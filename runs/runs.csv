@@ -103,3 +103,5 @@ full-17-signoff,2026-12-24,2794ea1,2,sign-off timing,-1.2525,-4.546,0.021,,0,104
 full-17b,2026-12-25,84ac486,2,global route and detailed route,-1.401,-62.467,0.055,0,0,,trial not kept: run full-17's placement with the tree of 7141958 (92 far-register leaf buffers) and reserves 0.65 and 0.5 (those of 04dd6fb); no overflow after 16 extra passes; 121 hold buffers; detailed route 0 violations; figures are the flow's own extraction of the routed database at the ECO's factors; worst at lane 0's context SRAM inputs
 full-18-grt,2026-12-25,04dd6fb,2,global route,0.351,,,0,,,blockages over the context SRAMs' pin bands at global placement (139 cells left in lane 0's band against 320); tree 104 far-register leaf buffers with setup 0.00 ns in its estimate; no overflow after 22 extra passes; slack read against a 0.35 ns repair margin; no hold buffers; 262 diodes
 full-18-route,2026-12-25,04dd6fb,2,detailed route,-0.471,-12.570,0.069,,0,,detailed route 0 violations in 1:45:56 at 7 threads; 4701174 um; figures are the flow's own extraction at the ECO's factors (74 endpoints); clocks and crossings pass in signoff run --only
+full-18-signoff-base,2026-12-25,2862718,2,sign-off timing,-0.47069,-12.57,0.029839,,0,1039670,make signoff VARIANT=base on the main flow's database; SIGNOFF FAIL on slack only (74 endpoints); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; clocks 13 of 13; crossings 11 of 11; IR 0.432%; 49.47 mW; trunk-check 301 pin tapers (longest 3.900 um) and none elsewhere; em-check 86.8%
+full-18-eco,2026-12-25,2862718,2,timing ECO,-0.223,-0.526,0.060,,0,,view -0.471 ns before and -0.202 ns after 114 cell edits; no skew cell; every signal net rerouted with 0 violations in 2:06:18 at 14 threads; figures are the flow's own extraction of the rerouted database at the ECO's factors (6 endpoints: loop filter word[10] from lane 1's record sender and lane 1's L1 P-code state)

@@ -11,7 +11,7 @@ are built, so the chip tracks 10 channels.
 
 ![Routed layout](runs/route_small.png)
 
-The routed chip of run full-17 after its timing ECO: the pad ring, the six
+The routed chip of run full-18 after its timing ECO: the pad ring, the six
 SRAMs with their pins facing their logic, the two lanes, the east column with
 the loop filter and SPI, and the empty northeast keep-out. `make readme-picture` writes this copy
 from `runs/route.png`.
@@ -45,16 +45,24 @@ are the same but for the timing ECO's):
 | Clock tree | 104 registers more than 60 um from their trunk's driver or 150 um from another clock net's got a leaf buffer; setup 0.00 ns in the step's estimate | clock tree |
 | Global route | no overflow after 22 extra passes at Metal2 and Metal3 reserves of 0.65 and 0.5; repair to +0.351 ns against a 0.35 ns margin | global route |
 | Detailed route | 0 violations, 4,701,174 um | detailed route |
-| Setup, mode func, slow corner | -0.471 ns (TNS -12.57 ns, 74 endpoints) in the flow's own extraction of the routed database; -0.202 ns (TNS -1.04 ns) after the timing ECO in its view | timing ECO |
-| Clocks and crossings | pass (`signoff run --only clocks,crossings` on the routed database) | detailed route |
+| Setup, mode func, slow corner | -0.47069 ns (74 endpoints, 12.57 ns in all) on the main flow's database (`signoff run`); -0.223 ns (6 endpoints) after the timing ECO in the flow's own extraction | sign-off; timing ECO |
+| Hold | +0.0298 ns worst, every corner of both modes (`signoff run`); +0.060 ns after the ECO in the flow's own extraction | sign-off; timing ECO |
+| Other sign-off items | DRC 3 of 3, LVS 27 of 27, clocks 13 of 13, crossings 11 of 11, electrical 19 of 19, IR 0.432%, 49.47 mW, bench, gatesim, equivalence, coverage and mutants pass; routing open on the top-layer 'tool:' row only (`signoff run`) | sign-off |
 
-The timing ECO's reroute and `make signoff` on its database have not
-finished at this commit. A trial with run full-17's placement and the larger
-global-route reserves routed clean but read -1.401 ns (`runs/full18.rst`), so
-the reserves were not what slowed run full-17. Run full-17 (`runs/full17.rst`)
-failed sign-off on setup (-1.2525 ns), clock slew (304.19 ps at four pins) and
-a stale crossing entry. Every figure of the table below is therefore run
-full-15's, on the RTL before R17 to R19. A clean-clone run of `.ci/run` with
+`make signoff VARIANT=base` on run full-18's main-flow database (commit
+`2862718`) gives SIGNOFF FAIL on setup alone: 26 items pass and routing is
+open on the 'tool:' row. Of the own checks on that database, trunk-check
+fails on 301 pin tapers (longest 3.900 um, none narrower elsewhere) and the
+rest pass (em-check 86.8% of the derated limit). The timing ECO leaves
+six endpoints short, by up to 0.223 ns in the flow's own extraction: the loop
+filter's `word[10]` behind lane 1's record sender, and lane 1's L1 P-code
+state. `make signoff` on the ECO's database had not finished at this commit.
+A trial with run full-17's placement and the larger global-route reserves
+routed clean but read -1.401 ns (`runs/full18.rst`), so the reserves were not
+what slowed run full-17. Run full-17 (`runs/full17.rst`) failed sign-off on
+setup (-1.2525 ns), clock slew (304.19 ps at four pins) and a stale crossing
+entry. The table below is the sign-off of release 1.0 (run full-15), on the
+RTL before R17 to R19. A clean-clone run of `.ci/run` with
 an empty HOME at commit `2862718` passed in 33 minutes, beside a routing run.
 
 Release 1.0 is commit `782076e` (tag `v1.0`).
@@ -97,10 +105,12 @@ views' list of SDC files, the pending list's reason texts and documents
 
 The open items are these:
 
-- The RTL with the fixes of R17 to R19 is not signed off: run full-18's timing
-  ECO reads -0.202 ns in its view (lane 1's L1 P-code state and the loop
-  filter's `word` register), and its sign-off has not run. The table above
-  is the previous RTL's.
+- The RTL with the fixes of R17 to R19 is not signed off: run full-18 fails
+  setup alone, at -0.47069 ns before its timing ECO and -0.223 ns after it
+  in the flow's own extraction (the loop filter's `word[10]` behind lane 1's
+  record sender, with a `nand4_1` and a `nor3_2` that the ECO found no room
+  to enlarge, and lane 1's L1 P-code state); the sign-off of the ECO's
+  database has not finished. The table below is the previous RTL's.
 - The start utilization is 55.4%, outside the floorplan target of 53% within
   two points, and is listed in `flow/floorplan.misses`.
 
