@@ -45,23 +45,22 @@ are the same but for the timing ECO's):
 | Clock tree | 104 registers more than 60 um from their trunk's driver or 150 um from another clock net's got a leaf buffer; setup 0.00 ns in the step's estimate | clock tree |
 | Global route | no overflow after 22 extra passes at Metal2 and Metal3 reserves of 0.65 and 0.5; repair to +0.351 ns against a 0.35 ns margin | global route |
 | Detailed route | 0 violations, 4,701,174 um | detailed route |
-| Setup, mode func, slow corner | -0.47069 ns (74 endpoints, 12.57 ns in all) on the main flow's database (`signoff run`); -0.223 ns (6 endpoints) after the timing ECO in the flow's own extraction | sign-off; timing ECO |
-| Hold | +0.0298 ns worst, every corner of both modes (`signoff run`); +0.060 ns after the ECO in the flow's own extraction | sign-off; timing ECO |
-| Other sign-off items | DRC 3 of 3, LVS 27 of 27, clocks 13 of 13, crossings 11 of 11, electrical 19 of 19, IR 0.432%, 49.47 mW, bench, gatesim, equivalence, coverage and mutants pass; routing open on the top-layer 'tool:' row only (`signoff run`) | sign-off |
+| Setup, mode func, slow corner | -0.2226 ns after the timing ECO (6 of 13,793 endpoints, 0.5262 ns in all); -0.47069 ns (74 endpoints) on the main flow's database before it (`signoff run`) | sign-off |
+| Hold | +0.06028 ns worst after the ECO, every corner of both modes (`signoff run`) | sign-off |
+| Other sign-off items | DRC 3 of 3, LVS 27 of 27, clocks 13 of 13, crossings 11 of 11, electrical 19 of 19, IR 0.432% (VDD) and 0.379% (VSS), 49.48 mW, bench 17 of 17, gatesim, equivalence, coverage and mutants pass; routing open on the top-layer 'tool:' row only (`signoff run`) | sign-off |
+| Own checks | scan-sim, xcheck-sim, em-check (86.8% of the derated limit), clock-check and layer-check pass; trunk-check fails on 301 pin tapers (longest 3.780 um, none narrower elsewhere) | sign-off |
 
-`make signoff VARIANT=base` on run full-18's main-flow database (commit
-`2862718`) gives SIGNOFF FAIL on setup alone: 26 items pass and routing is
-open on the 'tool:' row. Of the own checks on that database, trunk-check
-fails on 301 pin tapers (longest 3.900 um, none narrower elsewhere) and the
-rest pass (em-check 86.8% of the derated limit). The timing ECO leaves
-six endpoints short, by up to 0.223 ns in the flow's own extraction: the loop
-filter's `word[10]` behind lane 1's record sender, and lane 1's L1 P-code
-state. `make signoff` on the ECO's database had not finished at this commit.
-A trial with run full-17's placement and the larger global-route reserves
-routed clean but read -1.401 ns (`runs/full18.rst`), so the reserves were not
-what slowed run full-17. Run full-17 (`runs/full17.rst`) failed sign-off on
-setup (-1.2525 ns), clock slew (304.19 ps at four pins) and a stale crossing
-entry. The table below is the sign-off of release 1.0 (run full-15), on the
+`make signoff` on run full-18's ECO database (commit `2862718`) gives
+SIGNOFF FAIL on setup alone: 26 items pass and routing is open on the
+'tool:' row. The six endpoints short lie on lane 1's record sender to the
+loop filter's `word[10]` (-0.2226 ns) and lane 1's L1 P-code state; the ECO
+found no free sites within 10 um to enlarge the sender path's `nand4_1` and
+`nor3_2`. `make signoff VARIANT=base` on the main flow's database failed
+setup alone too (-0.47069 ns). A trial with run full-17's placement and the
+larger global-route reserves routed clean but read -1.401 ns
+(`runs/full18.rst`), so the reserves were not what slowed run full-17 (which
+failed setup at -1.2525 ns, clock slew and a stale crossing entry,
+`runs/full17.rst`). The table below is the sign-off of release 1.0 (run full-15), on the
 RTL before R17 to R19. A clean-clone run of `.ci/run` with
 an empty HOME at commit `2862718` passed in 33 minutes, beside a routing run.
 
@@ -106,11 +105,10 @@ views' list of SDC files, the pending list's reason texts and documents
 The open items are these:
 
 - The RTL with the fixes of R17 to R19 is not signed off: run full-18 fails
-  setup alone, at -0.47069 ns before its timing ECO and -0.223 ns after it
-  in the flow's own extraction (the loop filter's `word[10]` behind lane 1's
-  record sender, with a `nand4_1` and a `nor3_2` that the ECO found no room
-  to enlarge, and lane 1's L1 P-code state); the sign-off of the ECO's
-  database has not finished. The table below is the previous RTL's.
+  setup alone, by 0.2226 ns on six endpoints after its timing ECO (the loop
+  filter's `word[10]` behind lane 1's record sender, with a `nand4_1` and a
+  `nor3_2` that the ECO found no room to enlarge, and lane 1's L1 P-code
+  state). The table below is the previous RTL's.
 - The start utilization is 55.4%, outside the floorplan target of 53% within
   two points, and is listed in `flow/floorplan.misses`.
 
@@ -119,10 +117,11 @@ The open items are these:
 - `make trunk-check` fails on 245 Metal2 stubs of at most 4.620 um where the
   double-width rule meets a cell pin and no room is left to widen them (3,634
   before the widening step); three attempts are recorded in `runs/trunk.rst`.
-  In run full-17 it failed on 376 tapers (longest 88.320 um) and 72 narrow
-  segments, since the ECO's skew and hold delay cells on clock pins made 12
-  leaf nets without the double-width rule into trunks; the ECO now gives such
-  nets the rule (commit `2862718`).
+  In run full-18 it fails on 301 pin tapers (longest 3.780 um) and nothing
+  else. In run full-17 it had also found 72 narrow segments on 12 leaf nets
+  that the ECO's delay cells on clock pins made trunks; the ECO now gives such
+  nets the double-width rule (commit `2862718`), and run full-18's ECO made
+  none.
 - Setup is met only after the timing ECO. Before it, sign-off reads lane 0's
   window close at -0.330 ns and lane 1's record sender to the loop filter at
   -0.524 ns; the main flow needs no useful-skew cell any more (506 in run
