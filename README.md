@@ -62,7 +62,7 @@ larger global-route reserves routed clean but read -1.401 ns
 failed setup at -1.2525 ns, clock slew and a stale crossing entry,
 `runs/full17.rst`). The table below is the sign-off of release 1.0 (run full-15), on the
 RTL before R17 to R19. A clean-clone run of `.ci/run` with
-an empty HOME at commit `2862718` passed in 33 minutes, beside a routing run.
+an empty HOME at commit `558a458` passed in 21 minutes.
 
 Release 1.0 is commit `782076e` (tag `v1.0`).
 Run full-15 (`make signoff` in a fresh clone at commit `b4dff91`, with the main
@@ -169,8 +169,8 @@ bench-records`), takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `2862718` passed
-in 33 minutes, beside a routing run.
+A clean-clone run of `.ci/run` with an empty HOME at commit `558a458` passed
+in 21 minutes.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
 
