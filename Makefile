@@ -134,7 +134,7 @@ $(ECO_RESULTS)/5_route_base.spef: $(STAMPS)/eco_extract.hash
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
 
 $(STAMPS)/eco_func.hash: $(ECO_RESULTS)/5_route_base.spef FORCE
-	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/eco_setup.tcl flow/skew.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
+	$(call stamp,eco_func,sha256sum $(STAMPS)/eco_extract.hash flow/eco.tcl flow/eco_setup.tcl flow/skew.tcl flow/eco_skew.tcl flow/spef_drop.py flow/spef_scale.py ; echo $(ECO_CAP_SLOW) $(ECO_CAP_FAST))
 
 $(ECO_RESULTS)/5_eco_func.odb: $(STAMPS)/eco_func.hash
 	@echo "[flow] timing ECO, placement round in mode func"

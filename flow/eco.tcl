@@ -112,21 +112,44 @@ proc gouda_commit {} {
     }
   }
   set destroyed 0
-  dict for {name net} $touched {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  # A net that lost all its pins has nothing left to route
+  # A net that is gone or has fewer than two pins has nothing left to route or estimate. An undone buffer can leave
+  # either: remove_buffers keeps one of the buffer's two nets and deletes the other, and the database reuses a
+  # deleted net's object, so each listed name is looked up again. A net left with a load and no driver is a floating
+  # input and stops the round.
   set removed 0
-  dict for {name net} $touched {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset touched $name
+      incr removed
+      continue
+    }
+    dict set touched $name $net
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          utl::error FLW 916 "net $name has one pin, the input [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       dict unset touched $name
       incr removed
     }
   }
-  puts "\[eco\] $changed_cells cells new, resized or moved; $destroyed wires removed; [dict size $touched] nets to route in all rounds so far ($removed left without pins)"
+  puts "\[eco\] $changed_cells cells new, resized or moved; $destroyed wires removed; [dict size $touched] nets to route in all rounds so far ($removed gone or left with fewer than two pins)"
   return $changed_cells
 }
 
@@ -149,8 +172,20 @@ proc gouda_view {} {
   estimate_parasitics -placement -spef_file ${base}_estimate.spef
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $wire_scale}]
   # Every round reads the routed database's SPEF, since the list holds the nets of all rounds so far
-  puts [exec python3 $flow_dir/spef_drop.py $::env(RESULTS_DIR)/5_route_base.spef $base.touched $base.spef \
-    ${base}_estimate_slow.spef]
+  if {[catch {exec python3 $flow_dir/spef_drop.py $::env(RESULTS_DIR)/5_route_base.spef $base.touched $base.spef \
+         ${base}_estimate_slow.spef} message]} {
+    # Name the pins of each net that the message lists, then stop
+    foreach name [regexp -all -inline {'[^']+'} $message] {
+      set net [[ord::get_db_block] findNet [string trim $name ']]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          puts "\[eco\] [$net getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getIoType]"
+        }
+      }
+    }
+    utl::error FLW 917 "the view's SPEF was not written: $message"
+  }
+  puts $message
   exec python3 $flow_dir/spef_scale.py $base.spef ${base}_slow.spef $::env(ECO_CAP_SLOW)
   exec python3 $flow_dir/spef_scale.py $base.spef ${base}_fast.spef $::env(ECO_CAP_FAST)
   foreach corner {slow fast} {
@@ -167,7 +202,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 # The edits of the round (the procedures above legalize and judge them)
 if {$round eq "func"} {
-  # Resize, buffer, then skew the window close, and legalize
+  # Resize, buffer, then skew the window close, and legalize; last, skew any register still short
   # The parasitics are set again between the two kinds of edit. Edited nets are judged on their placement estimate,
   # which can read lighter than sign-off's extraction after the reroute, so cells are edited up to 0.3 ns of setup
   # slack. Useful skew keeps the 0.1 ns aim and is capped as in the clock tree. A larger cell or a new buffer goes only
@@ -175,6 +210,7 @@ if {$round eq "func"} {
   # three passes, while setup is short of the aim.
   source $flow_dir/eco_setup.tcl
   source $flow_dir/skew.tcl
+  source $flow_dir/eco_skew.tcl
   set setup_target 0.3
   set skew_target 0.1
   # Chains of rebuffer cells that the main flow's setup repair strung between two cells of one lane (38 cells over
@@ -200,6 +236,18 @@ if {$round eq "func"} {
     if {$kept == 0 || [sta::worst_slack -max] >= $setup_target} {
       break
     }
+  }
+  # Useful skew on any register still short of the skew aim, where the paths that it launches have the slack: in run
+  # full-18 sizing and buffering left lane 1's record sender to the loop filter word 0.2 ns short, with its capture
+  # clock 0.27 ns earlier than its launch clock.
+  if {[sta::worst_slack -max] < $skew_target} {
+    set skewed [gouda::eco_skew_endpoints $skew_target 0.15 1.15 0.05]
+    if {$skewed > 0} {
+      gouda_commit
+      gouda_view
+    }
+    puts [format {[eco] endpoint skew: %d cells, legalized where any: setup %.3f ns, TNS %.3f ns, hold %.3f ns} $skewed \
+      [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
   }
 } else {
   # Hold only, and all of it in the view of the extracted wires below: repair_timing would judge it on the placement

@@ -9,10 +9,10 @@
 #   For every endpoint with less than margin ns of setup slack, worst first, it walks the endpoint's worst path and
 #   tries, on each cell that drives a net of the path, one kind of edit:
 #   - size: the next larger cell of the same function (sg13g2_NAME_N, larger N), then the next, while each one helps
-#     and finds room in its row within 10 um (gouda::eco_slot);
-#   - buffer: where the cell has no larger size and its output edge is slower than 0.3 ns at the slow corner, an
-#     sg13g2_buf_4 beside it, in a free run of its row within 10 um, which takes the net's loads and wire off the weak
-#     output.
+#     and finds room within 10 um, in its own row or a row above or below (gouda::eco_slot);
+#   - buffer: where the cell has no larger size, or its next larger size found no room, and its output edge is slower
+#     than 0.3 ns at the slow corner, an sg13g2_buf_4 beside it, in a free run within 10 um, which takes the net's
+#     loads and wire off the weak output.
 #   An edit stays only if the endpoint gains at least 2 ps, the worst setup slack of the chip does not fall, and the
 #   worst hold slack stays at or above the smaller of its value before the edit and 0.06 ns; otherwise it is undone.
 #   An endpoint is left once it reaches the margin. Delay cells, pads and macros are not edited. It repeats for up to rounds rounds, until a round keeps no edit, and
@@ -24,12 +24,15 @@ namespace eval ::gouda {
   # Row y (dbu) -> list of {x0 x1 name} of the placed cells, and row y -> list of {x0 x1} of the rows' extents
   variable eco_cells {}
   variable eco_rows {}
+  # Cells whose next larger size found no room, for the buffer kind
+  variable eco_unfit {}
 }
 
-# A resize is kept only where the larger cell fits in the free run of sites around the cell, or in a free run of the
-# same row within 10 um, where it is put at once: legalization with the other cells locked then keeps it there. A
-# larger cell left to the legalizer moved away by up to 75 um in lane 0's window close, which lengthened its nets
-# beyond what the edit was judged on.
+# A resize is kept only where the larger cell fits in the free run of sites around the cell, or in a free run within
+# 10 um (the sum of the horizontal and vertical distance) in its own row or another, where it is put at once:
+# legalization with the other cells locked then keeps it there. A larger cell left to the legalizer moved away by up
+# to 75 um in lane 0's window close, which lengthened its nets beyond what the edit was judged on. Slots in the same
+# row alone left 1045 to 2143 larger sizes out in run full-18, on the paths that kept its last setup misses.
 proc ::gouda::eco_map_rows {} {
   variable eco_cells
   variable eco_rows
@@ -38,7 +41,7 @@ proc ::gouda::eco_map_rows {} {
   set eco_rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend eco_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend eco_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
   foreach inst [$block getInsts] {
     if {![$inst isPlaced] || ![[$inst getMaster] isCore]} {
@@ -89,7 +92,7 @@ proc ::gouda::eco_free_run {inst} {
 }
 
 # The site where the larger cell goes: its own place where the free run around it is wide enough, else the nearest
-# free run of the same row, within reach dbu of the cell, that takes it. Returns the new x, or {} if none.
+# free run, within reach dbu of the cell, that takes it. Returns the new {x y}, or {} if none.
 proc ::gouda::eco_slot {inst cell reach} {
   variable eco_cells
   set box [$inst getBBox]
@@ -98,14 +101,36 @@ proc ::gouda::eco_slot {inst cell reach} {
   set width [[[ord::get_db] findMaster $cell] getWidth]
   set run [gouda::eco_free_run $inst]
   if {$run ne "" && [lindex $run 1] - [lindex $run 0] >= $width} {
-    return [expr {min($x, [lindex $run 1] - $width)}]
+    return [list [expr {min($x, [lindex $run 1] - $width)}] $y]
   }
   return [gouda::eco_find_slot $y $x $width $reach [$inst getName]]
 }
 
-# The x nearest to x, within reach dbu, where a cell of width dbu fits in a free run of the row at y, or {}; the cell
-# named exclude, if any, counts as absent
+# The site {x y} nearest to {x y}, within reach dbu as the sum of the horizontal and vertical distance, where a cell of
+# width dbu fits in a free run of a row, or {}; the cell named exclude, if any, counts as absent
 proc ::gouda::eco_find_slot {y x width reach {exclude {}}} {
+  variable eco_rows
+  set best {}
+  set best_distance [expr {$reach + 1}]
+  foreach row_y [dict keys $eco_rows] {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    set nx [gouda::eco_find_slot_row $row_y $x $width [expr {$reach - $dy}] $exclude]
+    if {$nx ne ""} {
+      set distance [expr {abs($nx - $x) + $dy}]
+      if {$distance < $best_distance} {
+        set best [list $nx $row_y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# The x nearest to x, within reach dbu, where a cell of width dbu fits in a free run of the row at y, or {}
+proc ::gouda::eco_find_slot_row {y x width reach exclude} {
   variable eco_cells
   variable eco_rows
   if {![dict exists $eco_rows $y]} {
@@ -154,24 +179,30 @@ proc ::gouda::eco_note_cell {inst} {
   dict lappend eco_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
 }
 
-# Record a kept resize in the map and put the cell at its slot
-proc ::gouda::eco_place_resized {inst x} {
+# Record a kept resize in the map and put the cell at its slot {x y}, in the orientation of the slot's row
+proc ::gouda::eco_place_resized {inst slot} {
   variable eco_cells
+  variable eco_rows
+  lassign $slot x y
   set box [$inst getBBox]
-  set y [$box yMin]
+  set old_y [$box yMin]
   set width [expr {[$box xMax] - [$box xMin]}]
-  if {$x != [$box xMin]} {
-    $inst setLocation $x [lindex [$inst getLocation] 1]
+  if {$x != [$box xMin] || $y != $old_y} {
+    if {$y != $old_y} {
+      $inst setOrient [lindex [dict get $eco_rows $y] 0 2]
+    }
+    # setLocation puts the lower left corner of the cell's box at the slot
+    $inst setLocation $x $y
   }
   set name [$inst getName]
   set cells {}
-  foreach cell [dict get $eco_cells $y] {
+  foreach cell [dict get $eco_cells $old_y] {
     if {[lindex $cell 2] ne $name} {
       lappend cells $cell
     }
   }
-  lappend cells [list $x [expr {$x + $width}] $name]
-  dict set eco_cells $y $cells
+  dict set eco_cells $old_y $cells
+  dict lappend eco_cells $y [list $x [expr {$x + $width}] $name]
 }
 
 proc ::gouda::eco_larger_cells {master} {
@@ -250,6 +281,7 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
           set slot [gouda::eco_slot $db_inst $cell $reach]
           if {$slot eq ""} {
             incr unfit
+            dict set ::gouda::eco_unfit [get_full_name $inst] 1
             break
           }
           set before_end [get_property $end slack_max]
@@ -269,20 +301,22 @@ proc ::gouda::eco_setup_repair {kind margin rounds} {
             break
           }
         }
-        # A buffer beside a weak output at its largest size
-        if {$kind eq "buffer" && [llength [gouda::eco_larger_cells $master]] == 0 && ![string match *sdfrbpq* $master]} {
+        # A buffer beside a weak output at its largest size, or whose larger size found no room
+        set no_size [expr {[llength [gouda::eco_larger_cells $master]] == 0
+                           || [dict exists $::gouda::eco_unfit [get_full_name $inst]]}]
+        if {$kind eq "buffer" && $no_size && ![string match *sdfrbpq* $master]} {
           set slew [get_property $driver slew_max]
           if {$slew ne "" && $slew > 0.3} {
             set net [get_nets -of_objects $driver]
             set box [[sta::sta_to_db_inst $inst] getBBox]
-            # The buffer goes into a free run of the driver's row within 10 um, or not at all
+            # The buffer goes into a free run within 10 um of the driver, or not at all
             set slot [gouda::eco_find_slot [$box yMin] [$box xMin] \
               [[[ord::get_db] findMaster sg13g2_buf_4] getWidth] $reach]
             if {$slot eq ""} {
               incr unfit
               continue
             }
-            set loc [list [ord::dbu_to_microns $slot] [ord::dbu_to_microns [$box yMin]]]
+            set loc [list [ord::dbu_to_microns [lindex $slot 0]] [ord::dbu_to_microns [lindex $slot 1]]]
             set before_end [get_property $end slack_max]
             set before_wns [sta::worst_slack -max]
             set before_hold [sta::worst_slack -min]
