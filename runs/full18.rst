@@ -1,6 +1,12 @@
 Run full-18: global placement kept out of the context memories' pin bands
 =========================================================================
 
+Summary: the first timing ECO (commit ``2862718``) left -0.2226 ns at
+sign-off. The timing ECO of commit ``07f98db``, on the same routed database,
+gives +0.107105 ns, and its sign-off is ``SIGNOFF OPEN`` with 27 items
+passed and routing open on the top-layer 'tool:' row only (the last two
+sections).
+
 Run full-18 lays out the RTL of runs full-16 and full-17 again, with global
 placement kept out of the row-less band above each context SRAM, the clock
 tree's far-register rule for every clock net, global-route reserves of 0.65
@@ -171,3 +177,92 @@ The run is not signed off: setup misses by 0.2226 ns on six endpoints. The
 worst path is lane 1's record sender to the loop filter, which crosses from
 the north lane to the east column; its ``nand4_1`` and ``nor3_2`` could not
 be enlarged for want of free sites within 10 um.
+
+Timing ECO of commit 07f98db
+----------------------------
+
+The ECO of commit ``2862718`` found no free run for a larger cell within 10
+um in the cell's own row (1,045 to 2,143 sizes a pass left out), and its
+buffer edit served only cells at their largest size, so the ``nand4_1`` and
+``nor3_2`` of lane 1's record sender path kept their slow outputs; it also
+skewed only the window close. Commit ``07f98db`` lets a larger cell or a
+setup buffer take a free run of any row within 10 um (horizontal plus
+vertical distance), lets a cell whose next size found no room get a buffer,
+and adds useful skew on any register still short of 0.1 ns after the sizing
+passes (``flow/eco_skew.tcl``), bounded by the slack of the paths that the
+register launches less 0.15 ns and by the clock arrival cap of the window
+close's skew. Two failed tries came first, each stopped in the func round
+and mended in the same commit: an undone buffer left a stale net in the
+touched list (the view's SPEF could not be written), and the endpoint skew
+read path objects after a timing update (a crash in the timer).
+
+``make eco NUM_CORES=14`` ran in a fresh clone at commit ``07f98db`` with a
+copy of this run's build folder, so every main-flow stage stamp was
+unchanged and only the ECO stages ran again on the same routed database. The
+view read -0.471 ns before any edit, +0.053 ns after the first sizing round
+(131 resizes, 547 sizes left out for want of room), +0.116 ns after four
+setup buffers (on the loop filter's ``o21ai_1`` cells ``_7841_`` and
+``_7867_``, lane 1's ``nand4_1`` ``_3478_`` and lane 1's window-close
+``nand3_1`` ``_07711_``), and -0.024 ns once legalized and timed on the
+placement estimate of the moved cells' nets; two more passes kept 20
+resizes without moving the worst endpoint (the loop filter's ``word[10]``).
+The endpoint skew then put one ``dlygate4sd1_1`` (0.21 ns) on the clock pins
+of ``word[10]`` and of lane 1's L1 P-code ``state[0]``, ``state[47]``,
+``state[50]`` and ``state[2]``, and the view read +0.125 ns setup with hold
++0.069 ns. The five leaf nets that now feed a delay cell got the
+double-width rule. Mode shift took one delay cell (on the capture enable's
+synchronizer input). 124 cells and 261 nets changed; no net was left with
+loads and no driver (a count over the global-routed database). Every signal
+net was routed again within the guides: 1:18:49 at 14 threads, 0
+violations, 4,701,893 um, with two antenna rounds (36 and 1 diodes).
+
+The flow's own extraction of the rerouted database, timed at the ECO's
+factors (1.12 and 0.88), reads +0.107 ns setup (no endpoint short; worst the
+loop filter's ``word[15]``) and hold +0.087 ns.
+
+Sign-off of the database of the timing ECO of commit 07f98db
+------------------------------------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12`` ran in the same
+clone at commit ``07f98db`` on that ECO's database (every flow stage stamp
+unchanged; the seal ring and fill ran again on the new GDS). ``signoff
+run``::
+
+   PASS  slack        36 of 36 items passed, 366 s
+   OPEN  routing      5 of 6 items passed, 459 s
+           fail top_layer: 31 nets above Metal5: core_clk on TopMetal2 at 972.000 2128.000 um, ... [open: tool: ...]
+   PASS  lvs          27 of 27 items passed, 1218 s
+   PASS  drc          3 of 3 items passed, 3768 s
+   SIGNOFF OPEN gouda_trk (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other item passed: antenna, bench (17 of 17), clocks (13 of 13),
+constrained, corners, coverage (99.87% of lines, 99.41% of branches),
+crossings (11 of 11), design, electrical (19 of 19), equiv, exceptions,
+gatesim (24 of 24), goals, grid, ir (0.43217% on VDD, 0.37933% on VSS),
+macros, mutants (86.7% and 85.0%), parasitics, placement, power (49.49 mW),
+rtl, sdc, size and structure. Setup in mode func is +0.107105 ns at the slow
+corner (the loop filter's ``word[15]``), +1.561 ns typical and +1.770 ns
+fast; mode shift +13.007 ns slow. Hold is +0.087185 ns worst (fast corner,
+both modes), recovery +1.250 ns. The clock slew at the typical corner is
+84.2 ps against 150 ps, and the port skew in mode shift 0.612 ns against 1.2
+ns. Routing: 0 of 66,386 signal nets open, 0 shorts, 0 rule violations; the
+top-layer item is the 'tool:' row, tried again on this database with the same
+31 ports. LVS compared 227,397 instances, 67,211 nets and 35 ports; DRC ran
+863 rules with density. The run's ``--record`` wrote ``runs/signoff.csv``:
+1.04104e6 um2 of cells, 4.70189e6 um of wire, 49.49 mW, setup +0.107105 ns
+and hold +0.087185 ns.
+
+Own checks on that database: scan-sim passes (6 chains of 1,082 and 1,081
+flops, 13,379 bits), xcheck-sim passes (1,337 samples), em-check passes
+(worst 86.9% of the derated limit, VDD Metal1 rail at the east core edge;
+vias at most 23.5%), clock-check passes (core_clk registers on the rising
+edge from 2.171 to 2.796 ns at the slow corner, skew 0.626 ns; 65.4% of the
+free core area in cells), layer-check passes (66,355 routed nets, 1,149,323
+segments, all on Metal1 to Metal5), and trunk-check fails on pin tapers only:
+307 (core_clk 284, smp_clk 15, spi_sck 8) on 618 trunk nets, the longest
+3.780 um, none narrower elsewhere. The power report reads 49.49 mW, 61.86 mW
+at 1.25 times, and IR at 1.25 times 0.541% (VDD) and 0.474% (VSS). The views
+(abstract, models at three corners, netlist, GDS) read back and pass.
+
+This is the sign-off of the RTL with the fixes of design review R17 to R19:
+every item passes but the top-layer routing item, a fault of the command.

@@ -11,7 +11,7 @@ are built, so the chip tracks 10 channels.
 
 ![Routed layout](runs/route_small.png)
 
-The routed chip of run full-18 after its timing ECO: the pad ring, the six
+The routed chip of run full-18 after the timing ECO of commit `07f98db`: the pad ring, the six
 SRAMs with their pins facing their logic, the two lanes, the east column with
 the loop filter and SPI, and the empty northeast keep-out. `make readme-picture` writes this copy
 from `runs/route.png`.
@@ -22,19 +22,30 @@ and integration notes and the release notes are in `doc/`. Run records are in
 
 ## Status
 
-The design is **not signed off**. The RTL now has the fixes of design review
-R17 to R19: each lane queues two dump records, so no record is lost at a frame
-boundary at 2 to 4 lanes or with the sample clock up to 4.5% fast;
-`FRAME_COUNT` counts a frame ended by `TRK_RESET`; and the carrier error
-saturates at +131,071. Each test of `make bench-records` failed when run on
-the RTL before these fixes and passes on this RTL, and `make bench` and `make
-mutants` pass on it
-(17 of 17 bench items; mutants 26 of 30 and 17 of 20 in control logic, the
-same seven survivors).
+`make signoff` on run full-18's database after the timing ECO of commit
+`07f98db` gives `SIGNOFF OPEN gouda_trk (not signed off): 27 passed; open:
+routing`, and routing is open only on its top-layer item, a fault of the
+command (the 'tool:' row of `signoff/pending`). Every other item of `signoff
+run` passes, setup at +0.107105 ns and hold at +0.087185 ns. Only SIGNOFF PASS
+counts as signed off, so the design is **not signed off**. Of the project's
+own checks, trunk-check fails on 307 pin tapers and the rest pass. The
+targets not met are the channel count, the start utilization and the double
+width of the clock trunks at those pin tapers, each listed below.
+
+The RTL has the fixes of design review R17 to R19: each lane queues two dump
+records, so no record is lost at a frame boundary at 2 to 4 lanes or with the
+sample clock up to 4.5% fast; `FRAME_COUNT` counts a frame ended by
+`TRK_RESET`; and the carrier error saturates at +131,071. Each test of `make
+bench-records` failed when run on the RTL before these fixes and passes on
+this RTL, and `make bench` and `make mutants` pass on it (17 of 17 bench
+items; mutants 26 of 30 and 17 of 20 in control logic, the same seven
+survivors).
 
 Run full-18 (`runs/full18.rst`) lays this RTL out with the flow of commit
-`2862718` (placement to detailed route at commit `04dd6fb`, whose flow files
-are the same but for the timing ECO's):
+`2862718` (placement to detailed route at commit `04dd6fb`) and the timing
+ECO of commit `07f98db`. Apart from the ECO's scripts, the flow's files are
+the same at the three commits, so `make signoff` at `07f98db` rebuilds this
+layout.
 
 | Item | Result | Stage |
 | --- | --- | --- |
@@ -45,96 +56,71 @@ are the same but for the timing ECO's):
 | Clock tree | 104 registers more than 60 um from their trunk's driver or 150 um from another clock net's got a leaf buffer; setup 0.00 ns in the step's estimate | clock tree |
 | Global route | no overflow after 22 extra passes at Metal2 and Metal3 reserves of 0.65 and 0.5; repair to +0.351 ns against a 0.35 ns margin | global route |
 | Detailed route | 0 violations, 4,701,174 um | detailed route |
-| Setup, mode func, slow corner | -0.2226 ns after the timing ECO (6 of 13,793 endpoints, 0.5262 ns in all); -0.47069 ns (74 endpoints) on the main flow's database before it (`signoff run`) | sign-off |
-| Hold | +0.06028 ns worst after the ECO, every corner of both modes (`signoff run`) | sign-off |
-| Other sign-off items | DRC 3 of 3, LVS 27 of 27, clocks 13 of 13, crossings 11 of 11, electrical 19 of 19, IR 0.432% (VDD) and 0.379% (VSS), 49.48 mW, bench 17 of 17, gatesim, equivalence, coverage and mutants pass; routing open on the top-layer 'tool:' row only (`signoff run`) | sign-off |
-| Own checks | scan-sim, xcheck-sim, em-check (86.8% of the derated limit), clock-check and layer-check pass; trunk-check fails on 301 pin tapers (longest 3.780 um, none narrower elsewhere) | sign-off |
+| Main flow's database | setup -0.47069 ns on 74 endpoints, hold +0.0298 ns; every other item as after the ECO (`make signoff VARIANT=base`) | sign-off |
+| Timing ECO | 151 resizes and 4 setup buffers in free sites within 10 um, 5 useful-skew cells on registers still short, 1 hold cell in mode shift; every signal net routed again in 1:18:49 at 14 threads, 0 violations, 4,701,893 um | timing ECO |
+| Sign-off of the ECO's database | SIGNOFF OPEN: 27 passed, routing open on the 'tool:' row only (`signoff run`) | sign-off |
 
-`make signoff` on run full-18's ECO database (commit `2862718`) gives
-SIGNOFF FAIL on setup alone: 26 items pass and routing is open on the
-'tool:' row. The six endpoints short lie on lane 1's record sender to the
-loop filter's `word[10]` (-0.2226 ns) and lane 1's L1 P-code state; the ECO
-found no free sites within 10 um to enlarge the sender path's `nand4_1` and
-`nor3_2`. `make signoff VARIANT=base` on the main flow's database failed
-setup alone too (-0.47069 ns). A trial with run full-17's placement and the
-larger global-route reserves routed clean but read -1.401 ns
-(`runs/full18.rst`), so the reserves were not what slowed run full-17 (which
-failed setup at -1.2525 ns, clock slew and a stale crossing entry,
-`runs/full17.rst`). The table below is the sign-off of release 1.0 (run full-15), on the
-RTL before R17 to R19. A clean-clone run of `.ci/run` with
-an empty HOME at commit `558a458` passed in 21 minutes.
+| Target | Required | Measured | Status |
+| --- | --- | --- | --- |
+| Setup, mode func, slow corner | 0 ns or better at 8.145 ns | +0.107105 ns after the timing ECO (the loop filter's `word[15]`); -0.47069 ns on 74 endpoints before it (`signoff run`) | met |
+| Setup, other modes and corners | 0 ns or better | mode func +1.561 ns typical, +1.770 ns fast; mode shift +13.007 ns slow (`signoff run`) | met |
+| Recovery, slow corner | 0 ns or better | +1.250 ns (`signoff run`) | met |
+| Hold, both modes | 0 ns or better at every corner | worst +0.087185 ns at fast in both modes (`signoff run`) | met |
+| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 0 pins over at every corner in both modes, electrical 19 of 19 (`signoff run`) | met |
+| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions and clocks pass; clock slew 84.2 ps against 150 ps; port skew 0.612 ns in mode shift against 1.2 ns (`signoff run`) | met |
+| Routing | Metal1 to Metal5, no router marker, no open or short | 0 of 66,386 nets open, 0 shorts, 0 rule violations (`signoff run`); 66,355 nets, 1,149,323 segments on Metal1 to Metal5 (`make layer-check`) | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2) |
+| Antennas | none | 0 nets (`signoff run`) | met |
+| Parasitics | every loaded net annotated | 3 of 3 items (`signoff run`) | met |
+| LVS | clean | 27 of 27 items, 227,397 instances, 67,211 nets and 35 ports compared (`signoff run`) | met |
+| DRC with density, seal ring and fill | clean | 3 of 3 items, 863 rules (`signoff run`) | met |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.432% (VDD) and 0.379% (VSS) at the workload's power of 49.49 mW (`signoff run`); 0.541% and 0.474% at 1.25 times (`make power-report`) | met |
+| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 86.9% of that limit (Metal1 rail, VDD, east core edge); vias at most 23.5% (TopVia1) (`make em-check`) | met, with 13.1% margin |
+| Clock trunks | double width above the leaf buffers | 618 trunk nets, 13,064 segments, every segment away from a pin at double width; 307 pin tapers at default width, at most 3.780 um (`make trunk-check`) | open (listed, three attempts) |
+| Scan | six chains at 25 MHz | 6 chains of 1,082 and 1,081 flops, 13,379 bits checked through the routed netlist (`make scan-sim`) | met |
+| Four-state reset | no control output unknown after reset | spi_miso, irq and tmark known in 1,337 samples (`make xcheck-sim`) | met |
+| Memory BIST and bench on the final netlist | passes | gatesim 24 of 24, bench 17 of 17 (`signoff run`) | met |
+| Equivalence, structure, crossings, RTL match | pass | pass, crossings 11 of 11 (`signoff run`) | met |
+| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 (`signoff run`, bench) | met |
+| Coverage | 90% of lines and branches | 99.87% lines, 99.41% branches (`signoff run`) | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 86.7% and 85.0% caught, seven survivors (`signoff run`) | met |
+| Size | about 44,000 logic cells at two lanes, at most 64,000 cells | 52,225 logic cells (`signoff run`); 56,268 after synthesis with scan | within the ceiling |
+| Channels | 15 planned | 10 at the two lanes that trial synthesis chose (run synth-l2, commit `7dea7ef`) | open |
+| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core; 55.4% at the start; 65.4% of the free core area in cells once routed (`make clock-check`) | start utilization a listed miss |
 
-Release 1.0 is commit `782076e` (tag `v1.0`).
-Run full-15 (`make signoff` in a fresh clone at commit `b4dff91`, with the main
-flow taken from run full-14's build of the same flow) gives `SIGNOFF OPEN
-gouda_trk (not signed off): 27 passed; open: routing`, and routing is open only
-on the top-layer item, a fault of the command. Of the project's own checks,
-trunk-check fails on 245 pin tapers and the rest pass. Every other target is
-met but the channel count. The release commit differs from `b4dff91` in the
-views' list of SDC files, the pending list's reason texts and documents
-(*Gouda-TRK release 1.0*).
-
-| Target | Required | Measured | Run | Commit | Status |
-| --- | --- | --- | --- | --- | --- |
-| Setup, mode func, slow corner | 0 ns or better at 8.145 ns | +0.154 ns after the timing ECO; -0.330 ns in the window close and -0.524 ns worst before it (`signoff run`) | full-15; full-13 | `b4dff91`; `47842d6` | met |
-| Setup, other modes and corners | 0 ns or better | mode func +1.549 ns typical, +1.764 ns fast; mode shift +13.106 ns slow (`signoff run`) | full-15 | `b4dff91` | met |
-| Recovery, slow corner | 0 ns or better | +1.219 ns (`signoff run`) | full-15 | `b4dff91` | met |
-| Hold, mode func | 0 ns or better at every corner | worst +0.059 ns at fast (`signoff run`) | full-15 | `b4dff91` | met |
-| Hold, mode shift | 0 ns or better at every corner | worst +0.048 ns at fast (`signoff run`) | full-15 | `b4dff91` | met |
-| Slew, capacitance, fanout | Liberty's limits; output pads at 5 pF within their tables | 0 pins over at every corner in both modes (`signoff run`) | full-15 | `b4dff91` | met |
-| Port budgets, clocks, constraints | SPI 16 ns, sample 9 ns, scan 40% at the pins; registers at ports near the mean | sdc, constrained, exceptions and clocks pass; port skew 0.641 ns in mode shift against 1.2 ns (`signoff run`) | full-15 | `b4dff91` | met |
-| Routing | Metal1 to Metal5, no router marker, no open or short | 0 of 64,508 nets open, 0 shorts, 0 rule violations (`signoff run`); 64,477 nets, 1,083,537 segments on Metal1 to Metal5 (`make layer-check`) | full-15 | `b4dff91` | met but for the top-layer item, a tool fault (ports on the bond pads read as TopMetal2) |
-| Antennas | none | 0 nets (`signoff run`) | full-15 | `b4dff91` | met |
-| Parasitics | every loaded net annotated | 3 of 3 items (`signoff run`) | full-15 | `b4dff91` | met |
-| LVS | clean | 27 of 27 items, 253,052 instances and 65,146 nets compared (`signoff run`) | full-15 | `b4dff91` | met |
-| DRC with density, seal ring and fill | clean | 3 of 3 items, 863 rules (`signoff run`) | full-15 | `b4dff91` | met |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at the workload's power) | 0.441% (VDD) and 0.367% (VSS) at the workload's power of 50.61 mW (`signoff run`); 0.551% at 1.25 times (`make power-report`) | full-15 | `b4dff91` | met |
-| Supply current density at 1.25 times the workload | within 60% of the LEF limit on every core supply wire and via | worst 95.1% of that limit (Metal1 rail, VDD, east core edge); vias at most 24.5% (TopVia1) (`make em-check`) | full-15 | `b4dff91` | met, with 4.9% margin |
-| Clock trunks | double width above the leaf buffers | 596 trunk nets, 10,701 segments, every segment away from a pin at double width; 245 pin tapers at default width, at most 4.620 um (`make trunk-check`) | full-15 | `b4dff91` | open (listed, three attempts) |
-| Scan | six chains at 25 MHz | 6 chains of 978 flops, 2,021 bits checked a chain through the routed netlist (`make scan-sim`) | full-15 | `b4dff91` | met |
-| Four-state reset | no control output unknown after reset | spi_miso, irq and tmark known in 1,337 samples (`make xcheck-sim`) | full-15 | `b4dff91` | met |
-| Memory BIST and bench on the final netlist | passes | gatesim 24 of 24, bench runs mbist and bist_frame included (`signoff run`) | full-15 | `b4dff91` | met |
-| Equivalence, structure, crossings, RTL match | pass | pass (`signoff run`) | full-15 | `b4dff91` | met |
-| Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 (`signoff run`, bench) | full-15 | `b4dff91` | met |
-| Coverage | 90% of lines and branches | 99.87% lines, 99.41% branches (`signoff run`) | full-15 | `b4dff91` | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 86.7% and 85.0% caught, seven survivors (`signoff run`) | full-15 | `b4dff91` | met |
-| Size | about 44,000 logic cells at two lanes, at most 64,000 cells | 51,661 cells, buffers and ties aside, against 96,000 (`signoff run`); 55,710 after synthesis with scan | full-15 | `b4dff91` | within the ceiling |
-| Channels | 15 planned | 10 at the two lanes that trial synthesis chose | synth-l2 | `7dea7ef` | open |
-| Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core; 62.4% routed, cells and macros (`make clock-check`) | full-15 | `b4dff91` | met |
+Every figure of the second table is from run full-18's sign-off of the ECO's
+database (`make signoff NUM_CORES=12 SIGNOFF_CORES=12 GDS_THREADS=12` at
+commit `07f98db`, signoff 1.6d), but the setup before the ECO, from `make
+signoff VARIANT=base` on the main flow's database at commit `2862718`, and
+the channel count.
 
 The open items are these:
 
-- The RTL with the fixes of R17 to R19 is not signed off: run full-18 fails
-  setup alone, by 0.2226 ns on six endpoints after its timing ECO (the loop
-  filter's `word[10]` behind lane 1's record sender, with a `nand4_1` and a
-  `nor3_2` that the ECO found no room to enlarge, and lane 1's L1 P-code
-  state). The table below is the previous RTL's.
+- The top-layer routing item stays a 'tool:' row. The command reads the 31
+  ports on the bond pads as TopMetal2 nets, and `make layer-check` stands in;
+  it was tried again on this run with the same result.
+- `make trunk-check` fails on 307 Metal2 stubs of at most 3.780 um where the
+  double-width rule meets a cell pin and no room is left to widen them; three
+  attempts are recorded in `runs/trunk.rst`.
 - The start utilization is 55.4%, outside the floorplan target of 53% within
   two points, and is listed in `flow/floorplan.misses`.
-
-- The top-layer routing item stays a 'tool:' row. The command reads the 31
-  ports on the bond pads as TopMetal2 nets, and `make layer-check` stands in.
-- `make trunk-check` fails on 245 Metal2 stubs of at most 4.620 um where the
-  double-width rule meets a cell pin and no room is left to widen them (3,634
-  before the widening step); three attempts are recorded in `runs/trunk.rst`.
-  In run full-18 it fails on 301 pin tapers (longest 3.780 um) and nothing
-  else. In run full-17 it had also found 72 narrow segments on 12 leaf nets
-  that the ECO's delay cells on clock pins made trunks; the ECO now gives such
-  nets the double-width rule (commit `2862718`), and run full-18's ECO made
-  none.
-- Setup is met only after the timing ECO. Before it, sign-off reads lane 0's
-  window close at -0.330 ns and lane 1's record sender to the loop filter at
-  -0.524 ns; the main flow needs no useful-skew cell any more (506 in run
-  full-11), but the window close is still spread along its lane's context
-  memory, and the memory between the lanes stays in the plan's floorplan
-  (`runs/closure.rst`).
-- The worst supply rail carries 95.1% of its derated current limit.
-- The release run reused the main flow of run full-14 (same flow, matching
-  input hashes) instead of rebuilding it from an empty build folder, and its
-  views step ran again at commit `9c8b543` (the release commit but for
-  documents and pending reason texts) on the run's database.
+- Setup is met only after the timing ECO, which changes 124 cells of the
+  routed database (151 resizes, 4 setup buffers and 5 skew cells in mode
+  func, 1 delay cell in mode shift) and routes every signal net again: the
+  main flow's own database misses by 0.47069 ns on 74 endpoints (lane 1's
+  context store, lane 0's context SRAM inputs, the loop filter's `word`
+  register and lane 1's P-code state). Five registers (the loop filter's
+  `word[10]` and four bits of lane 1's L1 P-code state) are clocked about
+  0.21 ns late by a delay cell each.
+- The worst supply rail carries 86.9% of its derated current limit.
+- The power and integration notes in `doc/` give the figures of run full-15
+  (release 1.0, commit `b4dff91`) and have not been taken again from this
+  run's database.
 - The chip has 10 channels in two lanes against the 15 planned, and seven
   mutants survive (`signoff/pending`).
+
+Release 1.0 is commit `782076e` (tag `v1.0`), on the RTL before R17 to R19:
+run full-15 gave `SIGNOFF OPEN` with 27 passed and routing open on the same
+'tool:' row (*Gouda-TRK release 1.0*).
 
 The outline is a 2,233.98 um square die with the core at 376.32 378.0 1854.24
 1855.98 um. The RTL is frozen at commit `782df83`; since then it has the fixes
@@ -169,8 +155,8 @@ bench-records`), takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `558a458` passed
-in 21 minutes.
+A clean-clone run of `.ci/run` with an empty HOME at commit `07f98db` passed
+in 22 minutes.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
 
