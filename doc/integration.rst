@@ -10,10 +10,10 @@ SPI. This document gives you what you need to place the die in a package and on
 a board, and to build its hand-off views. The registers, the SPI protocol and
 the behaviour at the ports are specified in *Gouda-TRK interface*.
 
-Figures are from run full-15 (``make signoff`` at commit ``b4dff91``, the
-timing ECO's database), the run of release 1.0. The design is not signed off:
-its verdict is SIGNOFF OPEN, on one item that is a fault of the sign-off
-command (see Known limitations).
+Figures are from run full-18 (``make signoff`` at commit ``07f98db``, the
+timing ECO's database). The design is not signed off: its verdict is SIGNOFF
+OPEN, on one item that is a fault of the sign-off command (see Known
+limitations).
 
 Pads
 ----
@@ -34,7 +34,7 @@ impedance.
 Supplies
 --------
 
-.. list-table:: Supplies, currents from run full-15, commit b4dff91, make power-report
+.. list-table:: Supplies, currents from run full-18, commit 07f98db, make power-report
    :header-rows: 1
 
    * - Supply
@@ -44,18 +44,18 @@ Supplies
    * - VDD, VSS
      - 1.2 V (1.08 to 1.32 V over the corners)
      - five each, ``u_pad_vdd_*`` and ``u_pad_vss_*``
-     - 52.2 mA per rail, at most 20.88 mA in one pad
+     - 50.8 mA per rail, at most 20.94 mA in one pad
    * - IOVDD, IOVSS
      - 3.3 V (3.0 to 3.6 V)
      - four each, one pair on every side
      - not analysed
 
-The core draws 50.61 mW in the testbench's sustained workload, in which both
+The core draws 49.49 mW in the testbench's sustained workload, in which both
 lanes track all ten channels with their loops and page reads running. The
 current through each core supply pad, from the sign-off IR solution with a
 source at every pad, is:
 
-.. list-table:: Core supply pad currents, run full-15, commit b4dff91, make power-report
+.. list-table:: Core supply pad currents, run full-18, commit 07f98db, make power-report
    :header-rows: 1
 
    * - Pad
@@ -64,34 +64,34 @@ source at every pad, is:
      - At 1.25 times (mA)
    * - ``u_pad_vdd_west``, ``u_pad_vss_west``
      - west
-     - 15.70, 14.82
-     - 19.63, 18.52
+     - 14.63, 13.82
+     - 18.29, 17.27
    * - ``u_pad_vdd_north``, ``u_pad_vss_north``
      - north
-     - 4.58, 3.13
-     - 5.72, 3.91
+     - 4.49, 3.09
+     - 5.61, 3.86
    * - ``u_pad_vdd_east``, ``u_pad_vss_east``
      - east
-     - 14.66, 16.70
-     - 18.32, 20.88
+     - 14.83, 16.75
+     - 18.54, 20.94
    * - ``u_pad_vdd_south_0``, ``u_pad_vss_south_0``
      - south
-     - 2.51, 2.07
-     - 3.14, 2.59
+     - 2.38, 1.96
+     - 2.97, 2.45
    * - ``u_pad_vdd_south_1``, ``u_pad_vss_south_1``
      - south
-     - 4.29, 5.02
-     - 5.36, 6.27
+     - 4.29, 5.01
+     - 5.36, 6.26
 
-The static drop on the die at 1.25 times the workload is 6.61 mV on VDD and
-5.50 mV on VSS (0.55% and 0.46% of 1.2 V). Your package and board budget
+The static drop on the die at 1.25 times the workload is 6.49 mV on VDD and
+5.69 mV on VSS (0.54% and 0.47% of 1.2 V). Your package and board budget
 starts at the bond pads, which the analysis holds at the ideal voltage. How
 these figures are made is described in *Gouda-TRK power and supply*.
 
 Clocks
 ------
 
-.. list-table:: Clocks, insertion delays from run full-15, commit b4dff91, make views
+.. list-table:: Clocks, insertion delays from run full-18, commit 07f98db, make views
    :header-rows: 1
 
    * - Clock
@@ -103,17 +103,17 @@ Clocks
      - north, ``u_pad_core_clk``
      - 122.76 MHz (8.145 ns)
      - oscillator, three times the sample rate, asynchronous to the others
-     - 2.27 to 3.93 / 1.73 to 2.84 / 1.38 to 2.17 ns
+     - 2.29 to 4.01 / 1.74 to 2.85 / 1.40 to 2.15 ns
    * - ``smp_clk``
      - west, ``u_pad_smp_clk``
      - 40.92 MHz (24.437 ns)
      - RF front end, forwarded with the samples
-     - 2.13 to 2.95 / 1.61 to 2.16 / 1.28 to 1.67 ns
+     - 2.14 to 2.94 / 1.61 to 2.13 / 1.28 to 1.64 ns
    * - ``spi_sck``
      - east, ``u_pad_spi_sck``
      - up to 25 MHz (40 ns)
      - host, running only while ``spi_cs_n`` is low
-     - 2.20 to 2.22 / 1.67 to 1.68 / 1.32 to 1.34 ns
+     - 2.17 to 2.19 / 1.64 to 1.66 / 1.30 to 1.32 ns
 
 The insertion delays run from the clock pin to the register clock pins and are
 taken from the timing models (their clock tree path arcs). The constraints give
@@ -159,7 +159,7 @@ output delays are at a 5 pF load).
      - none
      - static, tied low in use
 
-.. list-table:: Chip requirements from the timing models, run full-15, commit b4dff91, make views
+.. list-table:: Chip requirements from the timing models, run full-18, commit 07f98db, make views
    :header-rows: 1
 
    * - Ports
@@ -169,44 +169,44 @@ output delays are at a 5 pF load).
      - Fast (ns)
    * - sample inputs, worst bit
      - setup to rising ``smp_clk``
-     - 3.681
-     - 2.420
-     - 1.740
+     - 3.750
+     - 2.462
+     - 1.764
    * - sample inputs, worst bit
      - hold after rising ``smp_clk``
-     - -1.371
-     - -0.797
-     - -0.493
+     - -1.278
+     - -0.747
+     - -0.453
    * - ``spi_mosi``
      - setup / hold at rising ``spi_sck``
-     - 1.071 / 0.367
-     - 0.935 / 0.252
-     - 0.822 / 0.175
+     - 1.142 / 0.281
+     - 0.982 / 0.199
+     - 0.859 / 0.137
    * - ``spi_cs_n``
      - setup / hold at rising ``spi_sck``
-     - 1.423 / -1.084
-     - 1.139 / -0.922
-     - 0.952 / -0.810
+     - 1.397 / -1.043
+     - 1.129 / -0.905
+     - 0.948 / -0.805
    * - ``spi_miso``
      - delay from rising ``spi_sck``
-     - 5.082
-     - 3.081
-     - 2.126
+     - 5.059
+     - 3.065
+     - 2.114
    * - ``irq``
      - delay from rising ``core_clk``
-     - 6.329
-     - 3.878
-     - 2.684
+     - 6.402
+     - 3.926
+     - 2.719
    * - ``tmark``
      - delay from rising ``smp_clk``
-     - 5.908
-     - 3.618
-     - 2.505
+     - 5.958
+     - 3.629
+     - 2.498
 
 A sample bit therefore has 24.437 - 9 = 15.4 ns to meet a setup time of at
-most 3.68 ns, and needs no hold time. At 25 MHz ``spi_mosi`` arrives 4 ns
-before the rising edge that captures it, against 1.07 ns of setup at the slow
-corner. ``spi_miso`` is valid 5.08 ns after the rising edge at most, so 18.9 ns
+most 3.75 ns, and needs no hold time. At 25 MHz ``spi_mosi`` arrives 4 ns
+before the rising edge that captures it, against 1.14 ns of setup at the slow
+corner. ``spi_miso`` is valid 5.06 ns after the rising edge at most, so 18.9 ns
 remain before the host's 16 ns. Sign-off checks these budgets in mode func at
 every corner with the clock uncertainty and 5% on-chip variation added, and
 they are met.
@@ -345,7 +345,7 @@ match the database, the GDS and the func and shift SDC being viewed, and the
 target fails otherwise. The
 command extracts with OpenRCX and the kit's ``IHP_rcx_patterns.rules`` and
 writes the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
-one. The netlist keeps the 285 antenna diodes, which the flow's own netlist
+one. The netlist keeps the 349 antenna diodes, which the flow's own netlist
 leaves out, because the SPEF names their pins. Every loaded net is annotated
 when the views are read back. The SDC files source
 ``constraints/gouda_trk_func_common.sdc`` and ``constraints/gouda_trk_ports.sdc``
@@ -356,14 +356,14 @@ missing view:
 
 * OpenSTA links the netlist, reads each SPEF and the func SDC, and writes the
   models from them (the worst setup slack on ``core_clk`` at the slow corner
-  comes out at +0.15 ns, as in sign-off).
+  comes out at +0.11 ns, as in sign-off).
 * OpenROAD reads the technology LEF, the abstract and the three models, checks
   that the netlist's ports, the abstract's pins and each model's pins agree in
   name and direction, and links a board wrapper around the chip.
 * KLayout reads the GDS and checks its single top cell ``gouda_trk``, the seal
   ring, the fill layers and that it covers the die.
 
-On run full-15's database the target passed in a few minutes on two
+On run full-18's database the target passed in a few minutes on two
 threads: 31 signal pins in the abstract, the netlist and each model, 44 timing
 arcs in each model, 57 layers in the GDS. Note that the abstract's obstructions also cover
 the bond pads on TopMetal2, since the chip is placed whole and nothing routes
@@ -374,13 +374,13 @@ Known limitations
 
 * The chip has 10 channels in two lanes, not 15 in three. The lane count was
   chosen by cell count (*Trial synthesis and lane count*).
-* The design is not signed off. Run full-15 gives ``SIGNOFF OPEN``: 27 items
+* The design is not signed off. Run full-18 gives ``SIGNOFF OPEN``: 27 items
   pass and the routing item ``gouda_trk:routing:top_layer`` fails. That item is
   a 'tool:' row in the pending list: the command reads the 31 signal ports on
   the bond pads in TopMetal2 as nets routed above Metal5. No signal or clock
   wire lies above Metal5, and ``make layer-check`` shows it.
-* ``trunk_width``: the clock trunks are at double width except for 245
-  Metal2 stubs of at most 4.620 um, where the double-width rule meets a cell
+* ``trunk_width``: the clock trunks are at double width except for 307
+  Metal2 stubs of at most 3.780 um, where the double-width rule meets a cell
   pin and the flow's widening step found no room (``make trunk-check`` fails
   on them).
 * Seven mutants survive the testbench and stand in the pending list: the test

@@ -8,9 +8,10 @@ south side. A 10 um ring on TopMetal1 and TopMetal2 joins the pads, straps of
 take the current down to the Metal1 cell rails. The pad ring's own supply,
 IOVDD and IOVSS, feeds only the pad cells.
 
-Every figure below is from run full-15 (``make signoff`` at commit
-``b4dff91``, sign-off 1.6d, the timing ECO's database) and was collected by
-``make power-report`` at commit ``9c8b543`` on that run's database. That
+Every figure below is from run full-18 (``make signoff`` at commit
+``07f98db``, sign-off 1.6d, the timing ECO's database) and was collected by
+``make power-report POWER_RUN=full-18`` at the same commit on that run's
+database. That
 target reads the command's power and IR output,
 runs the project's current-density check (``scripts/layout/em_check.tcl``, the
 script of ``make em-check``) on the command's own IR solution, and writes
@@ -30,45 +31,45 @@ time with the clocks at their sign-off periods and measures
 
 The command's power item computes the power of every instance from that
 activity at the typical corner (``typ_1p20V_25C``) in mode func, with the
-corner's extracted parasitics, and annotates 100% of 213,947 pins. The activity
+corner's extracted parasitics, and annotates 100% of 220,290 pins. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Workload power, run full-15, commit b4dff91, make power-report
+.. list-table:: Workload power, run full-18, commit 07f98db, make power-report
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Share
    * - total
-     - 50.61
+     - 49.49
      - 100%
    * - internal
-     - 39.266
-     - 77.6%
+     - 38.149
+     - 77.1%
    * - switching
-     - 11.334
-     - 22.4%
+     - 11.324
+     - 22.9%
    * - leakage
-     - 0.015
+     - 0.016
      - 0.0%
    * - clock network
-     - 28.520
-     - 56.3%
+     - 28.027
+     - 56.6%
    * - sequential cells
-     - 17.894
-     - 35.4%
+     - 16.889
+     - 34.1%
    * - combinational cells
-     - 2.734
-     - 5.4%
+     - 2.898
+     - 5.9%
    * - SRAMs
-     - 0.939
+     - 0.940
      - 1.9%
    * - pad cells
-     - 0.526
-     - 1.0%
+     - 0.735
+     - 1.5%
 
 The first three rows split the total by kind and the last five by group, as
-the command gives them. At 1.25 times the workload the chip draws 63.27 mW.
+the command gives them. At 1.25 times the workload the chip draws 61.86 mW.
 The clock network takes more than half of the power. Its trees reach about
 6,000 registers and the six SRAMs at 122.76 MHz.
 
@@ -78,15 +79,15 @@ Static IR drop
 The command's IR item solves each core rail on its own with OpenROAD
 ``analyze_power_grid``. It loads every instance with its workload power, leaves
 out the pad cells' own current, and holds the five bond pads of the rail on
-TopMetal2 at the ideal supply voltage. The solved power is therefore 50.10 mW
-against the 50.61 mW total.
+TopMetal2 at the ideal supply voltage. The solved power is therefore 48.80 mW
+against the 49.49 mW total.
 
 The solution is a linear resistor network driven by constant currents, each
 instance's power divided by 1.2 V. Every current and every drop therefore
 scales with the power, and the drop at 1.25 times the workload is 1.25 times
 the command's figure. The project runs no IR analysis of its own.
 
-.. list-table:: Static IR drop, run full-15, commit b4dff91, make power-report
+.. list-table:: Static IR drop, run full-18, commit 07f98db, make power-report
    :header-rows: 1
 
    * - Rail
@@ -95,19 +96,19 @@ the command's figure. The project runs no IR analysis of its own.
      - Worst drop at 1.25 times
      - Limit at 1.25 times
    * - VDD
-     - 5.29 mV (0.441%)
-     - 4.01 mV
-     - 6.61 mV (0.551%)
+     - 5.19 mV (0.433%)
+     - 3.84 mV
+     - 6.49 mV (0.541%)
      - 2% (24 mV)
    * - VSS
-     - 4.40 mV (0.367%)
-     - 3.11 mV
-     - 5.50 mV (0.458%)
+     - 4.55 mV (0.379%)
+     - 2.96 mV
+     - 5.69 mV (0.474%)
      - 2% (24 mV)
 
 The worst VDD node is at the core_clk tree buffer
-``clkbuf_7_54_0_core_clk_pad_regs`` at (1150.32, 1047.57) um and the worst VSS
-node at ``clkbuf_7_7_0_core_clk_pad_regs`` at (1109.04, 619.53) um. The command holds
+``clkbuf_7_38_0_core_clk_pad_regs`` at (1421.52, 677.13) um and the worst VSS
+node at ``clkbuf_7_24_0_core_clk_pad_regs`` at (1095.60, 635.43) um. The command holds
 the drop at the workload to 1.6%, which is the 2% limit at 1.25 times the
 power. The chip is one level, so no share of the limit goes to a lower level.
 Note that the drop in the package and the bond wires is not included, because
@@ -125,7 +126,7 @@ layer in the kit's technology LEF, which is the derating for 125 C junction over
 fifteen years. Resistors inside standard cells, pad cells, SRAMs and bond pads
 belong to the cells' own metal and are not judged.
 
-.. list-table:: Worst current density at 1.25 times the workload, run full-15, commit b4dff91, make power-report
+.. list-table:: Worst current density at 1.25 times the workload, run full-18, commit 07f98db, make power-report
    :header-rows: 1
 
    * - Layer
@@ -136,89 +137,89 @@ belong to the cells' own metal and are not judged.
      - VSS share of the limit
    * - Metal1
      - 0.600 mA/um
-     - 0.5705 mA/um
-     - 95.1%
-     - 0.4023 mA/um
-     - 67.0%
+     - 0.5213 mA/um
+     - 86.9%
+     - 0.4179 mA/um
+     - 69.6%
    * - Metal2
      - 1.200 mA/um
-     - 0.0844 mA/um
-     - 7.0%
-     - 0.0595 mA/um
-     - 5.0%
+     - 0.0771 mA/um
+     - 6.4%
+     - 0.0619 mA/um
+     - 5.2%
    * - Metal3
      - 1.200 mA/um
-     - 0.0271 mA/um
-     - 2.3%
-     - 0.0191 mA/um
-     - 1.6%
+     - 0.0248 mA/um
+     - 2.1%
+     - 0.0199 mA/um
+     - 1.7%
    * - Metal4
      - 1.200 mA/um
-     - 0.0073 mA/um
+     - 0.0067 mA/um
      - 0.6%
-     - 0.0052 mA/um
+     - 0.0054 mA/um
      - 0.4%
    * - Metal5
      - 1.200 mA/um
-     - 0.0762 mA/um
-     - 6.4%
-     - 0.1165 mA/um
-     - 9.7%
+     - 0.0753 mA/um
+     - 6.3%
+     - 0.1092 mA/um
+     - 9.1%
    * - TopMetal1
      - 9.000 mA/um
-     - 0.8129 mA/um
-     - 9.0%
-     - 0.6533 mA/um
+     - 0.8219 mA/um
+     - 9.1%
+     - 0.6556 mA/um
      - 7.3%
    * - TopMetal2
      - 9.600 mA/um
-     - 0.6409 mA/um
-     - 6.7%
-     - 0.7034 mA/um
-     - 7.3%
+     - 0.6057 mA/um
+     - 6.3%
+     - 0.6562 mA/um
+     - 6.8%
    * - Via1
      - 0.240 mA per cut
-     - 0.0141 mA
-     - 5.9%
-     - 0.0128 mA
-     - 5.3%
+     - 0.0148 mA
+     - 6.2%
+     - 0.0136 mA
+     - 5.7%
    * - Via2
      - 0.240 mA per cut
-     - 0.0141 mA
-     - 5.9%
-     - 0.0128 mA
-     - 5.3%
+     - 0.0148 mA
+     - 6.2%
+     - 0.0136 mA
+     - 5.7%
    * - Via3
      - 0.240 mA per cut
-     - 0.0141 mA
-     - 5.9%
-     - 0.0128 mA
-     - 5.3%
+     - 0.0148 mA
+     - 6.2%
+     - 0.0136 mA
+     - 5.7%
    * - Via4
      - 0.240 mA per cut
-     - 0.0141 mA
-     - 5.9%
-     - 0.0128 mA
-     - 5.3%
+     - 0.0148 mA
+     - 6.2%
+     - 0.0136 mA
+     - 5.7%
    * - TopVia1
      - 0.840 mA per cut
-     - 0.2056 mA
-     - 24.5%
-     - 0.1939 mA
-     - 23.1%
+     - 0.1977 mA
+     - 23.5%
+     - 0.1819 mA
+     - 21.7%
    * - TopVia2
      - 6.000 mA per cut
-     - 0.4055 mA
-     - 6.8%
-     - 0.3443 mA
-     - 5.7%
+     - 0.3847 mA
+     - 6.4%
+     - 0.3281 mA
+     - 5.5%
 
 Every layer holds its limit. The worst is a 0.44 um VDD Metal1 rail at
-(1853.72, 1145.34) um, on the east edge of the core where the rails meet the
-ring, at 95.1% of the derated limit, with 4.9% left. The vias at the top of
-the stacks come next at 24.5%. The margin on that rail is small: in run
-full-11 the worst Metal1 rail read 81.2%, and the rails' current at the east
-edge moves with the placement of the cells beside it.
+(1847.96, 1228.50) um, on the east edge of the core where the rails meet the
+ring, at 86.9% of the derated limit, with 13.1% left. The vias at the top of
+the stacks come next at 23.5%. The rails' current at the east edge moves with
+the placement of the cells beside it: the worst Metal1 rail read 81.2% in run
+full-11 and 95.1% in run full-15.
 
 Current per pad
 ---------------
@@ -226,12 +227,12 @@ Current per pad
 The command's IR solution has one voltage source at the bond pad of each core
 supply pad. The current check sums, for each source, the currents of the
 resistors that leave it, so each pad's current comes from the same solution as
-the drop above. As a check, the five pads of each rail carry 52.17 mA (VDD) and
-52.17 mA (VSS) at 1.25 times, against 52.19 mA for 1.25 times the solved
-50.10 mW at 1.2 V. ``power_report.py`` fails when the two differ by more than
+the drop above. As a check, the five pads of each rail carry 50.77 mA (VDD) and
+50.78 mA (VSS) at 1.25 times, against 50.83 mA for 1.25 times the solved
+48.80 mW at 1.2 V. ``power_report.py`` fails when the two differ by more than
 2%.
 
-.. list-table:: Current through each core supply pad, run full-15, commit b4dff91, make power-report
+.. list-table:: Current through each core supply pad, run full-18, commit 07f98db, make power-report
    :header-rows: 1
 
    * - Pad
@@ -240,55 +241,55 @@ the drop above. As a check, the five pads of each rail carry 52.17 mA (VDD) and
      - At 1.25 times (mA)
    * - ``u_pad_vdd_west``
      - west
-     - 15.70
-     - 19.63
+     - 14.63
+     - 18.29
    * - ``u_pad_vdd_north``
      - north
-     - 4.58
-     - 5.72
+     - 4.49
+     - 5.61
    * - ``u_pad_vdd_east``
      - east
-     - 14.66
-     - 18.32
+     - 14.83
+     - 18.54
    * - ``u_pad_vdd_south_0``
      - south
-     - 2.51
-     - 3.14
+     - 2.38
+     - 2.97
    * - ``u_pad_vdd_south_1``
      - south
      - 4.29
      - 5.36
    * - VDD, all five
      -
-     - 41.74
-     - 52.17
+     - 40.62
+     - 50.77
    * - ``u_pad_vss_west``
      - west
-     - 14.82
-     - 18.52
+     - 13.82
+     - 17.27
    * - ``u_pad_vss_north``
      - north
-     - 3.13
-     - 3.91
+     - 3.09
+     - 3.86
    * - ``u_pad_vss_east``
      - east
-     - 16.70
-     - 20.88
+     - 16.75
+     - 20.94
    * - ``u_pad_vss_south_0``
      - south
-     - 2.07
-     - 2.59
+     - 1.96
+     - 2.45
    * - ``u_pad_vss_south_1``
      - south
-     - 5.02
-     - 6.27
+     - 5.01
+     - 6.26
    * - VSS, all five
      -
-     - 41.74
-     - 52.17
+     - 40.62
+     - 50.78
 
 The pads in the middle of the west and east sides carry most of the current,
-and the south pads, which face the band of SRAMs, carry the least. The largest pad current, 20.88 mA in ``u_pad_vss_east`` at 1.25
+and the south pads, which face the band of SRAMs, carry the least. The largest pad current, 20.94 mA in ``u_pad_vss_east`` at 1.25
 times, is the one to compare with the package's limit per pin.
 
 IOVDD and IOVSS are not analysed. The command leaves them out, because they
@@ -302,11 +303,8 @@ After ``make signoff``, run::
     make power-report POWER_RUN=<run name>
 
 It reads the variant that ``make signoff`` signs and that run's output folder.
-For run full-15 the database and output folder were taken from its build
-folder::
-
-    make power-report SIGNED=<full-15 build>/flow/results/ihp-sg13g2/gouda_trk/eco \
-      POWER_SIGNOFF=<full-15 build>/signoff/gouda_trk_eco POWER_RUN=full-15 POWER_COMMIT=b4dff91
+For run full-18 it ran in the run's own clone and build folder after ``make
+signoff``.
 
 The target fails when the current check fails, when an item of the report is
 missing from the command's output, or when the pad currents do not add up to

@@ -112,9 +112,6 @@ The open items are these:
   `word[10]` and four bits of lane 1's L1 P-code state) are clocked about
   0.21 ns late by a delay cell each.
 - The worst supply rail carries 86.9% of its derated current limit.
-- The power and integration notes in `doc/` give the figures of run full-15
-  (release 1.0, commit `b4dff91`) and have not been taken again from this
-  run's database.
 - The chip has 10 channels in two lanes against the 15 planned, and seven
   mutants survive (`signoff/pending`).
 
