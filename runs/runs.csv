@@ -106,5 +106,5 @@ full-18-route,2026-12-25,04dd6fb,2,detailed route,-0.471,-12.570,0.069,,0,,detai
 full-18-signoff-base,2026-12-25,2862718,2,sign-off timing,-0.47069,-12.57,0.029839,,0,1039670,make signoff VARIANT=base on the main flow's database; SIGNOFF FAIL on slack only (74 endpoints); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; clocks 13 of 13; crossings 11 of 11; IR 0.432%; 49.47 mW; trunk-check 301 pin tapers (longest 3.900 um) and none elsewhere; em-check 86.8%
 full-18-eco,2026-12-25,2862718,2,timing ECO,-0.223,-0.526,0.060,,0,,view -0.471 ns before and -0.202 ns after 114 cell edits; no skew cell; every signal net rerouted with 0 violations in 2:06:18 at 14 threads; figures are the flow's own extraction of the rerouted database at the ECO's factors (6 endpoints: loop filter word[10] from lane 1's record sender and lane 1's L1 P-code state)
 full-18-signoff,2026-12-25,2862718,2,sign-off timing,-0.2226,-0.5262,0.06028,,0,1040590,make signoff on the ECO's database; SIGNOFF FAIL on slack only (6 endpoints: loop filter word[10] from lane 1's record sender and lane 1's L1 P-code state); routing open on the tool row; DRC 3 of 3; LVS 27 of 27; clocks 13 of 13; crossings 11 of 11; IR 0.432%; 49.48 mW; trunk-check 301 pin tapers (longest 3.780 um) and none elsewhere; em-check 86.8%
-full-18-eco2,2026-12-25,07f98db,2,timing ECO,0.107,0,0.087,,0,,ECO of commit 07f98db on run full-18's routed database: view -0.471 ns before and +0.125 ns after 151 resizes and 4 setup buffers in slots of nearby rows and 5 endpoint skew cells; one delay cell in mode shift; every signal net rerouted with 0 violations in 1:18:49 at 14 threads; figures are the flow's own extraction of the rerouted database at the ECO's factors (no endpoint short)
+full-18-eco2,2026-12-25,07f98db,2,timing ECO,0.107,0,0.087,,0,,ECO of commit 07f98db on run full-18's routed database: view -0.471 ns before and +0.125 ns after 151 resize steps and 4 setup buffers in slots of nearby rows and 5 endpoint skew cells; one delay cell in mode shift; every signal net rerouted with 0 violations in 1:18:49 at 14 threads; figures are the flow's own extraction of the rerouted database at the ECO's factors (no endpoint short)
 full-18-signoff2,2026-12-25,07f98db,2,sign-off timing,0.107105,0,0.087185,,0,1041037,make signoff on the database of the ECO of commit 07f98db; SIGNOFF OPEN: 27 passed; routing open on the tool row only; DRC 3 of 3; LVS 27 of 27; clocks 13 of 13; crossings 11 of 11; IR 0.432%; 49.49 mW; trunk-check 307 pin tapers (longest 3.780 um) and none elsewhere; em-check 86.9%

@@ -57,7 +57,7 @@ layout.
 | Global route | no overflow after 22 extra passes at Metal2 and Metal3 reserves of 0.65 and 0.5; repair to +0.351 ns against a 0.35 ns margin | global route |
 | Detailed route | 0 violations, 4,701,174 um | detailed route |
 | Main flow's database | setup -0.47069 ns on 74 endpoints, hold +0.0298 ns; every other item as after the ECO (`make signoff VARIANT=base`) | sign-off |
-| Timing ECO | 151 resizes and 4 setup buffers in free sites within 10 um, 5 useful-skew cells on registers still short, 1 hold cell in mode shift; every signal net routed again in 1:18:49 at 14 threads, 0 violations, 4,701,893 um | timing ECO |
+| Timing ECO | 151 resize steps and 4 setup buffers in free sites within 10 um, 5 useful-skew cells on registers still short, 1 hold cell in mode shift; every signal net routed again in 1:18:49 at 14 threads, 0 violations, 4,701,893 um | timing ECO |
 | Sign-off of the ECO's database | SIGNOFF OPEN: 27 passed, routing open on the 'tool:' row only (`signoff run`) | sign-off |
 
 | Target | Required | Measured | Status |
@@ -83,7 +83,7 @@ layout.
 | Lane throughput `lane_samples_per_cycle` | at least 1.667 | 1.7534 (`signoff run`, bench) | met |
 | Coverage | 90% of lines and branches | 99.87% lines, 99.41% branches (`signoff run`) | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 86.7% and 85.0% caught, seven survivors (`signoff run`) | met |
-| Size | about 44,000 logic cells at two lanes, at most 64,000 cells | 52,225 logic cells (`signoff run`); 56,268 after synthesis with scan | within the ceiling |
+| Size | about 44,000 logic cells at two lanes, at most 64,000 cells | 52,225 logic cells and 56,268 synthesis cells as `signoff run` counts them | within the ceiling |
 | Channels | 15 planned | 10 at the two lanes that trial synthesis chose (run synth-l2, commit `7dea7ef`) | open |
 | Floorplan | square core, 53% start, keep-out a fifth of the core width | 1,477.92 by 1,477.98 um core; 55.4% at the start; 65.4% of the free core area in cells once routed (`make clock-check`) | start utilization a listed miss |
 
@@ -104,7 +104,7 @@ The open items are these:
 - The start utilization is 55.4%, outside the floorplan target of 53% within
   two points, and is listed in `flow/floorplan.misses`.
 - Setup is met only after the timing ECO, which changes 124 cells of the
-  routed database (151 resizes, 4 setup buffers and 5 skew cells in mode
+  routed database (151 resize steps, 4 setup buffers and 5 skew cells in mode
   func, 1 delay cell in mode shift) and routes every signal net again: the
   main flow's own database misses by 0.47069 ns on 74 endpoints (lane 1's
   context store, lane 0's context SRAM inputs, the loop filter's `word`
