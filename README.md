@@ -152,7 +152,7 @@ bench-records`), takes the chip
 through synthesis, floorplan and placement, holds the placed design to the
 floorplan and scan targets (and shows that check failing on wrong settings and
 on broken scan chains), and runs `signoff run --early` on the placed database.
-A clean-clone run of `.ci/run` with an empty HOME at commit `07f98db` passed
+A clean-clone run of `.ci/run` with an empty HOME at commit `901abc9` passed
 in 22 minutes.
 
 Sign-off runs outside CI, because it takes about three hours on 12 threads:
